@@ -8,6 +8,8 @@
     "rtl/mwl_clock_gate.sv",
     "rtl/mwl_sync.sv",
     "rtl/mwl_reset_sync.sv",
+    "rtl/mwl_rr_arbiter.sv",
+    "rtl/mwl_skid_buffer.sv",
     "rtl/mwl_task_intake.sv",
     "rtl/mwl_expander.sv",
     "rtl/mwl_allocator.sv",
@@ -37,7 +39,11 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=latency", "+test=capacity", "+test=burst",
+      "+test=conflict", "+test=order", "+test=pair", "+test=rate",
+      "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mwl_model.py",

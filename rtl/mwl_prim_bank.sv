@@ -1,0 +1,29 @@
+module mwl_prim_bank (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [7:0]  read_row,
+  input  logic        write_valid,
+  input  logic [7:0]  write_row,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic       ce;
+  logic       we;
+  logic [7:0] addr;
+
+  // raster reads take the macro first
+  assign ce = read | write_valid;
+  assign we = write_valid & !read;
+  assign addr = read ? read_row : write_row;
+
+  mwl_sram_256x32 u_sram (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (addr),
+    .wdata (write_data),
+    .rdata (read_data)
+  );
+
+endmodule
