@@ -51,7 +51,7 @@ module mwl_apb_regs
   logic         transfer_clk;
   logic         copy_clk;
 
-  // link: each end reports its own reset and echoes the other's
+  // reset link, each end reports its own reset and echoes the other's
   logic         apb_down;
   logic         apb_echo;
   logic         apb_active;
@@ -219,8 +219,7 @@ module mwl_apb_regs
     end
   end
 
-  // control transfers carry the whole set, and are sent again after either reset;
-  // a new one leaves as soon as the last one is acknowledged
+  // whole control set per transfer, sent again after either reset
   assign send = apb_active & (request == ack_p) & (resend | dirty);
 
   always_ff @(posedge pclk) begin
@@ -273,8 +272,8 @@ module mwl_apb_regs
     transfer.error_clear <= clear_pending;
   end
 
-  // snapshot requests, reissued after a core reset and cancelled by an apb reset;
-  // a request leaves in the cycle of its write, but never with or ahead of an error clear
+  // a snapshot request never leaves with or ahead of an error clear, so the
+  // snapshot always shows the clear
   assign snap_complete = apb_active & snap_in_flight & (snap_request == snap_ack_p);
   assign snap_send = apb_active & (!snap_in_flight | snap_complete) & (snap_request == snap_ack_p) &
                      (snapshot_unsent | snapshot_write) & !send & (clear_pending == 4'd0);
@@ -361,8 +360,9 @@ module mwl_apb_regs
     end
   end
 
-  // sticky errors and counters; the count strobes are registered first
-  // because launch_taken comes almost straight from the launch_ready pin
+  // sticky errors and counters
+  // the count strobes are registered first because launch_taken comes almost
+  // straight from the launch_ready pin
   assign error_after = (error_flags & ~({4{take}} & transfer.error_clear)) | error_set;
 
   always_ff @(posedge clk) begin

@@ -23,7 +23,7 @@ module mwl_completion
   output logic             desc_error
 );
 
-  // per descriptor state: open from launch until its completion is taken
+  // per descriptor state, open from launch until its completion is taken
   logic [63:0]      open;
   logic [63:0][3:0] desc_core;
   logic [63:0][1:0] desc_slot;

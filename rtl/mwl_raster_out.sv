@@ -29,7 +29,7 @@ module mwl_raster_out
   output logic             empty
 );
 
-  // macro read stage: the data is on the macro outputs for this cycle only
+  // macro read stage, the data is on the macro outputs for this cycle only
   logic         vertex_macro;
   logic [1:0]   vertex_macro_pair;
   logic [9:0]   vertex_macro_pos;

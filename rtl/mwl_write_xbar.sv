@@ -30,7 +30,7 @@ module mwl_write_xbar
   logic [7:0][2:0] bank_source;
   logic [3:0][2:0] lane_source;
 
-  // vertex banks: word w goes to bank w mod 8, row w / 8
+  // vertex word w goes to bank w mod 8, row w / 8
   for (genvar b = 0; b < NUM_VBANKS; b++) begin : g_bank
     logic [7:0]   request_all;
     logic [7:0]   request;
@@ -106,7 +106,7 @@ module mwl_write_xbar
     assign bank_write_valid[b] = valid;
   end
 
-  // primitive lanes: quad row r goes to row r of every lane bank
+  // primitive quad row r goes to row r of every lane bank
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     logic [7:0]  request_all;
     logic [7:0]  request;
