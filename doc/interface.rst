@@ -255,7 +255,10 @@ Launch
 
 The task store queues up to 512 tasks. ``task_ready`` is registered and is low
 while the store is full, during a core reset, and after a reset until the first
-control transfer from the APB domain has arrived.
+control transfer from the APB domain has arrived. The count of 512 takes in every
+task that the intake holds, and the task that the expander is working on comes on
+top, so with launches stopped the port takes 513 tasks. A task with a bad field is
+dropped at the head of the intake and sets TASK_FIELD.
 
 Each task expands into ``count + 1`` workgroups with indices 0 upwards. The
 block launches at most one workgroup per cycle, in task order and index order,
@@ -266,7 +269,7 @@ next. A workgroup launches when every one of these holds:
 - the vertex ring has at least the task's maximum vertices free;
 - the primitive ring has at least ``ceil(maximum primitives / 4)`` quad rows free;
 - fewer than 64 workgroups are in flight;
-- some core enabled in ``CORE_ENABLE`` has fewer busy slots than ``SLOT_LIMIT``;
+- some core enabled in ``CORE_ENABLE`` has a free slot numbered below ``SLOT_LIMIT``;
 - the launch output has room.
 
 Ring space is reserved from a head pointer in each ring, modulo the ring size,
@@ -278,7 +281,12 @@ The core is chosen round robin. A pointer starts at core 0 after a core reset.
 The chosen core is the first core, from the pointer upwards modulo 16, that is
 enabled and has a free slot below the limit. After each launch the pointer
 moves to the chosen core plus one. The slot is the lowest-numbered free slot of
-that core. A slot is busy from its launch until its completion is accepted.
+that core below the limit. A slot is busy from its launch until one edge after
+its completion is accepted. Core eligibility is registered one cycle ahead of the
+choice.
+
+After a core reset the ring heads and the descriptor numbering start at 0, so the
+first launch carries vertex base 0, primitive base 0 and descriptor 0.
 
 The launch output is a register with a two-entry skid. ``launch_valid`` is low
 only when no launch is waiting. A burst of workgroups with free resources and
@@ -297,11 +305,15 @@ size. A completion may share its cycle with the workgroup's last write on the
 same port, and that write then counts as earlier.
 
 Each completion port has a one-entry holding register. ``cpl_ready[p]`` is
-registered and is high while the holding register is free. While a completion
-is held, ``wr_ready[p]`` is low. The workgroup is marked done once no write
+registered and is high while the holding register is free and the port's write
+buffer has room for one more write, so a completion offered with its last write
+is always accepted together with it. While a completion is held,
+``wr_ready[p]`` is low, and port p goes first in every bank and lane arbiter, so
+that its remaining writes drain within about the buffer depth. The workgroup is marked done once no write
 accepted on port p up to the completion's edge is still in the port buffer or
-in a bank write register, and the holding register is then freed. The slot is
-freed when the completion is accepted.
+in a bank write register, and the holding register is then freed. At most one
+workgroup is marked done per cycle, and completions that become ready in the
+same cycle are served round robin.
 
 Workgroups retire in launch order. When the oldest workgroup is done, its
 vertices are sent on the raster vertex stream and its primitives on the raster
@@ -309,8 +321,11 @@ primitive stream, each in ascending order. ``ras_vtx_last`` and
 ``ras_prim_last`` mark the last beat of the workgroup on each stream. A
 workgroup with no vertices sends no vertex beat, and one with no primitives
 sends no primitive beat. The vertex stream may run at most one workgroup ahead
-of the primitive stream. When both streams have finished a workgroup, its
-ring space and descriptor are freed.
+of the primitive stream, and the primitive stream never runs ahead of the vertex
+stream. When the last ring read of a workgroup has been issued on both streams,
+its ring space and descriptor are freed, while up to six of its beats can still
+be in the output registers. CPL_COUNT is checked, and a count clamped, when the
+workgroup starts on the raster streams.
 
 Timing figures
 --------------
@@ -340,7 +355,9 @@ Timing figures
      - 1
 
 Both raster streams carry one beat per cycle while the next workgroup is done,
-with no idle cycle between workgroups.
+with no idle cycle between workgroups of eight beats or more. Each retirement
+needs one read of the single-port descriptor table, so workgroups of one beat
+retire at most one every two cycles.
 
 Protocol errors
 ---------------
@@ -436,8 +453,11 @@ the core domain always ends with the latest values. A control write takes
 effect in the core domain within 4 ``pclk`` and 6 ``clk`` cycles after its
 APB access completes.
 
-Snapshot registers hold the values captured in the core domain at one edge of
-``clk`` after the request. ``SNAPSHOT`` bit 0 falls when they are valid, within
+Snapshots have a toggle handshake of their own. A snapshot never overtakes an
+ERROR_CLEAR that is waiting to be sent, and can be captured before a CTRL,
+CORE_ENABLE or SLOT_LIMIT change that is still in flight. Snapshot registers
+hold the values captured in the core domain at one edge of ``clk`` after the
+request, and STATUS bit 1 is captured with them. ``SNAPSHOT`` bit 0 falls when they are valid, within
 4 ``pclk`` and 6 ``clk`` cycles. Idle (``STATUS`` bit 0) means that no task is
 queued, no workgroup is in flight and both raster streams are empty.
 
@@ -454,6 +474,10 @@ frees all rings, descriptors and slots, clears ERROR and the counters, and
 returns the core pointer to 0. The APB registers keep their values. The shader
 cores must drop their launched work in the same reset, since the block cannot
 tell an old write or completion from a new one.
+
+After either reset the two domains restart the handshakes through a
+four-phase exchange of down and echo flags, so that no stale toggle is taken for
+a transfer.
 
 An APB reset alone returns the APB registers to their reset values and cancels
 a pending snapshot. Workgroups in flight carry on, but no new workgroup is
