@@ -12,7 +12,7 @@ package mwl_pkg;
   localparam int PRIM_ROWS = 256;
 
   // write buffer entries per port, 1 to 3 are allowed
-  localparam int WBUF_DEPTH = 2;
+  localparam int WBUF_DEPTH = 3;
 
   localparam logic [31:0] BLOCK_ID = 32'h4D574C01;
 
