@@ -1,0 +1,106 @@
+Vanth-MWL design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through it and
+reported the faults below, each with its failing case. The plan was changed
+for every fault except D10. Each fault is covered by a testbench run (named
+by its ``+test=`` argument), a model check, or a flow step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - A core writes the last quad row of a workgroup and completes it in the
+       same cycle. Another port wins lane 0 first, so the word reaches its bank
+       write register at edge 2, and retirement reads lane 0 at edge 3 with
+       raster priority. Raster receives the old entry.
+     - high
+     - A completion may share its cycle with its last write, which counts as
+       earlier. The done bit waits until no write taken on the port up to the
+       completion is in the port buffer or a bank write register.
+     - ``d1_order``, ``conflict``, pipeline model
+   * - D2
+     - Cores 0 and 1 share port 0. Core 1 streams 160 or more writes while core
+       0 completes the head workgroup. A gate that waits for an empty buffer
+       stalls retirement and raster for the whole burst.
+     - high
+     - One holding register per completion port. ``wr_ready`` is low while a
+       completion is held, so the wait is bounded by the buffer depth.
+     - ``d2_partner``, pipeline model
+   * - D3
+     - A task of 64 small workgroups launches one per cycle, and the
+       allocation writes hold the single descriptor port. The head's
+       descriptor is read only after the burst, about 50 cycles after the head
+       is done.
+     - high
+     - Prefetch reads take the port first, and allocation writes wait in a
+       2-entry queue with bypass. Workgroups that drain in one cycle are
+       limited to one launch and one retirement every two cycles.
+     - ``burst``, ``latency``
+   * - D4
+     - After two control writes the toggle request is back at 0. A reset of
+       either domain alone then leaves the core domain and the registers
+       disagreeing, for example launching to a core that software disabled.
+     - high
+     - Each domain's reset also resets the other domain's end of the
+       handshakes. After either reset the APB side sends the whole control set
+       and reissues a pending snapshot, and the core domain waits for it.
+     - ``core_reset``, ``apb_reset``
+   * - D5
+     - Raster holds ``ras_vtx_ready`` low, so the output register's clock gate
+       is closed. A ten-cycle ``rst_n`` pulse never reaches the register, and
+       ``ras_vtx_valid`` stays high through the reset.
+     - high
+     - Every clock gate enable is ORed with its domain's reset.
+     - ``core_reset`` with raster ready held low
+   * - D6
+     - ``wr_ready`` and ``wr_valid`` are high when ``rst_n`` falls within a
+       cycle. The core sees its write taken at the next edge, while the buffer
+       is cleared at that edge. The same holds for every registered ready and
+       valid.
+     - medium
+     - Every ready and valid output is ANDed after its flop with the
+       asynchronously asserted reset.
+     - testbench assertions in every run, ``core_reset``, ``apb_reset``
+   * - D7
+     - After ``rst_n`` alone, a core that kept running completes an old
+       workgroup on a reused descriptor and writes into reallocated ring
+       space.
+     - medium
+     - The block cannot tell old work from new, so the shader cores must be
+       reset with ``rst_n``. The integration notes state it.
+     - ``core_reset`` (the testbench's cores drop their work), protocol model
+   * - D8
+     - M5 and M7 run vertically, so only M6 crosses a macro column from west
+       to east, and about 1,100 to 1,250 wires cross each column.
+     - high
+     - M6 is budgeted as the crossing layer, with sparse straps over the
+       field, routing channels between macro rows, and even and odd banks in
+       separate column pairs.
+     - global route at the floorplan stage, congestion map kept under
+       ``runs/``
+   * - D9
+     - With one buffer entry and a registered ``wr_ready``, a port takes a
+       write every other cycle, so a workgroup's 160 writes take 320 cycles.
+     - medium
+     - ``WBUF_DEPTH`` is 2 or 3.
+     - ``b2b_writes``
+   * - D10
+     - The macros alone draw 1.63 W/mm2, and a chip grid above M7 could use
+       much of 2.5% by itself, so the limit might be shared with the chip.
+     - medium
+     - None. The 2.5% is the block's requirement and is measured below its M7
+       pins, fed where the chip's M8 straps cross them. The chip grid is
+       budgeted at chip level, as the integration notes state.
+     - sign-off IR check with the feed points of the integration notes
+
+The sustained workload (``workload``), ring capacity (``capacity``), protocol
+errors (``errors``) and random backpressure on every ready (``backpressure``)
+runs cover the rest of the specification.

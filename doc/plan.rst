@@ -1,0 +1,785 @@
+Vanth-MWL design specification
+==============================
+
+Vanth-MWL launches mesh-shader workgroups for one shader cluster of sixteen
+cores and keeps their output in order for the raster setup unit. The chip has
+twelve of them. It is one flat block, top module ``vanth_mwl``, on the ASAP7
+kit at an 800 MHz core clock, with about 48,000 standard cells and 24 SRAM
+macros. Everything seen at the ports and registers is specified in the
+Vanth-MWL interface specification, and this document does not repeat it. The
+placement of every macro is given in the Vanth-MWL bank map.
+
+Data flow
+---------
+
+A task word is taken at the task port and queued in the task store. The
+expander turns the oldest task into one workgroup per cycle. In the same cycle
+the allocator reserves vertex and primitive ring space from the task's declared
+maxima, takes the next descriptor and a core slot, and loads the launch
+register. The descriptor is written into the descriptor table through a short
+write queue.
+
+The core writes its vertices and primitives through its write port. Each port
+buffers a few writes, and per-bank arbiters move them into bank write registers
+and then into the macros. When the core has finished, it reports the actual
+counts on its completion port. The completion waits in the port's holding
+register until the port's earlier writes have reached the macros, and then the
+workgroup's done bit is set.
+
+Retirement follows launch order. When the oldest workgroup is done, its
+vertices are read out as 256-bit beats and its primitives as 48-bit beats on
+two separate streams to the east edge. Primitive indices are rebased to ring
+positions on the way. When both streams have read the whole workgroup, its ring
+space and descriptor are returned to the allocator.
+
+Units
+-----
+
+Every unit is one module in its own file with the prefix ``mwl_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - ``mwl_task_intake``
+     - task port, 512 x 64 FIFO in the task store, write bypass when the store
+       is empty, 2-entry prefetch queue in flops
+   * - ``mwl_expander``
+     - one workgroup per cycle from the head task, no bubble between tasks
+   * - ``mwl_allocator``
+     - vertex ring (1,024 positions) and primitive ring (256 quad rows) head
+       and tail, descriptor ring of 64, free-space compare and head advance in
+       one cycle
+   * - ``mwl_dispatcher``
+     - slot state of 16 cores x 4 slots in flops, round-robin core choice,
+       launch register with a 2-entry skid
+   * - ``mwl_write_port`` (x8)
+     - buffer of ``WBUF_DEPTH`` entries, registered ``wr_ready``
+   * - ``mwl_write_xbar``
+     - round-robin arbiters for 8 vertex banks and 4 primitive lanes, data
+       multiplexers, one bank write register per bank
+   * - ``mwl_vertex_bank`` (x8)
+     - one logical bank of 256 x 128 as two ``mwl_sram_256x64`` with shared
+       address and enables
+   * - ``mwl_prim_bank`` (x4)
+     - one ``mwl_sram_256x32``
+   * - ``mwl_completion``
+     - 8 holding registers, per-descriptor done bit, raw counts, core and slot
+       in flops, slot release, ``CPL_DESC`` check
+   * - ``mwl_desc_table``
+     - 64 x 56 table in two ``mwl_sram_64x28``, prefetch registers for head
+       and head+1, 2-entry write queue with bypass
+   * - ``mwl_retire``
+     - in-order head, vertex and primitive stream pointers, count clamp and
+       ``CPL_COUNT``, ring and descriptor free
+   * - ``mwl_raster_out``
+     - read requests, rebase, east output register with a 2-entry skid on
+       each stream
+   * - ``mwl_apb_regs``
+     - APB3 slave, registers, counters, control and snapshot crossings
+   * - wrappers
+     - ``mwl_sram_256x64``, ``mwl_sram_256x32``, ``mwl_sram_64x28``,
+       ``mwl_clock_gate`` (ICG with test enable), ``mwl_sync`` (two flops),
+       ``mwl_reset_sync``
+
+The write crossbar with its banks and the retirement read path carry most of the
+timing and routing risk, so they are written first.
+
+Memories
+--------
+
+All macros are single-port, with a clock-to-output time of 218 ps, 50 ps setup
+and hold, and no write mask. Their Liberty has one typical view, so every macro
+arc carries a 10% derate and every timing figure through a macro is an
+estimate. The withdrawn ``fakeram_256x128`` is left out of the run-time library
+that the set-up step builds under ``build/``, and a project check fails on any
+instance of it in any netlist. ``fakeram7_64x28`` ships no simulation model, so
+the project writes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - vertex ring, 8 logical banks of 256 x 128
+     - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.00
+     - 11,235.8
+   * - task store, 512 x 64, even and odd entries
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.00
+     - 1,404.5
+   * - primitive ring, 4 banks of 256 x 32
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.00
+     - 1,404.5
+   * - descriptor table, 64 x 56
+     - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.00
+     - 175.6
+   * - total
+     -
+     - 24
+     -
+     - 14,220.4
+
+Vertex word w lies in bank w mod 8 at row w / 8, so vertex v is read in one
+cycle from the bank pair 2(v mod 4) and 2(v mod 4)+1 at row v / 4. Primitive
+entry e lies in bank e mod 4 at row e / 4. The bank map gives the instance
+names and the descriptor fields.
+
+Sizes and margins
+-----------------
+
+Capacity
+~~~~~~~~
+
+The vertex ring is 8 banks x 256 words x 16 bytes = 32,768 bytes, which is
+1,024 vertices of 32 bytes. A workgroup reserves its declared maximum of up to
+64 vertices, so 16 workgroups of 64 vertices fill the ring. The primitive ring
+holds 1,024 entries in 256 quad rows. A workgroup reserves ceil(max / 4) quad
+rows, so 16 workgroups of 64 primitives, or 8 of 126 or 128 primitives, fill
+it. The descriptor ring has 64 entries, one for each of the 16 x 4 slots, so
+small workgroups are limited by descriptors and slots, and large ones by ring
+space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - size
+     - pointer width
+     - workgroups at the largest maximum
+   * - vertex ring
+     - 1,024 vertices
+     - 10 bits (11 with the wrap bit)
+     - 16 of 64 vertices
+   * - primitive ring
+     - 256 quad rows
+     - 8 bits (9 with the wrap bit)
+     - 8 of 128 primitives
+   * - descriptors
+     - 64
+     - 6 bits (7 with the wrap bit)
+     - 64
+   * - task store
+     - 512 tasks
+     - 9 bits (10 with the wrap bit)
+     -
+
+Write buffer depth
+~~~~~~~~~~~~~~~~~~
+
+``wr_ready`` is registered, so it is set at one edge for the next from the
+buffer fill after that edge, and it is high only if a write taken at the next
+edge fits even when nothing leaves. With one entry, a write taken at edge 0
+fills the buffer, ``wr_ready`` is low for edge 1, the entry leaves at edge 1,
+and the next write is taken at edge 2. A port then takes a write only every
+other cycle, and a workgroup's 160 writes (128 vertex words and 32 quad rows
+for 64 vertices and 126 primitives) take 320 cycles instead of 160 (D9). With
+two entries the fill stays at one in steady state and the port takes a write
+every cycle. Every cycle in which the head entry loses its bank then costs one
+write cycle. A third entry absorbs single conflict cycles.
+
+An entry holds the primitive flag, 11 address bits, 128 data bits, 4 lane bits
+and a valid bit, 145 flops in all. ``WBUF_DEPTH`` is set to 2 for the first
+synthesis and may become 3 after it, because the depth changes write stalls
+under bank conflicts and not raster throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WBUF_DEPTH``
+     - writes per cycle to free banks
+     - cycles for 160 writes
+     - conflict cycles absorbed
+     - flops, 8 ports
+     - flop area (um2)
+   * - 1
+     - 0.5
+     - 320
+     - 0
+     - 1,160
+     - 423
+   * - 2
+     - 1
+     - 160
+     - 0
+     - 2,320
+     - 846
+   * - 3
+     - 1
+     - 160
+     - 1
+     - 3,480
+     - 1,268
+
+Flop areas use the scan flop ``SDFHx1`` (1.35 x 0.27 um) that every flop
+becomes.
+
+Drain and bank occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Raster takes one vertex and one primitive per cycle. A workgroup of 64 vertices
+and 126 primitives therefore drains in 126 cycles, set by the primitive stream.
+The vertex stream finishes after 64 cycles and may start the next workgroup,
+which is why it may run one workgroup ahead. Ascending vertex positions read
+the four bank pairs in turn, and ascending primitive entries read the four
+primitive banks in turn. While a workgroup drains, each bank is read in one
+cycle of four, and writes have the other three.
+
+Reads and writes collide more often when consecutive workgroups have one vertex
+each at bases that are equal modulo 4 (a maximum that is a multiple of 4). Then
+the vertex stream reads the same bank pair in consecutive cycles, and a bank
+write register can wait several cycles. The done rule below keeps this safe,
+and the model check in the last section found the case.
+
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+A port that takes one write per cycle fills a large workgroup in 160 cycles,
+and eight ports together supply one every 20 cycles on average. Raster drains
+one every 126 cycles, so raster sets the sustained rate and the ports keep
+about a factor of six in hand.
+
+Pipelines and latency
+---------------------
+
+Launch
+~~~~~~
+
+A workgroup launches in one cycle. The allocator compares the free space of
+both rings with the task's maxima, checks for a free descriptor and a core
+with a free slot below the limit, advances the ring heads by the variable sizes
+and loads the launch register, all from registered state. The reservation is
+fixed at one cycle so that back-to-back launches leave no bubble. The
+allocator launches only while the launch register and its 2-entry skid would
+have room even if nothing were taken at the next edge, so ``launch_ready``
+steers only the output register and the skid, within its 660 ps budget.
+
+Descriptor port
+~~~~~~~~~~~~~~~
+
+The descriptor table has one port. Each workgroup uses it twice, once for the
+allocation write and once for the prefetch read before retirement. The port
+serves them in this order:
+
+1. a prefetch read, whenever the head or head+1 register is empty and its
+   descriptor has been written;
+2. otherwise the oldest entry of the 2-entry write queue.
+
+A prefetch of a descriptor that is still in the write queue takes it from the
+queue without using the port. During an unbroken launch burst each prefetch read
+keeps one queued write from draining. The queue is full after the second
+prefetch read in the burst, and from the third on each prefetch read makes one
+launch wait one cycle. Workgroups that drain in one cycle need one port cycle to
+launch and one to retire, so they sustain at most one launch and one retirement
+every two cycles. Larger workgroups leave the port idle most of the time, and
+launch bursts between their prefetch reads do not wait.
+
+Writes
+~~~~~~
+
+A write taken at edge 0 is in the port buffer after it. Only the head entry of
+each buffer asks for a bank. The bank arbiter grants it round robin over the
+eight ports, and the word is loaded into the bank write register at edge 1 at
+the earliest. The macro is written at edge 2 at the earliest. A bank write
+register that holds a word while raster reads its bank keeps the word, and its
+arbiter grants nothing at that edge. At any other edge the register writes its
+macro and takes the next grant at the same edge. A primitive write asks for
+its four lanes separately and leaves the buffer when all four are in bank write
+registers. These are the only stalls in the write path.
+
+Completion and the done bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion taken at edge 0 goes into the port's holding register. From edge 0
+on ``wr_ready`` is low, so no later write joins the port. The done bit is set at
+the first edge before which the port buffer is empty and no bank write
+register holds a word of that port. A write taken at the same edge as the
+completion is in the buffer after that edge, so it counts as earlier (D1). The
+holding register is freed at the same edge as the done bit is set, and
+``cpl_ready`` and ``wr_ready`` rise for the next edge. Done bits and counts are
+written over one bus, one completion per cycle, round robin over the ports
+whose holding registers are ready. ``cpl_ready`` is also low while the port
+buffer has no room, so a last write offered in the same cycle as its
+completion is always taken with it. The wait is bounded by
+the buffer depth and the bank conflicts, not by the partner core's traffic
+(D2).
+
+Retirement
+~~~~~~~~~~
+
+With no contention and every write of the workgroup already in the macros, the
+first vertex beat follows the completion handshake by five edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - completion handshake into the holding register
+   * - 1
+     - done bit set
+   * - 2
+     - read request registered from the done head and its prefetched descriptor
+   * - 3
+     - macro read
+   * - 4
+     - east output register loaded
+   * - 5
+     - raster takes the first vertex beat
+
+The raw counts are clamped to the prefetched maxima when the read request is
+formed, and ``CPL_COUNT`` is set then. A read request is issued when the three
+east entries (output register and skid) have room for it, counting the reads
+already in flight and the beat that raster takes at the same edge. For this
+the stream's ready input feeds the read request logic in the same cycle, and
+the 440 ps input budget leaves 780 ps for that path. Without it, three entries
+would not sustain one beat per cycle.
+
+The vertex stream reads at most one workgroup ahead of the primitive stream,
+and the primitive stream never reads ahead of the vertex stream. A stream
+finishes a workgroup when it issues the read request for the workgroup's last
+beat. A workgroup with no beat on a stream is finished by passing it, which
+costs that stream one idle read cycle. The ring space and descriptor of the
+oldest workgroup are freed at the edge after both streams have finished it,
+which is the edge of its last macro read, one workgroup per cycle in launch
+order. Up to three beats of a freed workgroup may still wait in the east
+registers of each stream. Their data has been read, and a new owner's first
+write reaches the macros several cycles after the space is allocated again.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - SDC name
+     - functional period
+     - scan shift period
+   * - core
+     - ``clk``
+     - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 30 ps for setup and 10 ps for hold in both modes. The modes
+are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``shift`` (both at 1).
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+``mwl_reset_sync`` in their own domains. Every other register has a synchronous
+reset, because the ASAP7 scan flops have no reset pin. In scan mode the reset
+synchronizers pass their reset port straight through. Every ready and valid
+output is ANDed after its flop with the asynchronously asserted reset of its
+domain, so no transfer completes at the first edge of a reset (D6). Every clock
+gate enable is ORed with the reset of its domain, so gated registers take the
+synchronous reset too (D5).
+
+Control crosses from ``pclk`` to ``clk`` by a toggle handshake that carries the
+whole control set, and status and counters cross back as a requested snapshot.
+Each domain's reset is synchronized into the other domain and resets that
+domain's end of both handshakes. After either reset ends, the APB side sends
+the whole control set again and reissues a pending snapshot request, and the
+core domain holds ``task_ready`` low and launches nothing until that transfer
+has arrived (D4). Every crossing is a listed scheme in the sign-off
+configuration.
+
+Clock gates sit on the write buffer entries, the bank write registers, the east
+output registers and the APB registers, with ``scan_en`` as test enable.
+
+Scan
+----
+
+There are 8 scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``pclk`` flops, so no chain crosses a domain and no lockup latch is needed.
+Flops are swapped to ``SDFH`` after the floorplan and stitched in placement
+order after global placement by the project's own OpenDB script. ``SDFH`` has
+only a QN output, so each chain inverts at every stage, and the scan shift
+simulation expects that.
+
+The plan's register list gives about 7,100 flops on ``clk``: 2,320 in write
+buffers, 1,296 in bank write registers, 1,408 of per-descriptor state, 948 in
+the east output registers and about 1,100 elsewhere. Split evenly, chains 0 to
+6 hold about 1,015 flops each, which takes about 10 us to shift at 100 MHz.
+Chain 7 holds about 220 ``pclk`` flops. These counts are estimates until the
+first synthesis.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 14,220 um2. At an average of 0.12 um2 per cell, 48,000 cells
+take about 5,800 um2, an estimate that the first synthesis replaces. At 48%
+utilization of macros and cells together, the core needs 20,020 / 0.48 =
+41,710 um2. Because the crossbar is wire-bound, the core is 1.2 times as tall
+as it is wide, which gives 186.4 x 223.7 um. The core is 186 um wide and 224 um
+tall (41,664 um2), with macros at 34% and cells at 14%, rounded to the site
+grid of 0.054 x 0.27 um. The outline is fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west band
+     - 0 to 44
+     - 0 to 224
+     - write port buffers, arbiters and data multiplexers, completion,
+       allocator, dispatcher, task intake
+   * - vertex field
+     - 44 to 147
+     - 44 to 224
+     - 16 vertex macros in two column pairs of four rows, bank write registers
+       and read multiplexers in the two channels
+   * - south strip
+     - 44 to 147
+     - 0 to 44
+     - task store pair facing a channel, descriptor table, primitive write
+       lanes and retirement control routed east
+   * - east band
+     - 147 to 186
+     - 0 to 224
+     - primitive banks as a facing pair, retirement read control, rebase, east
+       output registers
+
+Each column pair places the low macro of a bank in the west column (``MY``)
+and the high macro in the east column (``R0``), so both face a 14 um channel
+with their pins. Even banks lie in column pair A and odd banks in column pair
+B, with banks 2k and 2k+1 in row k. A raster beat then reads one row in both
+pairs, and each channel sends only 128 bits east. The four macro rows are 42 um
+tall with gaps of about 3 um. The gaps are routing channels on M2 and M4 and
+hold no cells. Every macro keeps a 2 um halo, and the hold buffering that the
+macro inputs need (about 55 ps after derate) is placed in the channels. The
+bank map gives every macro origin.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups, in order
+     - pins
+     - layers
+   * - west
+     - write and completion port p together, port 0 at the north end, then
+       task and launch at the south end beside the task store
+     - 1,484
+     - M4 and M6
+   * - east
+     - raster vertex centered, raster primitive beside the primitive banks
+     - 320
+     - M4 and M6
+   * - north
+     - APB, clocks, resets, scan
+     - 103
+     - M5
+
+On the west edge, each port group (142 write and 23 completion pins) takes
+about 16 um, and the task and launch group (164 pins) takes about the same. With
+the pins split evenly between M4 and M6 at three tracks apart (0.144 um on M4
+and 0.192 um on M6), the whole edge needs 742 x 0.192 = 142 um of its 224 um.
+The east and north edges use a small part of their length.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the standard cell rows, M5 straps (0.12 um
+at a 5.4 um pitch) everywhere, M6 straps (0.288 um at a 5.4 um pitch) in the
+west and east bands and the south strip, and M6 straps at a 21.6 um pitch over
+the vertex field. M7 straps (0.544 um, one VDD and one VSS every 10.8 um) are the
+block's supply pins. M8 and M9 stay free for the chip's grid. The macros
+connect through their M4 supply pins to the M5 straps above them.
+
+M6 crossing budget
+~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only
+layer that carries west-to-east wires across a macro column (D8). The 168 um
+of macro height give 2,625 M6 tracks at a 64 nm pitch. A bank write bus has 128
+data, 8 row and 1 enable wires (137), and each channel sends 128 read data bits
+east and takes about 11 read request wires from the east. The primitive write
+lanes and the retirement control run through the south strip and do not cross
+the field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro column
+     - write buses
+     - read data and requests
+     - other
+     - total
+   * - A west
+     - 1,096 (banks 0 to 7)
+     - 0
+     - about 10
+     - about 1,110
+   * - A east
+     - 548 (odd banks)
+     - 128 + 11
+     - about 10
+     - about 700
+   * - B west
+     - 548 (odd banks)
+     - 128 + 11
+     - about 10
+     - about 700
+   * - B east
+     - 0
+     - 256 + 22
+     - about 10
+     - about 290
+
+The worst column uses 42% of the raw tracks. The sparse field straps take
+about 96 tracks (12 per VDD and VSS pair), and the router's stock layer
+adjustment of 0.25 leaves (2,625 - 96) x 0.75 = 1,897 tracks, of which the worst
+column uses 59%. With the stock 5.4 um strap pitch over the field the figure
+would be 66%. A global route at the floorplan stage confirms the crossing
+before placement work goes on, and its congestion map is kept with the run
+records.
+
+IR budget
+~~~~~~~~~
+
+The static drop limit is 2.5% per rail at the slow corner, 15.75 mV at 0.63 V.
+It applies to the drop within the block below its M7 pins. The chip grid above
+them is budgeted at chip level (D10). The analysis feeds each net at the
+crossings of the M7 pins with the chip's M8 straps, at the strap pitch that the
+Vanth-MWL integration notes state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - count
+     - power each (mW)
+     - power (mW)
+     - current at 0.63 V (mA)
+   * - ``fakeram_256x64``
+     - 18
+     - 3
+     - 54
+     - 85.7
+   * - ``fakeram7_256x32``
+     - 4
+     - 3
+     - 12
+     - 19.0
+   * - ``fakeram7_64x28``
+     - 2
+     - 1
+     - 2
+     - 3.2
+   * - macros in all
+     - 24
+     -
+     - 68
+     - 107.9
+
+The macros alone draw 1.63 W/mm2 over the core, and 48 mW of it lies in the
+vertex field. The sign-off adds these figures to the macros' own Liberty power,
+so the analysis is conservative by that amount. The standard cells add their
+Liberty power at the activity of the sustained workload run. With 17 M7 strap
+pairs and the 20 um chip strap pitch, each net has 17 x 11 = 187 feed points,
+which carry about 0.58 mA each for the macros.
+
+Port timing budgets
+-------------------
+
+Each interface's external delay applies to its ports in both directions. What
+is left of the period, after the external delay and 30 ps of setup
+uncertainty, is the budget inside the block. For an input it runs from the pin
+to the capturing flop's setup, and for an output from the clock at the source
+of the launching flop's clock tree to the pin, so clock insertion delay counts
+against output budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - period (ps)
+     - external delay (ps)
+     - budget inside (ps)
+   * - ``wr_``, ``cpl_``
+     - 1,250
+     - 600
+     - 620
+   * - ``task_``
+     - 1,250
+     - 500
+     - 720
+   * - ``launch_``
+     - 1,250
+     - 560
+     - 660
+   * - ``ras_``
+     - 1,250
+     - 440
+     - 780
+   * - APB
+     - 10,000
+     - 4,000
+     - 5,970
+   * - every port in scan shift
+     - 10,000
+     - 4,000
+     - 5,970
+
+Every port is driven by a flop, or feeds one through no more logic than its
+budget leaves room for. The raster readies have the most logic behind them,
+because each steers its stream's read request. Minimum delays are 0, so each input path
+must be longer than the capturing flop's clock insertion delay plus 10 ps, and
+the flow meets this with hold buffering at the port registers. Inputs are
+driven by ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
+
+Model checking
+--------------
+
+The message protocol and the write, completion and retirement pipeline are
+checked with Rumur. ``make -C model`` builds and runs them, outside CI, with
+three threads. Each configuration in the first table must pass, and each
+variant in the second table must give a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time (s)
+   * - protocol
+     - two cores on one port, one slot each, 3 descriptors, vertex ring of 3,
+       primitive ring of 2 rows of 2, with liveness
+     - 3,374,496
+     - 31
+   * - pipeline
+     - 2 ports, 3 cores (two on port 0), 2 banks, 2 workgroups, buffer of 2,
+       east entries of 3, with both bounds
+     - 1,186,986
+     - 46
+   * - pipeline, liveness
+     - as above without rewrites and bounds, with liveness
+     - 104,192
+     - 19
+   * - pipeline, three workgroups
+     - as above with 3 workgroups, without rewrites, empty workgroups, row
+       writes, bounds and liveness
+     - 1,798,413
+     - 85
+
+The protocol model has the block, two cores on one write port and raster as
+separate processes that exchange launch, write, completion and beat messages
+through channels of one or two entries. A message that its receiver does not
+expect in its state is an error. It checks that a descriptor, a slot and every
+ring word have one owner, that raster receives each workgroup's vertices and primitives in
+launch order with correct positions, rebase and last flags, that no workgroup
+is marked done or freed before its writes have reached the ring, that a core
+reset leaves nothing behind, and that from every state all workgroups can
+retire. It frees a workgroup when raster has taken its last beats, later than
+the design does. A beat carries its data once it has been read, so the earlier
+free cannot change what raster receives, and the pipeline model checks the
+design's own rule. The protocol model leaves out the task intake, the control
+crossing, the error handling, and primitives with more than one index.
+
+The pipeline model takes one rule per clock edge with the inputs of the cycle.
+It has the port buffers, bank write registers with raster read priority and
+round-robin arbiters, the holding registers with registered ``wr_ready`` and
+``cpl_ready``, the done bits, the read request, macro and east registers, and
+freeing at the last read. It checks that raster never reads a word before its
+last write has reached the macro (D1), that no write reaches space that its
+workgroup no longer owns, that nothing overflows, that words are read in order
+with correct last flags, that the done bit follows a completion within 5 edges,
+and that the first beat follows the completion by at most 5 edges in the
+uncontended case. The two banks stand for both rings. A word write asks for one
+bank and a row write for both lanes, as a quad-row write does. Each workgroup
+owns one row and is read one word per cycle. A launch takes effect between two
+edges, so a new owner can write sooner after a free than the design allows. The
+descriptor table port, the launch path, the separate primitive stream, the
+one-per-cycle done bus and the coupling of ``cpl_ready`` to buffer room are
+left out. The three-workgroup run is cut down to finish within five minutes.
+It leaves out words written twice, empty workgroups, row writes, the two bounds
+and the liveness check, which the two-workgroup runs cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - result
+   * - buffer only
+     - done bit waits only for the port buffer
+     - raster reads a stale word with three workgroups on one bank
+   * - writes while held
+     - ``wr_ready`` stays high while a completion is held
+     - the completion waits for the partner core's writes (D2)
+   * - retire in 4
+     - latency bound 4 edges
+     - fails, so 5 edges is exact
+   * - hold in 3
+     - done bound 4 edges after the completion edge
+     - fails, so 5 edges is the model's worst case
+   * - bank order
+     - writes of one port must reach all banks in order
+     - fails, so order holds only within a bank
+   * - cores keep work
+     - cores keep running through a core reset
+     - a launch reaches a core that is still busy (D7)
+   * - done early
+     - done bit ignores the port buffer
+     - a write lands after its workgroup was marked done
+
+The checks found no fault in the plan as written. In the pipeline model a freed
+workgroup's space is allocated and written again while its beats still wait in
+the east registers, and no stale or overwritten word was read. The buffer-only
+variant
+shows that the bank write registers must count in the done rule even when the
+completion does not share a cycle with a write, because the vertex stream can
+read one bank pair on several consecutive edges. The bank order variant showed
+that writes of one port can reach different banks out of order, so only writes
+to one word are ordered. Each counterexample is a testbench scenario.
+
+The writer had to decide the following points, which this document now states.
+
+- The done condition is evaluated on the state before the edge, so the write
+  taken at the completion's own edge counts.
+- Only the head of a port buffer asks for a bank, and a bank write register
+  takes a new word at the edge it writes its macro.
+- The read request counts the beat that raster takes at the same edge as room.
+- A workgroup's space and descriptor are freed at the edge of its last macro
+  read on the later stream, one workgroup per cycle in launch order, so beats
+  of a freed workgroup may still be in the east registers.
+- A workgroup with no beat on a stream costs that stream one idle cycle and
+  is passed in order. A first draft of the model made the next workgroup's
+  beats wait until the empty one was freed, and the order check caught it.
+- A core raises ``cpl_valid`` no earlier than the cycle of its last write
+  handshake.
+- The rule that the vertex stream runs at most one workgroup ahead applies to
+  the read pointers, so the east registers may still hold beats of an earlier
+  workgroup. The primitive stream never reads ahead of the vertex stream.
