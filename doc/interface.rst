@@ -247,8 +247,10 @@ conflict, port p takes one write every cycle. A write accepted at edge 0 is in
 the port buffer after that edge, is granted its bank and loaded into the bank
 write register at edge 1 at the earliest, and is written into the macro at edge
 2 at the earliest. Raster reads take priority, so a write waits in its bank
-write register while raster reads that bank. Writes from one port reach the
-macros in the order they were accepted.
+write register while raster reads that bank. Two writes from one port to the
+same word reach the macro in the order they were accepted, so the later value is
+the one read. Writes from one port to different banks can reach their macros in
+either order.
 
 Launch
 ------
@@ -302,7 +304,8 @@ index and the vertex and primitive counts that it wrote. The workgroup's
 vertices are ring positions ``base`` to ``base + vcount - 1`` and its
 primitives are entries ``pbase`` to ``pbase + pcount - 1``, all modulo the ring
 size. A completion may share its cycle with the workgroup's last write on the
-same port, and that write then counts as earlier.
+same port, and that write then counts as earlier. A core must not raise
+``cpl_valid`` before the cycle in which it offers its last write.
 
 Each completion port has a one-entry holding register. ``cpl_ready[p]`` is
 registered and is high while the holding register is free and the port's write
@@ -338,7 +341,8 @@ Timing figures
      - bound
    * - retirement latency
      - edges from the completion handshake of the oldest workgroup, with all of
-       its writes already in the macros, to the handshake of its first vertex
+       its writes already in the macros and no other write of its port still in
+       the block, to the handshake of its first vertex
        beat, with ``ras_vtx_ready`` high and no other workgroup streaming
      - at most 5
    * - drain
@@ -355,7 +359,8 @@ Timing figures
      - 1
 
 Both raster streams carry one beat per cycle while the next workgroup is done,
-with no idle cycle between workgroups of eight beats or more. Each retirement
+with no idle cycle between workgroups of eight beats or more. A workgroup with
+no beat on a stream may add one idle cycle to that stream. Each retirement
 needs one read of the single-port descriptor table, so workgroups of one beat
 retire at most one every two cycles.
 
@@ -435,7 +440,8 @@ offset   name             access  reset       description
 0x00C    SLOT_LIMIT       RW      0x00000004  bits 2:0, slots per core; 0 stops launches,
                                               values above 4 act as 4
 0x010    ERROR            RO      0x00000000  bits 3:0, sticky error flags (snapshot)
-0x014    ERROR_CLEAR      WO      0x00000000  writing 1 to a bit clears that error flag
+0x014    ERROR_CLEAR      WO      0x00000000  writing 1 to a bit clears that error flag;
+                                              reads 0
 0x018    SNAPSHOT         RW      0x00000000  write bit 0 = 1 to request a snapshot; bit 0
                                               reads 1 while the request is pending
 0x01C    STATUS           RO      0x00000000  bit 0 idle, bit 1 control received,
@@ -449,7 +455,9 @@ offset   name             access  reset       description
 A write to CTRL, CORE_ENABLE, SLOT_LIMIT or ERROR_CLEAR starts a control
 transfer, which carries the whole control set to the core domain by a toggle
 handshake. A write made while a transfer is in flight is sent when it ends, so
-the core domain always ends with the latest values. A control write takes
+the core domain always ends with the latest values. ERROR_CLEAR bits
+written while a transfer is in flight are added to the next transfer, and are
+carried by one transfer only. A control write takes
 effect in the core domain within 4 ``pclk`` and 6 ``clk`` cycles after its
 APB access completes.
 
