@@ -1,0 +1,59 @@
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            capture_output=True, text=True, timeout=600, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_withdrawn_macro_instance_fails():
+    code, output = run("check_no_256x128.py", CASES / "split_macro.v", CASES / "withdrawn_macro.v")
+    assert code == 1
+    assert "withdrawn_macro.v:9: instance fakeram_256x128" in output
+
+
+def test_split_macro_passes():
+    code, output = run("check_no_256x128.py", CASES / "split_macro.v")
+    assert code == 0, output
+
+
+def test_withdrawn_macro_in_library_fails(tmp_path):
+    library = tmp_path / "lib"
+    library.mkdir()
+    (library / "macros.lib").write_text("library (run_time) {\n  cell (fakeram_256x128) {\n  }\n}\n")
+    code, output = run("check_no_256x128.py", library)
+    assert code == 1
+    assert "Liberty cell fakeram_256x128" in output
+
+
+@pytest.mark.parametrize("script", ["check_no_256x128.py", "slvt_share.py"])
+def test_unreadable_netlist_fails(script):
+    code, output = run(script, CASES / "not_a_netlist.v")
+    assert code == 1
+    assert "could not be judged" in output
+
+
+@pytest.mark.parametrize("script", ["check_no_256x128.py", "slvt_share.py", "check_floorplan.py"])
+def test_missing_input_fails(script, tmp_path):
+    code, output = run(script, tmp_path / "missing.odb")
+    assert code == 1
+    assert "could not be judged" in output
+
+
+def test_slvt_share_above_limit_fails():
+    code, output = run("slvt_share.py", CASES / "slvt_heavy.v")
+    assert code == 1
+    assert "FIGURE slvt_share_pct 50.00" in output
+
+
+def test_slvt_share_below_limit_passes():
+    code, output = run("slvt_share.py", CASES / "slvt_heavy.v", "--max-percent", "50")
+    assert code == 0, output
