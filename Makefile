@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/config.mk
+
+FLOW_DIR := flow
+BUILD := build/$(DESIGN)
+LIB_DIR := $(BUILD)/lib
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+ODB_PYTHON := openroad -no_splash -exit -threads $(NUM_THREADS) -python
+
+export FLOW_DIR LIB_DIR PLATFORM_DIR DESIGN NUM_THREADS
+export REPORTS_DIR := $(REPORTS)
+
+.PHONY: all setup synth floorplan pdn scan place groute ci-flow model clean-flow FORCE
+all: groute
+
+setup: $(LIB_DIR)/done
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/placed.odb
+groute: $(BUILD)/groute.odb
+
+# the flow through global placement and scan stitching, with its checks
+ci-flow: $(BUILD)/stitched.odb
+
+model:
+	$(MAKE) -C model
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(BUILD)/synth.v $(STAMPS) $(LOGS) $(REPORTS)
+
+# a stage runs again when the content of its inputs or settings changes, not their dates
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run a stage with its log, and keep its run time
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@start=$$(date +%s); \
+	{ $(2); } 2>&1 | tee $(LOGS)/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/runtime_$(1).txt
+endef
+
+SETUP_SETTINGS := $(CELL_FLAVOURS) $(CORNERS) $(MACROS) $(WITHDRAWN_MACROS) $(PLATFORM_DIR)
+$(eval $(call stamp,setup,$(FLOW_DIR)/setup_lib.py,$(SETUP_SETTINGS)))
+$(LIB_DIR)/done: $(STAMPS)/setup.sum
+	$(call run,setup,python3 $(FLOW_DIR)/setup_lib.py --platform $(PLATFORM_DIR) --out $(LIB_DIR) \
+	  --flavours $(CELL_FLAVOURS) --corners $(CORNERS) --macros $(MACROS) --withdrawn $(WITHDRAWN_MACROS))
+	touch $@
+
+SYNTH_SETTINGS := $(SYNTH_CORNER) $(SYNTH_FLAVOUR) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)
+$(eval $(call stamp,synth,$(STAMPS)/setup.sum $(FLOW_DIR)/synth.tcl design.json $(RTL_FILES),$(SYNTH_SETTINGS)))
+$(BUILD)/synth.v: $(STAMPS)/synth.sum $(LIB_DIR)/done
+	$(call run,synth,RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" SYNTH_CORNER=$(SYNTH_CORNER) \
+	  SYNTH_FLAVOUR=$(SYNTH_FLAVOUR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  OUT_DIR=$(BUILD) yosys -c $(FLOW_DIR)/synth.tcl)
+
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(FACING_CHANNEL) \
+  $(RASTER_GAP) $(PIN_PITCH) $(TAP_DISTANCE)
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl \
+  place_macros.py place_pins.py taps.tcl),$(FLOORPLAN_SETTINGS)))
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/synth.v
+	$(call run,floorplan,STA_CORNERS=$(SYNTH_CORNER) NETLIST=$(BUILD)/synth.v SDC=$(FLOW_SDC) \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+	  OUTPUT_DB=$(BUILD)/floorplan_outline.odb $(OPENROAD) $(FLOW_DIR)/floorplan.tcl && \
+	  $(ODB_PYTHON) $(FLOW_DIR)/place_macros.py $(BUILD)/floorplan_outline.odb $(BUILD)/floorplan_macros.odb \
+	    --halo $(MACRO_HALO) --channel $(FACING_CHANNEL) --raster-gap $(RASTER_GAP) && \
+	  $(ODB_PYTHON) $(FLOW_DIR)/place_pins.py $(BUILD)/floorplan_macros.odb $(BUILD)/floorplan_pins.odb \
+	    --pitch $(PIN_PITCH) && \
+	  INPUT_DB=$(BUILD)/floorplan_pins.odb OUTPUT_DB=$@ TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO) \
+	    $(OPENROAD) $(FLOW_DIR)/taps.tcl)
+
+PDN_SETTINGS := $(PDN_M5_PITCH) $(PDN_M6_PITCH) $(PDN_M7_PITCH) $(MACRO_HALO)
+$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/pdn.tcl,$(PDN_SETTINGS)))
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sum $(BUILD)/floorplan.odb
+	$(call run,pdn,INPUT_DB=$(BUILD)/floorplan.odb OUTPUT_DB=$@ MACRO_HALO=$(MACRO_HALO) \
+	  PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_M6_PITCH=$(PDN_M6_PITCH) PDN_M7_PITCH=$(PDN_M7_PITCH) \
+	  $(OPENROAD) $(FLOW_DIR)/pdn.tcl)
+
+$(eval $(call stamp,scan,$(BUILD)/pdn.odb $(BUILD)/synchronizers.txt $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_swap.py,))
+$(BUILD)/scan.odb: $(STAMPS)/scan.sum $(BUILD)/pdn.odb
+	$(call run,scan,$(ODB_PYTHON) $(FLOW_DIR)/scan_swap.py $(BUILD)/pdn.odb $@ \
+	  --synchronizers $(BUILD)/synchronizers.txt --report $(REPORTS)/scan_swap.txt)
+
+PLACE_ENV = STA_CORNERS=$(PLACE_CORNER) SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
+GPLACE_SETTINGS := $(PLACE_CORNER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(CELL_PAD) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+$(eval $(call stamp,gplace,$(BUILD)/scan.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl,$(GPLACE_SETTINGS)))
+$(BUILD)/gplace.odb: $(STAMPS)/gplace.sum $(BUILD)/scan.odb
+	$(call run,gplace,$(PLACE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) \
+	  CELL_PAD=$(CELL_PAD) PLACE_DONT_USE="$(PLACE_DONT_USE)" \
+	  INPUT_DB=$(BUILD)/scan.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_global.tcl)
+
+$(eval $(call stamp,stitch,$(BUILD)/gplace.odb $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_stitch.py,$(SCAN_CORE_CHAINS)))
+$(BUILD)/stitched.odb: $(STAMPS)/stitch.sum $(BUILD)/gplace.odb
+	$(call run,stitch,$(ODB_PYTHON) $(FLOW_DIR)/scan_stitch.py $(BUILD)/gplace.odb $@ \
+	  --synchronizers $(BUILD)/synchronizers.txt --core-chains $(SCAN_CORE_CHAINS) \
+	  --chains-json $(BUILD)/scan_chains.json)
+
+PLACE_SETTINGS := $(PLACE_CORNER) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+$(eval $(call stamp,place,$(BUILD)/stitched.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_repair.tcl,$(PLACE_SETTINGS)))
+$(BUILD)/placed.odb: $(STAMPS)/place.sum $(BUILD)/stitched.odb
+	$(call run,place,$(PLACE_ENV) PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
+	  INPUT_DB=$(BUILD)/stitched.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
+
+GROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
+$(eval $(call stamp,groute,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl \
+  $(FLOW_DIR)/pictures.tcl,$(GROUTE_SETTINGS)))
+$(BUILD)/groute.odb: $(STAMPS)/groute.sum $(BUILD)/placed.odb
+	$(call run,groute,$(PLACE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl)

@@ -1,0 +1,154 @@
+import argparse
+import re
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("input")
+parser.add_argument("output")
+parser.add_argument("--halo", type=float, required=True)
+parser.add_argument("--channel", type=float, required=True)
+parser.add_argument("--raster-gap", type=float, required=True)
+args = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.input)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+core_x0, core_y0 = core.xMin() / dbu, core.yMin() / dbu
+core_x1, core_y1 = core.xMax() / dbu, core.yMax() / dbu
+
+# macro pins sit on the M4 tracks when the origin is on this pitch
+TRACK_PITCH = 0.048
+SITE_WIDTH = 0.054
+
+
+def find(master, path):
+    """The one instance of master whose path (without escapes) matches."""
+    found = [inst for inst in block.getInsts()
+             if inst.getMaster().getName() == master
+             and re.fullmatch(path, inst.getName().replace("\\", ""))]
+    if len(found) != 1:
+        raise SystemExit(f"expected one {master} at {path}, found {len(found)}")
+    return found[0]
+
+
+def size(inst):
+    master = inst.getMaster()
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+def snap(value, pitch):
+    return round(value / pitch) * pitch
+
+
+def place(inst, x, y, orient):
+    """Put the lower-left corner of inst at (x, y) um; orient R0 or MY."""
+    x = core_x0 + snap(x - core_x0, SITE_WIDTH)
+    y = snap(y, TRACK_PITCH)
+    inst.setOrient(orient)
+    inst.setLocation(int(round(x * dbu)), int(round(y * dbu)))
+    box = inst.getBBox()
+    inst.setLocation(2 * inst.getLocation()[0] - box.xMin(),
+                     2 * inst.getLocation()[1] - box.yMin())
+    inst.setPlacementStatus("FIRM")
+    margin = int(round(args.halo * dbu))
+    inst.setHalo(margin, margin, margin, margin, False)
+    return inst
+
+
+def facing_pair(west, east, x, y):
+    """Two macros with their pin edges facing across the channel."""
+    width = size(west)[0]
+    place(west, x, y, "MY")
+    place(east, x + width + args.channel, y, "R0")
+    return x + 2 * width + args.channel
+
+
+def channel(x0, y0, x1, y1):
+    """A routing channel: a placement blockage with the rows under it removed."""
+    box = [int(round(value * dbu)) for value in (x0, y0, x1, y1)]
+    odb.dbBlockage_create(block, *box)
+    for row in list(block.getRows()):
+        rect = row.getBBox()
+        if rect.yMax() <= box[1] or rect.yMin() >= box[3]:
+            continue
+        if rect.xMax() <= box[0] or rect.xMin() >= box[2]:
+            continue
+        site = row.getSite()
+        pitch = site.getWidth()
+        name, orient, spacing = row.getName(), row.getOrient(), row.getSpacing()
+        y = row.getOrigin()[1]
+        pieces = [(rect.xMin(), box[0]), (box[2], rect.xMax())]
+        odb.dbRow_destroy(row)
+        for number, (start, end) in enumerate(pieces):
+            start = rect.xMin() + -(-(start - rect.xMin()) // pitch) * pitch
+            sites = (end - start) // pitch
+            if sites > 0:
+                odb.dbRow_create(block, f"{name}_{number}", site, start, y,
+                                 orient, "HORIZONTAL", sites, spacing)
+
+
+vertex_width, vertex_height = size(find("fakeram_256x64", r"g_vertex\[0\]\.u_bank\.u_sram_lo\.u_macro"))
+prim_width, prim_height = size(find("fakeram7_256x32", r"g_prim\[0\]\.u_bank\.u_sram\.u_macro"))
+pair_width = 2 * vertex_width + args.channel
+prim_pair_width = 2 * prim_width + args.channel
+
+# east band: primitive banks flush with the south-east corner, banks 0 and 1 on top
+prim_x = core_x1 - prim_pair_width
+for row, (west, east) in enumerate([(2, 3), (0, 1)]):
+    y = core_y0 + row * prim_height
+    facing_pair(find("fakeram7_256x32", rf"g_prim\[{west}\]\.u_bank\.u_sram\.u_macro"),
+                find("fakeram7_256x32", rf"g_prim\[{east}\]\.u_bank\.u_sram\.u_macro"),
+                prim_x, y)
+
+# vertex field: banks 2r and 2r+1 side by side in row r, row 0 at the north
+field_x1 = prim_x - args.raster_gap
+field_x0 = field_x1 - 2 * pair_width
+south_height = vertex_height
+row_gap = (core_y1 - core_y0 - south_height - 4 * vertex_height) / 4
+if row_gap < 2 * args.halo + 1.0:
+    raise SystemExit(f"core too short for the macro field: row gap {row_gap:.2f} um")
+row_bottoms = []
+for row in range(4):
+    y = core_y1 - (row + 1) * vertex_height - row * row_gap
+    row_bottoms.append(y)
+    for column in range(2):
+        bank = 2 * row + column
+        facing_pair(find("fakeram_256x64", rf"g_vertex\[{bank}\]\.u_bank\.u_sram_lo\.u_macro"),
+                    find("fakeram_256x64", rf"g_vertex\[{bank}\]\.u_bank\.u_sram_hi\.u_macro"),
+                    field_x0 + column * pair_width, y)
+
+# south strip: task store pair below column pair 0, descriptor table below pair 1
+facing_pair(find("fakeram_256x64", r"u_task_intake\.u_store_even\.u_macro"),
+            find("fakeram_256x64", r"u_task_intake\.u_store_odd\.u_macro"),
+            field_x0, core_y0)
+table_lo = find("fakeram7_64x28", r"u_desc_table\.u_sram_lo\.u_macro")
+table_hi = find("fakeram7_64x28", r"u_desc_table\.u_sram_hi\.u_macro")
+table_height = size(table_lo)[1]
+table_x = field_x0 + pair_width + vertex_width
+table_y = core_y0 + (south_height - 2 * table_height - args.channel / 2) / 2
+place(table_lo, table_x, table_y, "R0")
+place(table_hi, table_x, table_y + table_height + args.channel / 2, "R0")
+
+# routing channels between macro rows stay free of cells
+field_top = [box.yMin() / dbu for box in
+             [find("fakeram_256x64", rf"g_vertex\[{2 * row}\]\.u_bank\.u_sram_lo\.u_macro").getBBox()
+              for row in range(4)]]
+field_bottom = [y / dbu for y in
+                [find("fakeram_256x64", rf"g_vertex\[{2 * row}\]\.u_bank\.u_sram_lo\.u_macro").getBBox().yMax()
+                 for row in range(4)]]
+for row in range(3):
+    channel(field_x0, field_bottom[row + 1], field_x0 + 2 * pair_width, field_top[row])
+store_top = find("fakeram_256x64", r"u_task_intake\.u_store_even\.u_macro").getBBox().yMax() / dbu
+channel(field_x0, store_top, field_x0 + pair_width, field_top[3])
+
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        print(f"{inst.getName():45s} {inst.getOrient():3s} "
+              f"({box.xMin() / dbu:8.3f}, {box.yMin() / dbu:8.3f}) ({box.xMax() / dbu:8.3f}, {box.yMax() / dbu:8.3f})")
+print(f"field x {field_x0:.3f} to {field_x1:.3f}, row gap {row_gap:.3f} um")
+
+odb.write_db(db, args.output)
