@@ -489,10 +489,10 @@ module vanth_mwl
   assign ras_vtx_valid = ras_vtx_valid_q & core_rst_n;
   assign ras_vtx_data = ras_vtx_data_q;
   assign ras_vtx_pos = ras_vtx_pos_q;
-  assign ras_vtx_last = ras_vtx_last_q;
+  assign ras_vtx_last = ras_vtx_last_q & ras_vtx_valid_q;
   assign ras_prim_valid = ras_prim_valid_q & core_rst_n;
   assign ras_prim_data = ras_prim_data_q;
-  assign ras_prim_last = ras_prim_last_q;
+  assign ras_prim_last = ras_prim_last_q & ras_prim_valid_q;
   assign prdata = prdata_q;
   assign pready = pready_q & apb_rst_n;
   assign pslverr = pslverr_q;
