@@ -116,8 +116,33 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sum $(BUILD)/stitched.odb
 
 GROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
 $(eval $(call stamp,groute,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl \
-  $(FLOW_DIR)/pictures.tcl,$(GROUTE_SETTINGS)))
+  $(FLOW_DIR)/pictures.tcl $(FLOW_DIR)/crossing_report.py,$(GROUTE_SETTINGS)))
 $(BUILD)/groute.odb: $(STAMPS)/groute.sum $(BUILD)/placed.odb
 	$(call run,groute,$(PLACE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl)
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
+	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
+
+# continuous integration: the steps and their summary are in scripts/ci.sh
+CI_OUT := build/ci
+.PHONY: ci ci-tests ci-function ci-netlist ci-floorplan ci-early
+ci:
+	NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
+
+ci-tests:
+	python3 -m pytest -q tests
+
+CI_SIGNOFF_CORES ?= 6
+
+ci-function:
+	signoff run signoff/vanth_mwl.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
+
+ci-netlist: $(BUILD)/synth.v
+	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(LIB_DIR)
+	python3 scripts/reset_x_sim.py $(BUILD)/synth.v --work $(CI_OUT)/reset_x_sim
+
+ci-floorplan: ci-flow
+	python3 scripts/check_floorplan.py $(BUILD)/stitched.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json
+
+ci-early: ci-flow
+	signoff run signoff/vanth_mwl.toml --early $(BUILD)/stitched.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
