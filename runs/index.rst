@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slacks are at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of
+setup uncertainty, with ideal clocks before the clock tree. Area is the
+standard-cell area that the flow reports after placement repair, with
+utilization of cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`p1`
+     - 5346521
+     - global route
+     - -909.3 placed, -964.9 global route
+     - -86,940 placed, -126,647 global route
+     - +10.7
+     - not recorded
+     - not routed
+     - 21,190 um2, 51%
+   * - :doc:`p2`
+     - f962c54
+     - global route
+     - +6.0 placed, -220.2 global route
+     - 0 placed, -35,573 global route
+     - +12.4
+     - 0
+     - not routed
+     - 21,685 um2, 51%
+
+The write-buffer sizing that preceded these runs is in :doc:`sizing`.
