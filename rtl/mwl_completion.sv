@@ -9,7 +9,6 @@ module mwl_completion
   input  logic [63:0]      cpl_pcount,
   output logic [7:0]       cpl_ready_q,
   output logic [7:0]       hold_next,
-  output logic [7:0]       holding,
   input  logic [7:0]       drained,
   input  logic [7:0]       port_room_next,
   input  logic             fire,
@@ -97,11 +96,12 @@ module mwl_completion
   end
 
   mwl_rr_arbiter #(.WIDTH(NUM_PORTS)) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (request),
-    .advance (1'b1),
-    .grant   (grant)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (request),
+    .urgent_next (8'd0),
+    .advance     (1'b1),
+    .grant       (grant)
   );
 
   always_comb begin
@@ -158,6 +158,5 @@ module mwl_completion
   end
 
   assign desc_error = |reject;
-  assign holding = hold_valid;
 
 endmodule

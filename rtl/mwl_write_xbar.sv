@@ -4,12 +4,11 @@ module mwl_write_xbar
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic [7:0]            head_valid,
-  input  logic [7:0]            head_prim,
+  input  logic [7:0][7:0]       vertex_request,
+  input  logic [7:0][3:0]       lane_request,
   input  logic [7:0][10:0]      head_addr,
   input  logic [7:0][127:0]     head_data,
-  input  logic [7:0][3:0]       lanes_taken,
-  input  logic [7:0]            urgent,
+  input  logic [7:0]            urgent_next,
   input  logic                  vertex_read,
   input  logic [1:0]            vertex_read_pair,
   input  logic                  prim_read,
@@ -32,7 +31,6 @@ module mwl_write_xbar
 
   // vertex word w goes to bank w mod 8, row w / 8
   for (genvar b = 0; b < NUM_VBANKS; b++) begin : g_bank
-    logic [7:0]   request_all;
     logic [7:0]   request;
     logic [7:0]   grant_raw;
     logic         read_busy;
@@ -48,33 +46,34 @@ module mwl_write_xbar
     logic [2:0]   source;
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
-      assign request_all[p] = head_valid[p] & !head_prim[p] & (head_addr[p][2:0] == 3'(b));
+      assign request[p] = vertex_request[p][b];
     end
 
-    // ports holding a completion go first, so a workgroup is not kept waiting by other traffic
-    assign request = (|(request_all & urgent)) ? (request_all & urgent) : request_all;
     assign read_busy = vertex_read & (vertex_read_pair == 2'(b / 2));
     assign can_load = !valid | !read_busy;
 
+    // ports holding a completion go first, so a workgroup is not kept waiting by other traffic
     mwl_rr_arbiter #(.WIDTH(NUM_PORTS)) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (request),
-      .advance (can_load),
-      .grant   (grant_raw)
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .request     (request),
+      .urgent_next (urgent_next),
+      .advance     (can_load),
+      .grant       (grant_raw)
     );
 
     assign bank_grant[b] = can_load ? grant_raw : 8'd0;
-    assign load = |bank_grant[b];
+    assign load = can_load & (|request);
 
+    // the selects use the grant before the read gating, since a blocked bank does not load
     always_comb begin
       data_mux = '0;
       row_mux = '0;
       source_mux = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        data_mux = data_mux | ({128{bank_grant[b][p]}} & head_data[p]);
-        row_mux = row_mux | ({8{bank_grant[b][p]}} & head_addr[p][10:3]);
-        source_mux = source_mux | ({3{bank_grant[b][p]}} & 3'(p));
+        data_mux = data_mux | ({128{grant_raw[p]}} & head_data[p]);
+        row_mux = row_mux | ({8{grant_raw[p]}} & head_addr[p][10:3]);
+        source_mux = source_mux | ({3{grant_raw[p]}} & 3'(p));
       end
     end
 
@@ -108,7 +107,6 @@ module mwl_write_xbar
 
   // primitive quad row r goes to row r of every lane bank
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
-    logic [7:0]  request_all;
     logic [7:0]  request;
     logic [7:0]  grant_raw;
     logic        read_busy;
@@ -124,33 +122,32 @@ module mwl_write_xbar
     logic [2:0]  source;
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
-      assign request_all[p] = head_valid[p] & head_prim[p] & !lanes_taken[p][k];
+      assign request[p] = lane_request[p][k];
     end
-
-    assign request = (|(request_all & urgent)) ? (request_all & urgent) : request_all;
 
     assign read_busy = prim_read & (prim_read_lane == 2'(k));
     assign can_load = !valid | !read_busy;
 
     mwl_rr_arbiter #(.WIDTH(NUM_PORTS)) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (request),
-      .advance (can_load),
-      .grant   (grant_raw)
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .request     (request),
+      .urgent_next (urgent_next),
+      .advance     (can_load),
+      .grant       (grant_raw)
     );
 
     assign lane_grant_by_lane[k] = can_load ? grant_raw : 8'd0;
-    assign load = |lane_grant_by_lane[k];
+    assign load = can_load & (|request);
 
     always_comb begin
       data_mux = '0;
       row_mux = '0;
       source_mux = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        data_mux = data_mux | ({32{lane_grant_by_lane[k][p]}} & head_data[p][32*k +: 32]);
-        row_mux = row_mux | ({8{lane_grant_by_lane[k][p]}} & head_addr[p][7:0]);
-        source_mux = source_mux | ({3{lane_grant_by_lane[k][p]}} & 3'(p));
+        data_mux = data_mux | ({32{grant_raw[p]}} & head_data[p][32*k +: 32]);
+        row_mux = row_mux | ({8{grant_raw[p]}} & head_addr[p][7:0]);
+        source_mux = source_mux | ({3{grant_raw[p]}} & 3'(p));
       end
     end
 

@@ -108,11 +108,10 @@ module vanth_mwl
 
   // write side
   logic [7:0]            wr_ready_q;
-  logic [7:0]            head_valid;
-  logic [7:0]            head_prim;
+  logic [7:0][7:0]       vertex_request;
+  logic [7:0][3:0]       lane_request;
   logic [7:0][10:0]      head_addr;
   logic [7:0][127:0]     head_data;
-  logic [7:0][3:0]       lanes_taken;
   logic [7:0]            port_empty;
   logic [7:0]            port_room_next;
   logic [7:0]            addr_error;
@@ -131,7 +130,6 @@ module vanth_mwl
   // completion and retirement
   logic [7:0]            cpl_ready_q;
   logic [7:0]            hold_next;
-  logic [7:0]            holding;
   logic [7:0]            drained;
   logic [63:0]           slot_release;
   logic [63:0]           done;
@@ -282,25 +280,24 @@ module vanth_mwl
   // write ports
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     mwl_write_port u_write_port (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .wr_valid     (wr_valid[p]),
-      .wr_prim      (wr_prim[p]),
-      .wr_addr      (wr_addr[11*p +: 11]),
-      .wr_data      (wr_data[128*p +: 128]),
-      .wr_ready_q   (wr_ready_q[p]),
-      .hold_next    (hold_next[p]),
-      .vertex_grant (vertex_grant[p]),
-      .lane_grant   (lane_grant[p]),
-      .head_valid   (head_valid[p]),
-      .head_prim    (head_prim[p]),
-      .head_addr    (head_addr[p]),
-      .head_data    (head_data[p]),
-      .lanes_taken  (lanes_taken[p]),
-      .empty        (port_empty[p]),
-      .room_next    (port_room_next[p]),
-      .addr_error   (addr_error[p])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .wr_valid       (wr_valid[p]),
+      .wr_prim        (wr_prim[p]),
+      .wr_addr        (wr_addr[11*p +: 11]),
+      .wr_data        (wr_data[128*p +: 128]),
+      .wr_ready_q     (wr_ready_q[p]),
+      .hold_next      (hold_next[p]),
+      .vertex_grant   (vertex_grant[p]),
+      .lane_grant     (lane_grant[p]),
+      .vertex_request (vertex_request[p]),
+      .lane_request   (lane_request[p]),
+      .head_addr      (head_addr[p]),
+      .head_data      (head_data[p]),
+      .empty          (port_empty[p]),
+      .room_next      (port_room_next[p]),
+      .addr_error     (addr_error[p])
     );
   end
 
@@ -308,12 +305,11 @@ module vanth_mwl
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .head_valid       (head_valid),
-    .head_prim        (head_prim),
+    .vertex_request   (vertex_request),
+    .lane_request     (lane_request),
     .head_addr        (head_addr),
     .head_data        (head_data),
-    .lanes_taken      (lanes_taken),
-    .urgent           (holding),
+    .urgent_next      (hold_next),
     .vertex_read      (vertex_read),
     .vertex_read_pair (vertex_read_pair),
     .prim_read        (prim_read),
@@ -366,7 +362,6 @@ module vanth_mwl
     .cpl_pcount     (cpl_pcount),
     .cpl_ready_q    (cpl_ready_q),
     .hold_next      (hold_next),
-    .holding        (holding),
     .drained        (drained),
     .port_room_next (port_room_next),
     .fire           (fire),
