@@ -37,5 +37,14 @@ utilization of cells and macros over the core.
      - 0
      - not routed
      - 21,685 um2, 51%
+   * - :doc:`p3`
+     - a95fb27
+     - global route
+     - +18.2 placed, -47.5 global route
+     - 0 placed, -5,634 global route
+     - +12.3
+     - 0
+     - not routed
+     - 22,108 um2, 51%
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

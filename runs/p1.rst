@@ -41,7 +41,7 @@ were also registered. The bench passed unchanged.
      - 0
    * - logic levels on the worst path
      - about 60
-     - 16
+     - 17 cells
 
 Not recorded for this run: the global-route overflow, whose log was replaced by
 the next run.
