@@ -17,7 +17,8 @@ ODB_PYTHON := openroad -no_splash -exit -threads $(NUM_THREADS) -python
 export FLOW_DIR LIB_DIR PLATFORM_DIR DESIGN NUM_THREADS
 export REPORTS_DIR := $(REPORTS)
 
-.PHONY: all setup synth floorplan pdn scan place groute ci-flow model clean-flow FORCE
+.DELETE_ON_ERROR:
+.PHONY: all setup synth floorplan pdn scan place groute cts route gds ci-flow model clean-flow FORCE
 all: groute
 
 setup: $(LIB_DIR)/done
@@ -27,6 +28,9 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.odb
 groute: $(BUILD)/groute.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # the flow through global placement and scan stitching, with its checks
 ci-flow: $(BUILD)/stitched.odb
@@ -35,11 +39,12 @@ model:
 	$(MAKE) -C model
 
 clean-flow:
-	rm -rf $(BUILD)/*.odb $(BUILD)/synth.v $(STAMPS) $(LOGS) $(REPORTS)
+	rm -rf $(BUILD)/*.odb $(BUILD)/final.* $(BUILD)/synth.v $(STAMPS) $(LOGS) $(REPORTS)
 
-# a stage runs again when the content of its inputs or settings changes, not their dates
+# a stage runs again when the content of its inputs or settings changes, not their dates;
+# the stages it reads are brought up to date first
 define stamp
-$(STAMPS)/$(1).sum: FORCE
+$(STAMPS)/$(1).sum: $(4) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -61,8 +66,8 @@ $(LIB_DIR)/done: $(STAMPS)/setup.sum
 	touch $@
 
 SYNTH_SETTINGS := $(SYNTH_CORNER) $(SYNTH_FLAVOUR) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)
-$(eval $(call stamp,synth,$(STAMPS)/setup.sum $(FLOW_DIR)/synth.tcl design.json $(RTL_FILES),$(SYNTH_SETTINGS)))
-$(BUILD)/synth.v: $(STAMPS)/synth.sum $(LIB_DIR)/done
+$(eval $(call stamp,synth,$(STAMPS)/setup.sum $(FLOW_DIR)/synth.tcl design.json $(RTL_FILES),$(SYNTH_SETTINGS),$(LIB_DIR)/done))
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
 	$(call run,synth,RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" SYNTH_CORNER=$(SYNTH_CORNER) \
 	  SYNTH_FLAVOUR=$(SYNTH_FLAVOUR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  OUT_DIR=$(BUILD) yosys -c $(FLOW_DIR)/synth.tcl)
@@ -70,8 +75,8 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sum $(LIB_DIR)/done
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(FACING_CHANNEL) \
   $(RASTER_GAP) $(PIN_PITCH) $(TAP_DISTANCE)
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl \
-  place_macros.py place_pins.py taps.tcl),$(FLOORPLAN_SETTINGS)))
-$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/synth.v
+  place_macros.py place_pins.py taps.tcl),$(FLOORPLAN_SETTINGS),$(BUILD)/synth.v))
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run,floorplan,STA_CORNERS=$(SYNTH_CORNER) NETLIST=$(BUILD)/synth.v SDC=$(FLOW_SDC) \
 	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
 	  OUTPUT_DB=$(BUILD)/floorplan_outline.odb $(OPENROAD) $(FLOW_DIR)/floorplan.tcl && \
@@ -83,45 +88,66 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum $(BUILD)/synth.v
 	    $(OPENROAD) $(FLOW_DIR)/taps.tcl)
 
 PDN_SETTINGS := $(PDN_M5_PITCH) $(PDN_M6_PITCH) $(PDN_M7_PITCH) $(MACRO_HALO)
-$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/pdn.tcl,$(PDN_SETTINGS)))
-$(BUILD)/pdn.odb: $(STAMPS)/pdn.sum $(BUILD)/floorplan.odb
+$(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/pdn.tcl,$(PDN_SETTINGS),$(BUILD)/floorplan.odb))
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sum
 	$(call run,pdn,INPUT_DB=$(BUILD)/floorplan.odb OUTPUT_DB=$@ MACRO_HALO=$(MACRO_HALO) \
 	  PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_M6_PITCH=$(PDN_M6_PITCH) PDN_M7_PITCH=$(PDN_M7_PITCH) \
 	  $(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
-$(eval $(call stamp,scan,$(BUILD)/pdn.odb $(BUILD)/synchronizers.txt $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_swap.py,))
-$(BUILD)/scan.odb: $(STAMPS)/scan.sum $(BUILD)/pdn.odb
+$(eval $(call stamp,scan,$(BUILD)/pdn.odb $(BUILD)/synchronizers.txt $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_swap.py,,$(BUILD)/pdn.odb))
+$(BUILD)/scan.odb: $(STAMPS)/scan.sum
 	$(call run,scan,$(ODB_PYTHON) $(FLOW_DIR)/scan_swap.py $(BUILD)/pdn.odb $@ \
 	  --synchronizers $(BUILD)/synchronizers.txt --report $(REPORTS)/scan_swap.txt)
 
 PLACE_ENV = STA_CORNERS=$(PLACE_CORNER) SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
 GPLACE_SETTINGS := $(PLACE_CORNER) $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(CELL_PAD) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
-$(eval $(call stamp,gplace,$(BUILD)/scan.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl,$(GPLACE_SETTINGS)))
-$(BUILD)/gplace.odb: $(STAMPS)/gplace.sum $(BUILD)/scan.odb
+$(eval $(call stamp,gplace,$(BUILD)/scan.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl,$(GPLACE_SETTINGS),$(BUILD)/scan.odb))
+$(BUILD)/gplace.odb: $(STAMPS)/gplace.sum
 	$(call run,gplace,$(PLACE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) \
 	  CELL_PAD=$(CELL_PAD) PLACE_DONT_USE="$(PLACE_DONT_USE)" \
 	  INPUT_DB=$(BUILD)/scan.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_global.tcl)
 
-$(eval $(call stamp,stitch,$(BUILD)/gplace.odb $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_stitch.py,$(SCAN_CORE_CHAINS)))
-$(BUILD)/stitched.odb: $(STAMPS)/stitch.sum $(BUILD)/gplace.odb
+$(eval $(call stamp,stitch,$(BUILD)/gplace.odb $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_stitch.py,$(SCAN_CORE_CHAINS),$(BUILD)/gplace.odb))
+$(BUILD)/stitched.odb: $(STAMPS)/stitch.sum
 	$(call run,stitch,$(ODB_PYTHON) $(FLOW_DIR)/scan_stitch.py $(BUILD)/gplace.odb $@ \
 	  --synchronizers $(BUILD)/synchronizers.txt --core-chains $(SCAN_CORE_CHAINS) \
 	  --chains-json $(BUILD)/scan_chains.json)
 
 PLACE_SETTINGS := $(PLACE_CORNER) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
-$(eval $(call stamp,place,$(BUILD)/stitched.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_repair.tcl,$(PLACE_SETTINGS)))
-$(BUILD)/placed.odb: $(STAMPS)/place.sum $(BUILD)/stitched.odb
+$(eval $(call stamp,place,$(BUILD)/stitched.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_repair.tcl,$(PLACE_SETTINGS),$(BUILD)/stitched.odb))
+$(BUILD)/placed.odb: $(STAMPS)/place.sum
 	$(call run,place,$(PLACE_ENV) PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 	  INPUT_DB=$(BUILD)/stitched.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
 
 GROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
 $(eval $(call stamp,groute,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl \
-  $(FLOW_DIR)/pictures.tcl $(FLOW_DIR)/crossing_report.py,$(GROUTE_SETTINGS)))
-$(BUILD)/groute.odb: $(STAMPS)/groute.sum $(BUILD)/placed.odb
+  $(FLOW_DIR)/pictures.tcl $(FLOW_DIR)/crossing_report.py,$(GROUTE_SETTINGS),$(BUILD)/placed.odb))
+$(BUILD)/groute.odb: $(STAMPS)/groute.sum
 	$(call run,groute,$(PLACE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
 	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
+
+CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
+$(BUILD)/cts.odb: $(STAMPS)/cts.sum
+	$(call run,cts,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  PLACE_DONT_USE="$(PLACE_DONT_USE)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+	  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+ROUTE_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
+$(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl,$(ROUTE_SETTINGS),$(BUILD)/cts.odb))
+$(BUILD)/final.odb: $(STAMPS)/route.sum
+	$(call run,route,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+$(eval $(call stamp,gds,$(BUILD)/final.odb $(FLOW_DIR)/gds.py,,$(BUILD)/final.odb))
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	$(call run,gds,$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(BUILD)/final.def $@ \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(abspath $(LIB_DIR)/tech.lef $(wildcard $(LIB_DIR)/lef/*.lef)) \
+	  --gds $(wildcard $(LIB_DIR)/gds/*.gds))
 
 # continuous integration: the steps and their summary are in scripts/ci.sh
 CI_OUT := build/ci

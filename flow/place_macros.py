@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 
 import odb
@@ -39,14 +40,15 @@ def size(inst):
     return master.getWidth() / dbu, master.getHeight() / dbu
 
 
-def snap(value, pitch):
-    return round(value / pitch) * pitch
+def snap(value, pitch, up):
+    steps = value / pitch
+    return (math.ceil(steps - 1e-6) if up else math.floor(steps + 1e-6)) * pitch
 
 
-def place(inst, x, y, orient):
-    """Put the lower-left corner of inst at (x, y) um; orient R0 or MY."""
-    x = core_x0 + snap(x - core_x0, SITE_WIDTH)
-    y = snap(y, TRACK_PITCH)
+def place(inst, x, y, orient, right_of=True):
+    """Put the lower-left corner of inst at (x, y) um, snapped away from its neighbour."""
+    x = core_x0 + snap(x - core_x0, SITE_WIDTH, right_of)
+    y = snap(y, TRACK_PITCH, False)
     inst.setOrient(orient)
     inst.setLocation(int(round(x * dbu)), int(round(y * dbu)))
     box = inst.getBBox()
@@ -58,12 +60,20 @@ def place(inst, x, y, orient):
     return inst
 
 
-def facing_pair(west, east, x, y):
-    """Two macros with their pin edges facing across the channel."""
+def right_edge(inst):
+    return inst.getBBox().xMax() / dbu
+
+
+def facing_pair(west, east, x, y, from_east=False):
+    """Two macros with their pin edges facing across the channel, x at the west or the east end."""
     width = size(west)[0]
-    place(west, x, y, "MY")
-    place(east, x + width + args.channel, y, "R0")
-    return x + 2 * width + args.channel
+    if from_east:
+        place(east, x - width, y, "R0", right_of=False)
+        place(west, east.getBBox().xMin() / dbu - args.channel - width, y, "MY", right_of=False)
+    else:
+        place(west, x, y, "MY")
+        place(east, right_edge(west) + args.channel, y, "R0")
+    return right_edge(east)
 
 
 def channel(x0, y0, x1, y1):
@@ -101,7 +111,7 @@ for row, (west, east) in enumerate([(2, 3), (0, 1)]):
     y = core_y0 + row * prim_height
     facing_pair(find("fakeram7_256x32", rf"g_prim\[{west}\]\.u_bank\.u_sram\.u_macro"),
                 find("fakeram7_256x32", rf"g_prim\[{east}\]\.u_bank\.u_sram\.u_macro"),
-                prim_x, y)
+                core_x1, y, from_east=True)
 
 # vertex field: banks 2r and 2r+1 side by side in row r, row 0 at the north
 field_x1 = prim_x - args.raster_gap
@@ -110,15 +120,14 @@ south_height = vertex_height
 row_gap = (core_y1 - core_y0 - south_height - 4 * vertex_height) / 4
 if row_gap < 2 * args.halo + 1.0:
     raise SystemExit(f"core too short for the macro field: row gap {row_gap:.2f} um")
-row_bottoms = []
 for row in range(4):
     y = core_y1 - (row + 1) * vertex_height - row * row_gap
-    row_bottoms.append(y)
+    x = field_x0
     for column in range(2):
         bank = 2 * row + column
-        facing_pair(find("fakeram_256x64", rf"g_vertex\[{bank}\]\.u_bank\.u_sram_lo\.u_macro"),
-                    find("fakeram_256x64", rf"g_vertex\[{bank}\]\.u_bank\.u_sram_hi\.u_macro"),
-                    field_x0 + column * pair_width, y)
+        x = facing_pair(find("fakeram_256x64", rf"g_vertex\[{bank}\]\.u_bank\.u_sram_lo\.u_macro"),
+                        find("fakeram_256x64", rf"g_vertex\[{bank}\]\.u_bank\.u_sram_hi\.u_macro"),
+                        x, y)
 
 # south strip: task store pair below column pair 0, descriptor table below pair 1
 facing_pair(find("fakeram_256x64", r"u_task_intake\.u_store_even\.u_macro"),
@@ -128,21 +137,21 @@ table_lo = find("fakeram7_64x28", r"u_desc_table\.u_sram_lo\.u_macro")
 table_hi = find("fakeram7_64x28", r"u_desc_table\.u_sram_hi\.u_macro")
 table_height = size(table_lo)[1]
 table_x = field_x0 + pair_width + vertex_width
-table_y = core_y0 + (south_height - 2 * table_height - args.channel / 2) / 2
+table_y = core_y0 + (south_height - 3 * table_height) / 2
 place(table_lo, table_x, table_y, "R0")
-place(table_hi, table_x, table_y + table_height + args.channel / 2, "R0")
+place(table_hi, table_x, table_y + 2 * table_height, "R0")
 
 # routing channels between macro rows stay free of cells
-field_top = [box.yMin() / dbu for box in
-             [find("fakeram_256x64", rf"g_vertex\[{2 * row}\]\.u_bank\.u_sram_lo\.u_macro").getBBox()
-              for row in range(4)]]
-field_bottom = [y / dbu for y in
-                [find("fakeram_256x64", rf"g_vertex\[{2 * row}\]\.u_bank\.u_sram_lo\.u_macro").getBBox().yMax()
-                 for row in range(4)]]
+rows = [[find("fakeram_256x64", rf"g_vertex\[{2 * row + column}\]\.u_bank\.u_sram_{half}\.u_macro").getBBox()
+         for column in range(2) for half in ("lo", "hi")] for row in range(4)]
+west = min(box.xMin() for row in rows for box in row) / dbu
+east = max(box.xMax() for row in rows for box in row) / dbu
+row_bottom = [row[0].yMin() / dbu for row in rows]
+row_top = [row[0].yMax() / dbu for row in rows]
 for row in range(3):
-    channel(field_x0, field_bottom[row + 1], field_x0 + 2 * pair_width, field_top[row])
-store_top = find("fakeram_256x64", r"u_task_intake\.u_store_even\.u_macro").getBBox().yMax() / dbu
-channel(field_x0, store_top, field_x0 + pair_width, field_top[3])
+    channel(west, row_top[row + 1], east, row_bottom[row])
+store = find("fakeram_256x64", r"u_task_intake\.u_store_odd\.u_macro").getBBox()
+channel(west, store.yMax() / dbu, store.xMax() / dbu, row_bottom[3])
 
 for inst in block.getInsts():
     if inst.getMaster().isBlock():

@@ -28,7 +28,6 @@ check_placement -verbose
 
 # results
 estimate_parasitics -placement
-report_design_area
 tee -file $reports/place_timing.txt {report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1}
 tee -file $reports/place_hold.txt {report_checks -path_delay min -group_path_count 5 -digits 1}
 tee -file $reports/place_summary.txt {report_worst_slack -max -digits 1}
@@ -36,5 +35,6 @@ tee -append -file $reports/place_summary.txt {report_tns -digits 1}
 tee -append -file $reports/place_summary.txt {report_worst_slack -min -digits 1}
 tee -append -file $reports/place_summary.txt {report_check_types -max_slew -max_capacitance -max_fanout}
 tee -append -file $reports/place_summary.txt {report_design_area}
+tee -file $reports/place_cells.txt {report_cell_usage -verbose}
 
 write_db $::env(OUTPUT_DB)
