@@ -11,25 +11,26 @@ logical 256x128 bank is two of them side by side), two 256x64 for the task
 store, four 256x32 for the primitive ring and two 64x28 for the descriptor
 table. The withdrawn 256x128 macro is in no library or netlist of the project.
 
-![Placed layout of run p2](runs/p2/layout.png)
+![Placed layout of run p3](runs/p3/layout.png)
 
 ## Targets and results
 
-The figures come from commit f962c54 (run p2 in `runs/`) and the bench on the
+The figures come from commit a95fb27 (run p3 in `runs/`) and the bench on the
 RTL of that commit. Slacks are at the slow corner with ideal clocks, since no
 clock tree has been built yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, placed | 1.25 ns, WNS >= 0 | +6.0 ps, TNS 0 | p2 placement |
-| core clock at SS, global route | 1.25 ns, WNS >= 0 | -220.2 ps, TNS -35.6 ns | p2 global route (open) |
-| hold at SS, placed | >= 0 | +12.4 ps | p2 placement |
-| global-route overflow | 0 | 0 | p2 |
-| size | about 48,000 cells | 45,021 synthesized, 46,903 placed | p2 |
-| macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28, no 256x128 | p2, `scripts/check_no_256x128.py` |
-| starting utilization | 48% | 48.0% at floorplan, 50.2% placed | p2 |
-| outline | about 1.2 times as tall as wide | core 188.6 x 226.5 um (1.20) | p2 |
-| SLVT share | at most 28% of cells | 0.0% (1 cell) | p2, `scripts/slvt_share.py` |
+| core clock at SS, placed | 1.25 ns, WNS >= 0 | +18.2 ps, TNS 0 | p3 placement |
+| core clock at SS, global route | 1.25 ns, WNS >= 0 | -47.5 ps, TNS -5.6 ns | p3 global route (open) |
+| hold at SS, placed | >= 0 | +12.3 ps | p3 placement |
+| global-route overflow | 0 | 0 | p3 |
+| M6 crossing of a macro column (D8) | within the plan's 80% | 74% in the busiest column | p3 |
+| size | about 48,000 cells | 50,444 synthesized, 51,078 placed | p3 |
+| macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28, no 256x128 | p3, `scripts/check_no_256x128.py` |
+| starting utilization | 48% | 48.0% at floorplan, 50.1% placed | p3 |
+| outline | about 1.2 times as tall as wide | core 190.7 x 229.0 um (1.20) | p3 |
+| SLVT share | at most 28% of cells | 0.0% | p3, `scripts/slvt_share.py` |
 | drain of 64 vertices and 126 primitives | 126 cycles | 126 | bench, test=workload |
 | retirement latency | 5 cycles | 5 | bench, test=latency |
 | vertex capacity | 32,768 bytes | 32,768 | bench, test=capacity |
@@ -54,9 +55,9 @@ Closed:
 
 Open:
 
-- The write crossbar misses by 220 ps once global-route parasitics are used.
-  The RTL change that registers each port buffer's head and bank requests is
-  the next step (`runs/p2.rst`).
+- Timing after global route misses by 47.5 ps, on the completion unit's
+  per-descriptor count writes (`runs/p3.rst`). Registering the decoded
+  descriptor select of the done-write port is the next RTL step.
 - Clock tree, detailed routing, GDS and a full `signoff run`; the block is not
   signed off. No `runs/signoff.csv` exists yet.
 - Coverage and mutants are run in CI; their figures stand in the CI log.
