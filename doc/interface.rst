@@ -341,8 +341,9 @@ Timing figures
      - bound
    * - retirement latency
      - edges from the completion handshake of the oldest workgroup, with all of
-       its writes already in the macros and no other write of its port still in
-       the block, to the handshake of its first vertex
+       its writes already in the macros, no other write of its port still in
+       the block and no other completion waiting, to the handshake of its first
+       vertex
        beat, with ``ras_vtx_ready`` high and no other workgroup streaming
      - at most 5
    * - drain
@@ -488,7 +489,7 @@ four-phase exchange of down and echo flags, so that no stale toggle is taken for
 a transfer.
 
 An APB reset alone returns the APB registers to their reset values and cancels
-a pending snapshot. Workgroups in flight carry on, but no new workgroup is
+a pending snapshot. The error flags and counters in the core domain are kept. Workgroups in flight carry on, but no new workgroup is
 launched and ``task_ready`` stays low until the control set has been sent again.
 
 After either reset ends, the APB domain sends the whole control set, and

@@ -38,6 +38,7 @@ module vanth_mwl_tb;
   localparam int ORDER_ASCENDING = 1;
   localparam int ORDER_ROTATE = 2;
   localparam int ORDER_FIRST_LAST = 3;
+  localparam int ORDER_BANK_FIRST = 4;
 
   // ports
   logic clk = 1'b0;
@@ -319,6 +320,7 @@ module vanth_mwl_tb;
   logic [5:0] inject_desc [8];
   logic [6:0] inject_vcount [8];
   logic [7:0] inject_pcount [8];
+  bit idle_bad_rows;
   bit task_busy;
   logic [63:0] task_held;
   logic [63:0] task_queue [$];
@@ -336,6 +338,7 @@ module vanth_mwl_tb;
   int cpl_max;
   bit full_counts;
   int order_mode;
+  int order_bank;
   int rewrite_percent;
   int wraddr_error_percent;
   int cpl_with_last_percent;
@@ -400,6 +403,7 @@ module vanth_mwl_tb;
   real apb_done_time;
   bit snapshot_may_wait;
   real reset_release_time;
+  bit reset_fell;
   bit raster_waiting_at_reset;
   bit transfer_open_at_reset;
   int last_wait_count;
@@ -530,6 +534,7 @@ module vanth_mwl_tb;
     cpl_max = 0;
     full_counts = 1'b1;
     order_mode = ORDER_SHUFFLE;
+    order_bank = 0;
     rewrite_percent = 0;
     wraddr_error_percent = 0;
     cpl_with_last_percent = 0;
@@ -539,6 +544,7 @@ module vanth_mwl_tb;
     cpl_gap = 0;
     cpl_hold_all = 1'b0;
     write_hold_all = 1'b0;
+    idle_bad_rows = 1'b0;
     pick_random = 1'b0;
     latency_max = 0;
     latency_count = 0;
@@ -1090,12 +1096,17 @@ module vanth_mwl_tb;
     end
   endfunction
 
+  // a reset pulse between two edges still acts at the next edge
+  always @(negedge rst_n)
+    reset_fell = 1'b1;
+
   // core clock monitor
   always @(posedge clk) begin : monitor
     cycle = cycle + 1;
     for (int p = 0; p < 8; p++)
       edge_write[p] = 1'b0;
-    if (!rst_n) begin
+    if (!rst_n || reset_fell) begin
+      reset_fell = 1'b0;
       if (cycle > 3)
         check_quiet("at an edge inside the core reset");
       if (!core_in_reset) begin
@@ -1114,8 +1125,13 @@ module vanth_mwl_tb;
       end
       core_in_reset = 1'b0;
       core_release_edges = core_release_edges + 1;
-      if (core_release_edges <= 2 && cycle > 3)
+      // scan mode bypasses the synchronizer, so the ports open two edges early
+      if (scan_mode && core_release_edges == 2) begin
+        if (wr_ready != 8'hFF || cpl_ready != 8'hFF)
+          fail($sformatf("wr_ready %b and cpl_ready %b at the second edge after a reset in scan mode", wr_ready, cpl_ready));
+      end else if (core_release_edges <= 2 && cycle > 3) begin
         check_quiet("while the core reset is released");
+      end
 
       // valid hold checks
       if (hold_armed && core_release_edges > 3) begin
@@ -1218,6 +1234,9 @@ module vanth_mwl_tb;
     logic [10:0] swap_addr;
     bit swap_prim;
     logic [127:0] swap_data;
+    logic [10:0] sorted_addr [LIST_MAX];
+    bit sorted_prim [LIST_MAX];
+    logic [127:0] sorted_data [LIST_MAX];
     seq = slot_seq[core][slot];
     r = seq % RECORDS;
     port = core / 2;
@@ -1286,6 +1305,26 @@ module vanth_mwl_tb;
       bank0 = (2 * wg_vbase[r]) % 8;
       for (int t = 0; t < 2 * written_v; t++)
         list_addr[core][t] = 11'((2 * wg_vbase[r] + 8 * (t / 8) + ((t % 8) + port - bank0 + 16) % 8) % 2048);
+    end
+
+    // words of one bank first, the rest in ascending order
+    if (order_mode == ORDER_BANK_FIRST) begin
+      j = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < n; i++) begin
+          if ((!list_prim[core][i] && int'(list_addr[core][i][2:0]) == order_bank) == (pass == 0)) begin
+            sorted_addr[j] = list_addr[core][i];
+            sorted_prim[j] = list_prim[core][i];
+            sorted_data[j] = list_data[core][i];
+            j = j + 1;
+          end
+        end
+      end
+      for (int i = 0; i < n; i++) begin
+        list_addr[core][i] = sorted_addr[i];
+        list_prim[core][i] = sorted_prim[i];
+        list_data[core][i] = sorted_data[i];
+      end
     end
 
     // first word read is written last
@@ -1483,6 +1522,10 @@ module vanth_mwl_tb;
         wr_addr[11*p +: 11] = 11'(random32());
         wr_prim[p] = random32() % 2 == 1;
         wr_data[128*p +: 128] = random_word();
+        if (idle_bad_rows) begin
+          wr_addr[11*p + 8 +: 3] = 3'd7;
+          wr_prim[p] = 1'b1;
+        end
       end
       if (!cpl_busy[p]) begin
         cpl_desc[6*p +: 6] = 6'(random32());
@@ -1778,6 +1821,16 @@ module vanth_mwl_tb;
     reset_release_time = $realtime;
   endtask
 
+  // falls and rises between two clock edges
+  task automatic core_reset_short();
+    @(negedge clk);
+    #(clk_period * 0.2);
+    rst_n = 1'b0;
+    #(clk_period * 0.2);
+    rst_n = 1'b1;
+    reset_release_time = $realtime;
+  endtask
+
   // first-cycle accesses
   task automatic queue_first_cycle_accesses();
     for (int p = 0; p < 8; p++) begin
@@ -1948,6 +2001,36 @@ module vanth_mwl_tb;
     apb_write(REG_CTRL, 32'd1);
     wait_idle(8000);
     check_idle_registers();
+
+    // all 64 slots in flight, from four descriptor offsets
+
+    // completions come oldest first, because ports that complete together are
+    // served round robin, which would delay the head past the latency bound
+    cpl_order = 1;
+    for (int round = 0; round < 4; round++) begin
+      cpl_hold_all = 1'b1;
+      first_seq = seq_next;
+      push_task(64, 1, 1);
+      quiet = 0;
+      last_count = seq_next;
+      while (quiet < 100) begin
+        @(negedge clk);
+        quiet = seq_next == last_count ? quiet + 1 : 0;
+        last_count = seq_next;
+      end
+      if (seq_next - first_seq != 64)
+        fail($sformatf("%0d of 64 workgroups launched with every slot free", seq_next - first_seq));
+      if (round == 0) begin
+        snapshot();
+        apb_expect(REG_STATUS, {19'd0, 7'd64, 6'd2}, "STATUS with 64 workgroups in flight");
+      end
+      cpl_hold_all = 1'b0;
+      wait_idle(4000);
+      push_task(16, 1, 1);
+      wait_idle(2000);
+    end
+    cpl_order = 0;
+    check_idle_registers();
   endtask
 
   task automatic run_burst();
@@ -2029,6 +2112,24 @@ module vanth_mwl_tb;
       fail("no retirement inside a burst was measured");
     check_idle_registers();
 
+    // a launch in the cycle that retires the workgroup two ahead of it
+    cpl_hold_all = 1'b1;
+    for (int offset = 0; offset < 10; offset++) begin
+      first_seq = seq_next;
+      push_task(2, 1, 1);
+      wait_launched(first_seq + 2, 500);
+      wait_written(first_seq, 500);
+      wait_written(first_seq + 1, 500);
+      wait_cycles(4);
+      wg_cpl_release[first_seq % RECORDS] = 1'b1;
+      wait_cycles(offset);
+      push_task(1, pick(1, 64), pick(1, 128));
+      wait_launched(first_seq + 3, 500);
+      release_all(first_seq + 1, first_seq + 2);
+      wait_idle(1000);
+    end
+    cpl_hold_all = 1'b0;
+
     // indices above 255
     full_counts = 1'b0;
     cpl_max = 2;
@@ -2039,6 +2140,7 @@ module vanth_mwl_tb;
 
   task automatic run_conflict();
     int first_seq;
+    bit all_started;
     apb_write(REG_CORE_ENABLE, 32'h5555);
     wait_cycles(settle_cycles);
     rewrite_percent = 15;
@@ -2068,6 +2170,50 @@ module vanth_mwl_tb;
     end
     vtx_ready_percent = 100;
     prim_ready_percent = 100;
+
+    // every port on one bank, then every port on the quad-row lanes
+    rewrite_percent = 0;
+    for (int bank = 0; bank < 9; bank++) begin
+      order_mode = bank < 8 ? ORDER_BANK_FIRST : ORDER_ASCENDING;
+      order_bank = bank;
+      write_hold_all = 1'b1;
+      cpl_hold_all = 1'b1;
+      first_seq = seq_next;
+      if (bank < 8)
+        push_task(8, 64, 4);
+      else
+        push_task(8, 1, 128);
+      wait_launched(first_seq + 8, 2000);
+      all_started = 1'b0;
+      while (!all_started) begin
+        @(negedge clk);
+        all_started = 1'b1;
+        for (int s = first_seq; s < first_seq + 8; s++)
+          if (core_seq[wg_core[s % RECORDS]] != s)
+            all_started = 1'b0;
+      end
+      for (int s = first_seq; s < first_seq + 8; s++)
+        wg_write_release[s % RECORDS] = 1'b1;
+      wait_cycles(8);
+
+      // round robin gives each of the eight ports one grant in eight
+      for (int p = 0; p < 8; p++) begin
+        rate_count[p] = 0;
+        rate_on[p] = 1'b1;
+      end
+      wait_cycles(64);
+      for (int p = 0; p < 8; p++) begin
+        rate_on[p] = 1'b0;
+        if (rate_count[p] < 5)
+          fail($sformatf("port %0d took %0d writes in 64 cycles with every port on %s", p, rate_count[p],
+                         bank < 8 ? $sformatf("bank %0d", bank) : "the quad-row lanes"));
+      end
+      release_all(first_seq, first_seq + 7);
+      wait_idle(4000);
+      write_hold_all = 1'b0;
+      cpl_hold_all = 1'b0;
+    end
+    order_mode = ORDER_SHUFFLE;
     apb_write(REG_CORE_ENABLE, 32'hFFFF);
     wait_cycles(settle_cycles);
     check_idle_registers();
@@ -2429,6 +2575,10 @@ module vanth_mwl_tb;
   task automatic run_core_reset();
     logic [31:0] data;
     int polls;
+    int first_seq;
+    int backed_up;
+    int beats;
+    bit all_started;
     full_counts = 1'b0;
     start_max = 6;
     cpl_max = 8;
@@ -2506,6 +2656,68 @@ module vanth_mwl_tb;
     traffic(8);
     wait_idle(8000);
     check_idle_registers();
+
+    // reset in scan mode
+    traffic(6);
+    beats = vtx_beats;
+    while (vtx_beats < beats + 30)
+      @(negedge clk);
+    fork
+      core_reset_pulse(0.5, 20);
+      begin
+        wait (!rst_n);
+        wait_cycles(4);
+        scan_mode = 1'b1;
+      end
+    join
+    wait_cycles(6);
+    scan_mode = 1'b0;
+    traffic(6);
+    wait_idle(8000);
+    check_idle_registers();
+
+    // reset pulse between two edges, with every port backed up on the lanes
+    apb_write(REG_CORE_ENABLE, 32'h5555);
+    wait_cycles(settle_cycles);
+    full_counts = 1'b1;
+    start_max = 0;
+    write_gap_percent = 0;
+    cpl_hold_all = 1'b1;
+    write_hold_all = 1'b1;
+    first_seq = seq_next;
+    push_task(8, 1, 128);
+    wait_launched(first_seq + 8, 1000);
+    all_started = 1'b0;
+    while (!all_started) begin
+      @(negedge clk);
+      all_started = 1'b1;
+      for (int s = first_seq; s < first_seq + 8; s++)
+        if (core_seq[wg_core[s % RECORDS]] != s)
+          all_started = 1'b0;
+    end
+    for (int s = first_seq; s < first_seq + 8; s++)
+      wg_write_release[s % RECORDS] = 1'b1;
+    wait_cycles(40);
+
+    // a buffer entry that outlives the reset would raise WR_ADDR
+    idle_bad_rows = 1'b1;
+    backed_up = 0;
+    for (int p = 0; p < 8; p++)
+      if (wr_valid[p] && !wr_ready[p])
+        backed_up = backed_up + 1;
+    if (backed_up < 6)
+      fail($sformatf("bench: only %0d ports were backed up at the short reset", backed_up));
+    core_reset_short();
+    wait_cycles(4);
+    idle_bad_rows = 1'b0;
+    cpl_hold_all = 1'b0;
+    write_hold_all = 1'b0;
+    full_counts = 1'b0;
+    start_max = 6;
+    write_gap_percent = 10;
+    traffic(6);
+    wait_idle(8000);
+    check_idle_registers();
   endtask
 
   task automatic run_apb_reset();
@@ -2521,9 +2733,16 @@ module vanth_mwl_tb;
     apb_write(REG_CORE_ENABLE, 32'h00FF);
     apb_write(REG_CORE_ENABLE, 32'h0FF0);
     wait_cycles(settle_cycles);
+
+    // sticky errors that the APB reset must leave in place
+    push_task(1, 0, 4);
+    wraddr_error_percent = 10;
     traffic(14);
     while (vtx_beats < 60)
       @(negedge clk);
+    wraddr_error_percent = 0;
+    if (error_flags != 4'b1001)
+      fail($sformatf("bench: error flags %b before the APB reset, expected 1001", error_flags));
 
     // APB reset in mid-traffic
     @(posedge pclk);
