@@ -763,7 +763,31 @@ shows that the bank write registers must count in the done rule even when the
 completion does not share a cycle with a write, because the vertex stream can
 read one bank pair on several consecutive edges. The bank order variant showed
 that writes of one port can reach different banks out of order, so only writes
-to one word are ordered. Each counterexample is a testbench scenario.
+to one word are ordered. Each counterexample is carried by a bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - bench run
+   * - buffer only, done early
+     - ``order``: each completion shares its cycle with its last write, which
+       is the first word that retirement reads, while other ports crowd the
+       same banks
+   * - writes while held, hold in 3
+     - ``pair``: one core of a pair streams 160 writes while the other
+       completes the head, with the retirement latency bounded
+   * - retire in 4
+     - ``latency``: 13 measured retirements, figure ``retire_latency_cycles``
+   * - bank order
+     - ``conflict``: same-port rewrites of one word under raster priority must
+       land in order
+   * - cores keep work
+     - ``core_reset``: the bench's cores drop their work at the reset and the
+       streams are checked after it
+   * - empty workgroup between two others
+     - ``random``: unless a run asks for full counts, the core model completes
+       8% of workgroups with no vertices and 8% with no primitives
 
 The writer had to decide the following points, which this document now states.
 
