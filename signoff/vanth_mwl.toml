@@ -1,10 +1,13 @@
 include = "signoff/vanth_mwl.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/vanth_mwl"
+
 [files]
-synth = "build/vanth_mwl/synth.v"
-odb = "build/vanth_mwl/final.odb"
-gds = "build/vanth_mwl/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
