@@ -40,13 +40,25 @@ clock tree has been built yet.
 
 ## Status
 
+The RTL is frozen at commit a95fb27: later RTL changes need a reason from a
+report, a review or a failing test. The outline that 48% starting utilization
+gave for it is a die of 195.048 x 233.280 um (45,501 um2) with a core of
+190.728 x 228.960 um.
+
 Closed:
 
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes,
   bank map and the design review table, with Murphi models of the message
   protocol and the write, completion and retirement pipeline, and a Python
   reference model with its tests.
-- Full-size RTL and a self-checking bench of twelve runs that passes on it.
+- Full-size RTL and a self-checking bench of twelve runs that passes on it,
+  catches 30 of 30 drawn mutants and 20 of 20 in control logic, and covers
+  100% of the RTL's lines and 99.6% of its branches (bench run of commit
+  a850214). All twelve runs also pass on the synthesized netlist of the frozen
+  RTL from three random starts and from all ones (the gatesim check's 12
+  synthesis items; its final-netlist items wait for a routed database).
+- Four-state reset simulation (no control output unknown after reset) and the
+  SLVT, withdrawn-macro, floorplan and scan checks.
 - Constraints for the `func` and `shift` modes, and the early sign-off check
   (lock, sdc, constrained, exceptions, taps) on the placed database.
 - Flow through synthesis, floorplan, power grid, scan swap, global placement,
@@ -60,7 +72,8 @@ Open:
   descriptor select of the done-write port is the next RTL step.
 - Clock tree, detailed routing, GDS and a full `signoff run`; the block is not
   signed off. No `runs/signoff.csv` exists yet.
-- Coverage and mutants are run in CI; their figures stand in the CI log.
+- Gate-level simulation of the final netlist, equivalence, crossings and
+  structure on the routed database.
 - The IR drop, power and every routed timing check.
 
 ## Tools
