@@ -128,11 +128,12 @@ $(BUILD)/groute.odb: $(STAMPS)/groute.sum
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
 	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
 
-CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SRAM_BUFFER) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
 $(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
 $(BUILD)/cts.odb: $(STAMPS)/cts.sum
 	$(call run,cts,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  PLACE_DONT_USE="$(PLACE_DONT_USE)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+	  CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) \
 	  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
@@ -172,3 +173,26 @@ ci-floorplan: ci-flow
 
 ci-early: ci-flow
 	signoff run signoff/vanth_mwl.toml --early $(BUILD)/stitched.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
+
+# hand-off views, each corner timed in a session of its own
+VIEWS := $(BUILD)/views
+.PHONY: views signoff
+views: $(BUILD)/final.odb $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+	  STA_CORNERS=$$corner INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc VIEWS_DIR=$(VIEWS) \
+	    $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp constraints/shift.sdc $(VIEWS)/vanth_mwl_shift.sdc
+	cp $(BUILD)/final.gds $(VIEWS)/vanth_mwl.gds
+
+# the whole sign-off from a clean checkout: the command, then the project's own scripts
+signoff: views
+	failed=0; \
+	signoff run signoff/vanth_mwl.toml -j $(NUM_THREADS) || failed=1; \
+	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(VIEWS)/vanth_mwl.v $(LIB_DIR) || failed=1; \
+	python3 scripts/reset_x_sim.py $(VIEWS)/vanth_mwl.v --work $(BUILD)/reset_x_final || failed=1; \
+	python3 scripts/scan_shift_sim.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
+	python3 scripts/slvt_share.py $(BUILD)/final.odb || failed=1; \
+	python3 scripts/check_floorplan.py $(BUILD)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
+	exit $$failed

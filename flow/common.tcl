@@ -1,6 +1,8 @@
 set lib_dir $::env(LIB_DIR)
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# the fast RVT view has arcs that the slow one lacks, on cells the flow never uses
+suppress_message STA 1111
 
 set corners {}
 if { [info exists ::env(STA_CORNERS)] } {

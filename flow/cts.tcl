@@ -25,33 +25,38 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
 
-# each SRAM clock pin joins the nearest leaf net of the register tree of its clock
+# each SRAM clock pin gets a buffer of its own beside the pin, on the net that drives the nearest leaf
+# buffer of the register tree, because the pin loads as much as fifty flops (25 fF) and would slow a shared leaf
+set number 0
 foreach entry $sram_clocks {
   lassign $entry pin root
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach net [$block getNets] {
-    if { ![string match "clknet_leaf_*_${root}_regs" [$net getName]] } {
-      continue
-    }
-    foreach term [$net getITerms] {
-      if { [$term isOutputSignal] } {
-        lassign [[$term getInst] getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if { $best == "" || $distance < $best_distance } {
-          set best $net
-          set best_distance $distance
-        }
+  set leaf ""
+  set best 0
+  foreach inst [$block getInsts] {
+    if { [string match "clkbuf_leaf_*_${root}_regs" [$inst getName]] } {
+      lassign [$inst getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if { $leaf == "" || $distance < $best } {
+        set leaf $inst
+        set best $distance
       }
     }
   }
-  if { $best == "" } {
-    error "no leaf net of $root for [[$pin getInst] getName]"
+  if { $leaf == "" } {
+    error "no leaf buffer of $root near [[$pin getInst] getName]"
   }
-  $pin connect $best
+  set parent [[$leaf findITerm A] getNet]
+  $pin connect $parent
+  set macro [[$pin getInst] getBBox]
+  set side [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? -1.5 : 1.5}]
+  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -net [$parent getName] \
+    -load_pins [list [[$pin getInst] getName]/clk] \
+    -location [list [expr {[ord::dbu_to_microns $x] + $side}] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_sram_$number -net_name clknet_sram_$number
+  incr number
 }
 global_connect
 detailed_placement

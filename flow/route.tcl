@@ -9,9 +9,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $reports/route_congestion.rpt
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # fill in the base flavour
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

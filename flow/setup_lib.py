@@ -1,5 +1,6 @@
 import argparse
 import gzip
+import re
 import shutil
 from pathlib import Path
 
@@ -50,11 +51,13 @@ for flavour in args.flavours:
                 source = kit_lib / f"{name}.gz"
             copy(source, args.out / corner / name)
 
-# macros have one typical view, used at every corner
+# macros have one typical view, used at every corner under a library name of its own
 for macro in args.macros:
     copy(kit_lef / f"{macro}.lef", args.out / "lef" / f"{macro}.lef")
+    text = (kit_lib / f"{macro}.lib").read_text()
     for corner in args.corners:
-        copy(kit_lib / f"{macro}.lib", args.out / corner / f"{macro}.lib")
+        target = args.out / corner / f"{macro}.lib"
+        target.write_text(re.sub(rf"library\s*\(\s*{macro}\s*\)", f"library({macro}_{corner})", text, count=1))
 
 leftover = [path for macro in args.withdrawn
             for path in args.out.rglob(f"*{macro}*")]
