@@ -25,7 +25,7 @@ by its ``+test=`` argument), a model check, or a flow step.
      - A completion may share its cycle with its last write, which counts as
        earlier. The done bit waits until no write taken on the port up to the
        completion is in the port buffer or a bank write register.
-     - ``d1_order``, ``conflict``, pipeline model
+     - ``order``, ``conflict``, pipeline model
    * - D2
      - Cores 0 and 1 share port 0. Core 1 streams 160 or more writes while core
        0 completes the head workgroup. A gate that waits for an empty buffer
@@ -33,7 +33,7 @@ by its ``+test=`` argument), a model check, or a flow step.
      - high
      - One holding register per completion port. ``wr_ready`` is low while a
        completion is held, so the wait is bounded by the buffer depth.
-     - ``d2_partner``, pipeline model
+     - ``pair``, pipeline model
    * - D3
      - A task of 64 small workgroups launches one per cycle, and the
        allocation writes hold the single descriptor port. The head's
@@ -84,14 +84,15 @@ by its ``+test=`` argument), a model check, or a flow step.
      - M6 is budgeted as the crossing layer, with sparse straps over the
        field, routing channels between macro rows, and even and odd banks in
        separate column pairs.
-     - global route at the floorplan stage, congestion map kept under
-       ``runs/``
+     - global route of the placed design, congestion maps kept under
+       ``runs/`` (run p3: no overflow, 74% of the M6 tracks over the busiest
+       column)
    * - D9
      - With one buffer entry and a registered ``wr_ready``, a port takes a
        write every other cycle, so a workgroup's 160 writes take 320 cycles.
      - medium
      - ``WBUF_DEPTH`` is 2 or 3.
-     - ``b2b_writes``
+     - ``rate``
    * - D10
      - The macros alone draw 1.63 W/mm2, and a chip grid above M7 could use
        much of 2.5% by itself, so the limit might be shared with the chip.
@@ -102,5 +103,5 @@ by its ``+test=`` argument), a model check, or a flow step.
      - sign-off IR check with the feed points of the integration notes
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
-errors (``errors``) and random backpressure on every ready (``backpressure``)
+errors (``errors``) and random backpressure on every ready (``random``)
 runs cover the rest of the specification.
