@@ -71,7 +71,8 @@ Open:
   per-descriptor count writes (`runs/p3.rst`). Registering the decoded
   descriptor select of the done-write port is the next RTL step.
 - Clock tree, detailed routing, GDS and a full `signoff run`; the block is not
-  signed off. No `runs/signoff.csv` exists yet.
+  signed off. `runs/signoff.csv` holds only the four bench figures, recorded by
+  `signoff run --only lock,design,bench,coverage --record` on commit d4540d0.
 - Gate-level simulation of the final netlist, equivalence, crossings and
   structure on the routed database.
 - The IR drop, power and every routed timing check.
