@@ -46,5 +46,14 @@ utilization of cells and macros over the core.
      - 0
      - not routed
      - 22,108 um2, 51%
+   * - :doc:`p4`
+     - 7e6c15b
+     - clock tree
+     - +1.1 after the tree
+     - 0
+     - +7.5
+     - not routed
+     - not routed
+     - 23,573 um2, 54%
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
