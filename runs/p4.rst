@@ -5,8 +5,8 @@ The frozen RTL (commit a95fb27) was taken from a clean build folder through
 the clock-tree stage of commit 7e6c15b, which builds the tree at the slow and
 fast corners together and then repairs setup and hold.
 
-The tree has a macro branch (``clk``, 45 sinks: the 24 SRAM clock pins and the
-clock gates) and a register branch (``clk_regs``, 3,444 sinks), with a subtree
+The tree has a macro branch (``clk``, 45 sinks, among them the 24 SRAM clock
+pins) and a register branch (``clk_regs``, 3,444 sinks), with a subtree
 under each clock gate (139 sinks for each bank write register, 43 for each
 primitive lane). Before repair, hold missed at 9,223 endpoints by up to
 158 ps, most of them SRAM data and address pins, whose 50 ps hold time meets a
