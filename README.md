@@ -24,6 +24,7 @@ clock tree has been built yet.
 | core clock at SS, placed | 1.25 ns, WNS >= 0 | +18.2 ps, TNS 0 | p3 placement |
 | core clock at SS, global route | 1.25 ns, WNS >= 0 | -47.5 ps, TNS -5.6 ns | p3 global route (open) |
 | hold at SS, placed | >= 0 | +12.3 ps | p3 placement |
+| setup and hold after the clock tree, SS and FF | >= 0 | +1.1 ps setup, +7.5 ps hold, placement parasitics | p4 (commit 7e6c15b) |
 | global-route overflow | 0 | 0 | p3 |
 | M6 crossing of a macro column (D8) | within the plan's 80% | 74% in the busiest column | p3 |
 | size | about 48,000 cells | 50,444 synthesized, 51,078 placed | p3 |
@@ -70,7 +71,9 @@ Open:
 - Timing after global route misses by 47.5 ps, on the completion unit's
   per-descriptor count writes (`runs/p3.rst`). Registering the decoded
   descriptor select of the done-write port is the next RTL step.
-- Clock tree, detailed routing, GDS and a full `signoff run`; the block is not
+- The clock tree (run p4) needs 5,690 hold buffers, because the SRAM clock
+  pins are reached about 260 ps after the registers that drive them.
+- Detailed routing, GDS and a full `signoff run`; the block is not
   signed off. `runs/signoff.csv` holds only the four bench figures, recorded by
   `signoff run --only lock,design,bench,coverage --record` on commit d4540d0.
 - Gate-level simulation of the final netlist, equivalence, crossings and
