@@ -98,6 +98,11 @@ Debian's `rumur` package. The ASAP7 platform files are read in place from
 | `make groute` | global route, with timing, congestion and layout pictures |
 | `make model` | the Murphi models (about four minutes, outside CI) |
 
+A dry run of `.ci/run` from a clean clone of commit 3b9353b, with an empty
+HOME, passed all six steps in about 18 minutes. `make signoff` builds the
+routed database, GDS and hand-off views and runs the whole sign-off; it has not
+yet run to a verdict.
+
 A stage runs again only when the content of its inputs or settings changes.
 `build/` may be a link to a cache folder; CI starts from an empty one.
 
