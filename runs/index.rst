@@ -55,5 +55,14 @@ utilization of cells and macros over the core.
      - not routed
      - not routed
      - 23,573 um2, 54%
+   * - :doc:`p5`
+     - 7e6c15b
+     - detailed route, first pass stopped
+     - +1.1 after the tree
+     - 0
+     - +7.5
+     - 0 at global route
+     - 29,981 router violations after 40 minutes
+     - 23,573 um2, 54%
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
