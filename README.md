@@ -73,7 +73,9 @@ Open:
   descriptor select of the done-write port is the next RTL step.
 - The clock tree (run p4) needs 5,690 hold buffers, because the SRAM clock
   pins are reached about 260 ps after the registers that drive them.
-- Detailed routing, GDS and a full `signoff run`; the block is not
+- Detailed routing: the first pass of run p5 was stopped with 29,981
+  violations, mostly on M2 in the west band (`runs/p5.rst`).
+- GDS and a full `signoff run`; the block is not
   signed off. `runs/signoff.csv` holds only the four bench figures, recorded by
   `signoff run --only lock,design,bench,coverage --record` on commit d4540d0.
 - Gate-level simulation of the final netlist, equivalence, crossings and
