@@ -348,6 +348,8 @@ module vanth_mwl_tb;
   bit cpl_hold_all;
   bit write_hold_all;
   bit pick_random;
+  bit offer_together;
+  int bank_last_core;
 
   // measurements
   bit latency_pending;
@@ -376,6 +378,19 @@ module vanth_mwl_tb;
   int window_launches;
   bit window_on;
   int window_tasks;
+
+  // one watched last write, offered together with its completion
+  int watch_core;
+  int watch_seq;
+  int watch_stall;
+  int watch_write_edge;
+  int watch_cpl_edge;
+  logic [10:0] watch_addr;
+  logic [127:0] watch_new;
+  logic [127:0] watch_old;
+  int watch_old_tag;
+  bit watch_read;
+  int watch_raster_beats;
 
   // previous edge values
   bit hold_armed;
@@ -546,6 +561,10 @@ module vanth_mwl_tb;
     write_hold_all = 1'b0;
     idle_bad_rows = 1'b0;
     pick_random = 1'b0;
+    offer_together = 1'b0;
+    bank_last_core = -1;
+    watch_core = -1;
+    watch_seq = -1;
     latency_max = 0;
     latency_count = 0;
     burst_on = 1'b0;
@@ -899,6 +918,13 @@ module vanth_mwl_tb;
           fail($sformatf("retirement latency of workgroup %0d is %0d edges", vtx_seq, cycle - latency_edge));
       end
     end
+    if (vtx_seq == watch_seq && watch_write_edge >= 0 && pos == int'(watch_addr) / 2) begin
+      watch_read = 1'b1;
+      if (ras_vtx_data[128*int'(watch_addr[0]) +: 128] != watch_new)
+        fail($sformatf("word %0d of workgroup %0d is read as %h, not its last write %h%s", watch_addr, vtx_seq,
+                       ras_vtx_data[128*int'(watch_addr[0]) +: 128], watch_new,
+                       ras_vtx_data[128*int'(watch_addr[0]) +: 128] == watch_old ? " (the old ring word)" : ""));
+    end
     vtx_idx = vtx_idx + 1;
     if (vtx_idx == wg_vcount[r]) begin
       wg_vlast_edge[r] = cycle;
@@ -951,6 +977,14 @@ module vanth_mwl_tb;
     if (!write_busy[port])
       fail("bench: write taken on an idle port");
     tag = owner >= 0 ? write_seq[port] : -1;
+    if (owner >= 0 && owner == watch_core && write_seq[port] == watch_seq && !write_replay[port]
+        && list_done[owner] == list_len[owner] - 1 && !wr_prim[port]) begin
+      watch_write_edge = cycle;
+      watch_addr = address;
+      watch_new = data;
+      watch_old = vtx_ring[address];
+      watch_old_tag = vtx_tag[address];
+    end
     if (wr_prim[port]) begin
       if (address[10:8] != 3'd0)
         error_flags[3] = 1'b1;
@@ -1007,6 +1041,8 @@ module vanth_mwl_tb;
         fail($sformatf("bench: core %0d completes before its last write", owner));
     end
     take_completion(port, desc, int'(cpl_vcount[7*port +: 7]), int'(cpl_pcount[8*port +: 8]));
+    if (owner >= 0 && owner == watch_core && core_seq[owner] == watch_seq)
+      watch_cpl_edge = cycle;
 
     // same-cycle completion cases
     if (owner >= 0 && edge_write[port] && write_owner[port] == owner) begin
@@ -1100,6 +1136,14 @@ module vanth_mwl_tb;
   always @(negedge rst_n)
     reset_fell = 1'b1;
 
+  // a completion is taken only at an edge that can take its last write too
+  always @(posedge clk) begin : ready_rule
+    if (cycle > 3)
+      for (int p = 0; p < 8; p++)
+        if (cpl_ready[p] && !wr_ready[p])
+          fail($sformatf("cpl_ready[%0d] is high while wr_ready[%0d] is low", p, p));
+  end
+
   // core clock monitor
   always @(posedge clk) begin : monitor
     cycle = cycle + 1;
@@ -1147,6 +1191,14 @@ module vanth_mwl_tb;
 
       vtx_ready_run = ras_vtx_ready ? vtx_ready_run + 1 : 0;
       prim_ready_run = ras_prim_ready ? prim_ready_run + 1 : 0;
+
+      // the watched last write waiting beside its completion
+      if (watch_core >= 0 && watch_write_edge < 0 && wr_valid[watch_core / 2] && cpl_valid[watch_core / 2]
+          && cpl_busy[watch_core / 2] && cpl_owner[watch_core / 2] == watch_core && !wr_ready[watch_core / 2]) begin
+        watch_stall = watch_stall + 1;
+        if (ras_vtx_valid && ras_vtx_ready)
+          watch_raster_beats = watch_raster_beats + 1;
+      end
 
       if (ras_prim_valid && ras_prim_ready)
         take_prim_beat();
@@ -1307,12 +1359,14 @@ module vanth_mwl_tb;
         list_addr[core][t] = 11'((2 * wg_vbase[r] + 8 * (t / 8) + ((t % 8) + port - bank0 + 16) % 8) % 2048);
     end
 
-    // words of one bank first, the rest in ascending order
+    // words of one bank first, the rest in ascending order, or the other
+    // way round on bank_last_core
     if (order_mode == ORDER_BANK_FIRST) begin
       j = 0;
       for (int pass = 0; pass < 2; pass++) begin
         for (int i = 0; i < n; i++) begin
-          if ((!list_prim[core][i] && int'(list_addr[core][i][2:0]) == order_bank) == (pass == 0)) begin
+          if ((!list_prim[core][i] && int'(list_addr[core][i][2:0]) == order_bank)
+              == (pass == (core == bank_last_core ? 1 : 0))) begin
             sorted_addr[j] = list_addr[core][i];
             sorted_prim[j] = list_prim[core][i];
             sorted_data[j] = list_data[core][i];
@@ -1498,7 +1552,7 @@ module vanth_mwl_tb;
             if (write_allowed(c)) begin
               if (with_last[c] && list_next[c] == list_len[c] - 1) begin
                 // last write with its completion
-                if (!cpl_busy[p] && wr_ready[p] && cpl_ready[p] && cpl_state[c] == 0
+                if (!cpl_busy[p] && (offer_together || (wr_ready[p] && cpl_ready[p])) && cpl_state[c] == 0
                     && completion_allowed(c, oldest)) begin
                   present_write(p, c);
                   present_cpl(p, c);
@@ -2141,6 +2195,10 @@ module vanth_mwl_tb;
   task automatic run_conflict();
     int first_seq;
     bit all_started;
+    int slot;
+    int stream_core;
+    int watched;
+    int waited;
     apb_write(REG_CORE_ENABLE, 32'h5555);
     wait_cycles(settle_cycles);
     rewrite_percent = 15;
@@ -2213,6 +2271,90 @@ module vanth_mwl_tb;
       write_hold_all = 1'b0;
       cpl_hold_all = 1'b0;
     end
+
+    // core 0 offers its last write with its completion while port 0 is full
+    // behind six ports on bank 2 and raster reading the same bank pair
+    order_mode = ORDER_BANK_FIRST;
+    order_bank = 2;
+    bank_last_core = 0;
+    cpl_with_last_percent = 100;
+    offer_together = 1'b1;
+    while (choose_core('0, 16'h5555, 4, 1'b1, pointer, slot) == 0) begin
+      push_task(1, 1, 1);
+      wait_idle(500);
+    end
+    write_hold_all = 1'b1;
+    cpl_hold_all = 1'b1;
+    first_seq = seq_next;
+    push_task(1, 64, 126);
+    push_task(8, 64, 4);
+    wait_launched(first_seq + 9, 2000);
+    stream_core = wg_core[first_seq % RECORDS];
+    watched = -1;
+    for (int s = first_seq + 1; s < first_seq + 9; s++)
+      if (wg_core[s % RECORDS] == 0)
+        watched = s;
+    if (watched < 0) begin
+      fail("bench: no workgroup of the conflict task went to core 0");
+      watched = first_seq + 1;
+    end
+    while (core_seq[0] != watched)
+      @(negedge clk);
+
+    // core 0 stops six writes short, the others except raster's core wait
+    for (int c = 0; c < 16; c++)
+      write_limit[c] = c == 0 ? list_len[0] - 6 : c == stream_core ? LIST_MAX : 0;
+    release_all(first_seq, first_seq + 8);
+    for (int s = first_seq; s < first_seq + 9; s++)
+      wg_cpl_release[s % RECORDS] = 1'b0;
+    waited = 0;
+    while (waited < 2000 && (list_done[0] < list_len[0] - 6 || list_done[stream_core] < list_len[stream_core] - 1)) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    wait_cycles(20);
+
+    watch_core = 0;
+    watch_seq = watched;
+    watch_stall = 0;
+    watch_write_edge = -1;
+    watch_cpl_edge = -1;
+    watch_read = 1'b0;
+    watch_raster_beats = 0;
+    for (int c = 0; c < 16; c++)
+      write_limit[c] = LIST_MAX;
+    wg_cpl_release[first_seq % RECORDS] = 1'b1;
+    wg_cpl_release[watched % RECORDS] = 1'b1;
+    waited = 0;
+    while (waited < 2000 && !wg_done[watched % RECORDS]) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    release_all(first_seq, first_seq + 8);
+    wait_idle(4000);
+    $display("conflict: the last write of workgroup %0d waited %0d cycles with wr_ready low beside its completion, over %0d raster vertex beats",
+             watched, watch_stall, watch_raster_beats);
+    $display("conflict: that write was taken at edge %0d and its completion at edge %0d", watch_write_edge, watch_cpl_edge);
+    if (watch_write_edge < 0 || watch_cpl_edge != watch_write_edge) begin
+      fail($sformatf("completion of workgroup %0d taken at edge %0d, apart from its last write", watched, watch_cpl_edge));
+    end else begin
+      if (watch_stall < 2)
+        fail($sformatf("bench: the last write of workgroup %0d waited only %0d cycles", watched, watch_stall));
+      if (watch_raster_beats == 0)
+        fail("bench: raster took no vertex beat while the last write waited");
+      if (watch_old_tag < 0 || watch_old == watch_new)
+        fail("bench: the word of the last write held no older data to tell apart");
+      if (!watch_read)
+        fail($sformatf("raster never read word %0d of workgroup %0d", watch_addr, watched));
+    end
+    watch_core = -1;
+    watch_seq = -1;
+    offer_together = 1'b0;
+    bank_last_core = -1;
+    cpl_with_last_percent = 0;
+    write_hold_all = 1'b0;
+    cpl_hold_all = 1'b0;
+
     order_mode = ORDER_SHUFFLE;
     apb_write(REG_CORE_ENABLE, 32'hFFFF);
     wait_cycles(settle_cycles);
