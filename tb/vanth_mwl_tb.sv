@@ -379,6 +379,13 @@ module vanth_mwl_tb;
   bit window_on;
   int window_tasks;
 
+  // retirements whose last write is in the completion's cycle or the one before
+  bit latency_tail;
+  bit latency_tail_same;
+  bit latency_tail_many;
+  int tail_count [2][2];
+  int tail_worst [2];
+
   // one watched last write, offered together with its completion
   int watch_core;
   int watch_seq;
@@ -563,6 +570,12 @@ module vanth_mwl_tb;
     pick_random = 1'b0;
     offer_together = 1'b0;
     bank_last_core = -1;
+    latency_tail = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      tail_count[k][0] = 0;
+      tail_count[k][1] = 0;
+      tail_worst[k] = 0;
+    end
     watch_core = -1;
     watch_seq = -1;
     latency_max = 0;
@@ -779,6 +792,21 @@ module vanth_mwl_tb;
       latency_pending = 1'b1;
       latency_seq = seq;
       latency_edge = cycle;
+      latency_tail_same = 1'b0;
+      latency_tail_many = 1'b0;
+    end
+
+    // the same with the last write at this edge or the one before, and no
+    // other workgroup in the block
+    if (latency_tail && !latency_pending && head_seq == seq && seq_next == seq + 1
+        && vtx_seq == seq && prim_seq == seq && vtx_idx == 0 && prim_idx == 0 && wg_vcount[r] > 0
+        && larger(vtx_last_beat_edge, prim_last_beat_edge) <= cycle - 6
+        && wg_written[r] && cycle - wg_written_edge[r] <= 1 && ras_vtx_ready) begin
+      latency_pending = 1'b1;
+      latency_seq = seq;
+      latency_edge = cycle;
+      latency_tail_same = cycle == wg_written_edge[r];
+      latency_tail_many = wg_vcount[r] > 1;
     end
   endfunction
 
@@ -914,6 +942,10 @@ module vanth_mwl_tb;
         latency_pending = 1'b0;
         latency_count = latency_count + 1;
         latency_max = larger(latency_max, cycle - latency_edge);
+        if (latency_tail) begin
+          tail_count[latency_tail_same][latency_tail_many] += 1;
+          tail_worst[latency_tail_same] = larger(tail_worst[latency_tail_same], cycle - latency_edge);
+        end
         if (cycle - latency_edge > LATENCY_BOUND)
           fail($sformatf("retirement latency of workgroup %0d is %0d edges", vtx_seq, cycle - latency_edge));
       end
@@ -1988,6 +2020,29 @@ module vanth_mwl_tb;
       wait_idle(1000);
       expected = expected + 1;
     end
+
+    // last write in the completion's cycle, then one cycle ahead of it
+    cpl_hold_all = 1'b0;
+    latency_tail = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      cpl_with_last_percent = i < 4 ? 100 : 0;
+      push_task(1, i % 2 == 0 ? 1 : pick(8, 64), pick(1, 128));
+      wait_idle(1000);
+      expected = expected + 1;
+    end
+    latency_tail = 1'b0;
+    cpl_with_last_percent = 0;
+    $display("latency: last write in the completion's cycle, %0d retirements of one vertex and %0d of several, worst %0d edges",
+             tail_count[1][0], tail_count[1][1], tail_worst[1]);
+    $display("latency: last write one cycle earlier, %0d retirements of one vertex and %0d of several, worst %0d edges",
+             tail_count[0][0], tail_count[0][1], tail_worst[0]);
+    for (int same = 0; same < 2; same++)
+      for (int many = 0; many < 2; many++)
+        if (tail_count[same][many] == 0)
+          fail($sformatf("bench: no retirement measured with the last write %s and %s",
+                         same == 1 ? "in the completion's cycle" : "one cycle earlier",
+                         many == 1 ? "several vertices" : "one vertex"));
+
     $display("FIGURE retire_latency_cycles %0d", latency_max);
     if (latency_count < expected)
       fail($sformatf("only %0d of %0d retirements were measured", latency_count, expected));
