@@ -429,6 +429,8 @@ module vanth_mwl_tb;
   bit raster_waiting_at_reset;
   bit transfer_open_at_reset;
   int last_wait_count;
+  int snapshot_sent_cycle;
+  int snapshot_done_cycle;
 
   // clocks
   initial begin
@@ -1758,6 +1760,7 @@ module vanth_mwl_tb;
     int polls;
     apb_write(REG_SNAPSHOT, 32'd1);
     start = apb_done_time;
+    snapshot_sent_cycle = apb_done_cycle;
     polls = 0;
     while (1) begin
       apb_read(REG_SNAPSHOT, data);
@@ -1774,6 +1777,7 @@ module vanth_mwl_tb;
         break;
       end
     end
+    snapshot_done_cycle = apb_done_cycle;
   endtask
 
   task automatic check_idle_registers();
@@ -2146,6 +2150,14 @@ module vanth_mwl_tb;
     int first_seq;
     int waits;
     int windows;
+    int queued_idle;
+    int retiring_idle;
+    int window_worst;
+    int retired;
+    int sent_first;
+    int done_first;
+    int low;
+    int high;
     logic [31:0] count_before;
     logic [31:0] count_after;
 
@@ -2163,9 +2175,47 @@ module vanth_mwl_tb;
     apb_write(REG_CTRL, 32'd1);
     while (burst_on)
       @(negedge clk);
-    $display("FIGURE launch_bubbles %0d", burst_idle);
+    queued_idle = burst_idle;
     if (burst_idle > 0)
       fail($sformatf("%0d idle launch cycles inside a queued burst", burst_idle));
+    cpl_hold_all = 1'b0;
+    wait_idle(4000);
+    check_idle_registers();
+
+    // a burst of 24 while forty older workgroups retire, one every four cycles
+    cpl_hold_all = 1'b1;
+    first_seq = seq_next;
+    push_task(40, 2, 2);
+    wait_launched(first_seq + 40, 1000);
+    apb_write(REG_CTRL, 32'd0);
+    wait_cycles(settle_cycles);
+    push_task(24, 2, 2);
+    while (task_queue.size() > 0 || task_busy)
+      @(negedge clk);
+    wait_cycles(20);
+    retired = retire_total;
+    begin_burst(24);
+    apb_write(REG_CTRL, 32'd1);
+    fork
+      while (burst_on)
+        @(negedge clk);
+      begin
+        while (burst_first < 0)
+          @(negedge clk);
+        for (int s = first_seq; s < first_seq + 40 && burst_on; s++) begin
+          wg_cpl_release[s % RECORDS] = 1'b1;
+          wait_cycles(4);
+        end
+      end
+    join
+    retired = retire_total - retired;
+    retiring_idle = burst_idle;
+    $display("burst: %0d idle launch cycles in a burst of 24 with %0d retirements inside it", burst_idle, retired);
+    if (retired < 3)
+      fail($sformatf("bench: only %0d retirements inside the burst of 24", retired));
+    if (burst_idle > 0)
+      fail($sformatf("%0d idle launch cycles inside a queued burst while older workgroups retire", burst_idle));
+    release_all(first_seq, first_seq + 63);
     cpl_hold_all = 1'b0;
     wait_idle(4000);
     check_idle_registers();
@@ -2175,6 +2225,7 @@ module vanth_mwl_tb;
     apb_read(REG_WAIT_COUNT, count_before);
     waits = 0;
     windows = 0;
+    window_worst = 0;
     latency_count = 0;
     for (int round = 0; round < 3; round++) begin
       cpl_hold_all = 1'b1;
@@ -2186,6 +2237,7 @@ module vanth_mwl_tb;
         @(negedge clk);
       waits = waits + burst_idle;
       windows = windows + 1;
+      window_worst = larger(window_worst, burst_idle);
       release_all(first_seq, first_seq + 7);
       for (int s = first_seq; s < first_seq + 8; s++)
         wg_cpl_release[s % RECORDS] = 1'b0;
@@ -2204,6 +2256,7 @@ module vanth_mwl_tb;
         @(negedge clk);
       waits = waits + burst_idle;
       windows = windows + 1;
+      window_worst = larger(window_worst, burst_idle);
       cpl_order = 0;
       cpl_hold_all = 1'b0;
       write_hold_all = 1'b0;
@@ -2215,10 +2268,41 @@ module vanth_mwl_tb;
              waits, count_after - count_before, latency_count);
     if (int'(count_after - count_before) < waits || int'(count_after - count_before) > waits + windows)
       fail($sformatf("WAIT_COUNT rose by %0d for %0d launch waits", count_after - count_before, waits));
-    if (waits == 0)
-      fail("no launch wait inside the bursts, so WAIT_COUNT was not exercised");
+    if (waits > 0)
+      fail($sformatf("%0d idle launch cycles in %0d bursts with retirements inside", waits, windows));
     if (latency_count == 0)
       fail("no retirement inside a burst was measured");
+    check_idle_registers();
+
+    $display("burst: worst idle launch cycles %0d queued, %0d with forty retiring, %0d with eight retiring",
+             queued_idle, retiring_idle, window_worst);
+    $display("FIGURE launch_bubbles %0d", larger(queued_idle, larger(retiring_idle, window_worst)));
+
+    // WAIT_COUNT while a launch waits for ring space, counted between two
+    // snapshots whose capture edges are known to within their APB accesses
+    cpl_hold_all = 1'b1;
+    first_seq = seq_next;
+    push_task(17, 64, 4);
+    wait_launched(first_seq + 16, 2000);
+    wait_cycles(40);
+    snapshot();
+    sent_first = snapshot_sent_cycle;
+    done_first = snapshot_done_cycle;
+    apb_read(REG_WAIT_COUNT, count_before);
+    wait_cycles(120);
+    snapshot();
+    apb_read(REG_WAIT_COUNT, count_after);
+    low = snapshot_sent_cycle - done_first;
+    high = snapshot_done_cycle - sent_first;
+    $display("burst: WAIT_COUNT rose by %0d while a launch waited for ring space, expected %0d to %0d",
+             count_after - count_before, low, high);
+    if (seq_next != first_seq + 16)
+      fail($sformatf("bench: %0d of 17 workgroups of 64 vertices launched with completions held", seq_next - first_seq));
+    if (int'(count_after - count_before) < low || int'(count_after - count_before) > high)
+      fail($sformatf("WAIT_COUNT rose by %0d while a launch waited for ring space, expected %0d to %0d",
+                     count_after - count_before, low, high));
+    cpl_hold_all = 1'b0;
+    wait_idle(4000);
     check_idle_registers();
 
     // a launch in the cycle that retires the workgroup two ahead of it
