@@ -378,6 +378,8 @@ module vanth_mwl_tb;
   int window_launches;
   bit window_on;
   int window_tasks;
+  int vtx_last_count;
+  int prim_last_count;
 
   // retirements whose last write is in the completion's cycle or the one before
   bit latency_tail;
@@ -476,6 +478,8 @@ module vanth_mwl_tb;
     task_wg = 0;
     free_low = free_count;
     latency_pending = 1'b0;
+    vtx_last_count = 0;
+    prim_last_count = 0;
     for (int c = 0; c < 16; c++) begin
       for (int s = 0; s < 4; s++) begin
         slot_seq[c][s] = -1;
@@ -773,10 +777,16 @@ module vanth_mwl_tb;
       error_flags[1] = 1'b1;
       return;
     end
-    if (vcount > wg_maxv[r] || pcount > wg_maxp[r])
+    if (vcount > wg_maxv[r] || pcount > wg_maxp[r] || (vcount == 0 && pcount > 0))
       error_flags[2] = 1'b1;
     wg_vcount[r] = smaller(vcount, wg_maxv[r]);
     wg_pcount[r] = smaller(pcount, wg_maxp[r]);
+
+    // a workgroup empty on one stream sends nothing on the other either
+    if (wg_vcount[r] == 0 || wg_pcount[r] == 0) begin
+      wg_vcount[r] = 0;
+      wg_pcount[r] = 0;
+    end
     wg_done[r] = 1'b1;
     wg_cpl_edge[r] = cycle;
     capture_expect(seq);
@@ -922,6 +932,9 @@ module vanth_mwl_tb;
     int pos;
     logic [255:0] expect_data;
     advance_streams();
+    vtx_beats = vtx_beats + 1;
+    if (ras_vtx_last)
+      vtx_last_count = vtx_last_count + 1;
     if (vtx_seq >= seq_next || !wg_done[vtx_seq % RECORDS]) begin
       fail($sformatf("vertex beat at position %0d with no done workgroup to send", ras_vtx_pos));
       return;
@@ -965,7 +978,6 @@ module vanth_mwl_tb;
       vtx_seq = vtx_seq + 1;
       vtx_idx = 0;
     end
-    vtx_beats = vtx_beats + 1;
     vtx_last_beat_edge = cycle;
   endfunction
 
@@ -973,6 +985,9 @@ module vanth_mwl_tb;
     int r;
     logic [47:0] expect_data;
     advance_streams();
+    prim_beats = prim_beats + 1;
+    if (ras_prim_last)
+      prim_last_count = prim_last_count + 1;
     if (prim_seq >= seq_next || !wg_done[prim_seq % RECORDS]) begin
       fail("primitive beat with no done workgroup to send");
       return;
@@ -992,7 +1007,6 @@ module vanth_mwl_tb;
       prim_seq = prim_seq + 1;
       prim_idx = 0;
     end
-    prim_beats = prim_beats + 1;
     if (first_prim_beat_edge < 0)
       first_prim_beat_edge = cycle;
     prim_last_beat_edge = cycle;
@@ -1791,6 +1805,9 @@ module vanth_mwl_tb;
     if (int'(data) < last_wait_count)
       fail("WAIT_COUNT went down");
     last_wait_count = int'(data);
+    if (vtx_last_count != prim_last_count)
+      fail($sformatf("the vertex stream marked %0d workgroups as last and the primitive stream %0d",
+                     vtx_last_count, prim_last_count));
   endtask
 
   // sequencing helpers
@@ -2847,6 +2864,108 @@ module vanth_mwl_tb;
     check_idle_registers();
   endtask
 
+  // every descriptor and slot, or the whole of both rings, reserved at once
+  task automatic fill_block(input int workgroups, input int maxv, input int maxp, input string when);
+    int first_seq;
+    int last_count;
+    int quiet;
+    cpl_hold_all = 1'b1;
+    cpl_order = 1;
+    first_seq = seq_next;
+    push_task(workgroups, maxv, maxp);
+    quiet = 0;
+    last_count = seq_next;
+    while (quiet < 100) begin
+      @(negedge clk);
+      quiet = seq_next == last_count ? quiet + 1 : 0;
+      last_count = seq_next;
+    end
+    if (seq_next - first_seq != workgroups)
+      fail($sformatf("%0d of %0d workgroups of %0d vertices and %0d primitives launched %s",
+                     seq_next - first_seq, workgroups, maxv, maxp, when));
+    cpl_hold_all = 1'b0;
+    wait_idle(8000);
+    cpl_order = 0;
+  endtask
+
+  task automatic run_cull();
+    int counts_v [4] = '{32, 64, 0, 0};
+    int counts_p [4] = '{0, 126, 5, 0};
+    int maxima_v [4] = '{32, 64, 8, 8};
+    int maxima_p [4] = '{8, 126, 8, 8};
+    logic [3:0] flags [4] = '{4'h0, 4'h0, 4'h4, 4'h0};
+    int first_seq;
+    int seq;
+    int waited;
+    int vtx_before;
+    int prim_before;
+    int vtx_last_before;
+    int prim_last_before;
+    logic [31:0] data;
+
+    // four workgroups in flight, each core reporting the counts below
+    cpl_hold_all = 1'b1;
+    first_seq = seq_next;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 16; c++) begin
+        override_valid[c] = 1'b1;
+        override_vcount[c] = counts_v[k];
+        override_pcount[c] = counts_p[k];
+      end
+      push_task(1, maxima_v[k], maxima_p[k]);
+      wait_launched(first_seq + k + 1, 500);
+      while (core_seq[wg_core[(first_seq + k) % RECORDS]] != first_seq + k)
+        @(negedge clk);
+      for (int c = 0; c < 16; c++)
+        override_valid[c] = 1'b0;
+    end
+    for (int k = 0; k < 4; k++)
+      wait_written(first_seq + k, 1000);
+    wait_cycles(20);
+
+    // completed one at a time, in launch order
+    vtx_before = vtx_beats;
+    prim_before = prim_beats;
+    vtx_last_before = vtx_last_count;
+    prim_last_before = prim_last_count;
+    for (int k = 0; k < 4; k++) begin
+      seq = first_seq + k;
+      wg_cpl_release[seq % RECORDS] = 1'b1;
+      waited = 0;
+      while (waited < 1000 && (head_seq <= seq || !cores_idle())) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      wait_cycles(30);
+      snapshot();
+      apb_read(REG_ERROR, data);
+      $display("cull: after workgroup %s (%0d vertices, %0d primitives) the streams carried %0d vertex and %0d primitive beats, ERROR %h",
+               k == 0 ? "A" : k == 1 ? "B" : k == 2 ? "C" : "D", counts_v[k], counts_p[k],
+               vtx_beats - vtx_before, prim_beats - prim_before, data);
+      if (data[3:0] != flags[k])
+        fail($sformatf("ERROR reads %h after the completion of %0d vertices and %0d primitives, expected %h",
+                       data, counts_v[k], counts_p[k], flags[k]));
+      if (k == 2) begin
+        apb_write(REG_ERROR_CLEAR, 32'h4);
+        wait_cycles(settle_cycles);
+      end
+    end
+    wait_idle(2000);
+    if (vtx_beats - vtx_before != 64 || prim_beats - prim_before != 126)
+      fail($sformatf("the four workgroups sent %0d vertex and %0d primitive beats, expected only the 64 and 126 of B",
+                     vtx_beats - vtx_before, prim_beats - prim_before));
+    if (vtx_last_count - vtx_last_before != 1 || prim_last_count - prim_last_before != 1)
+      fail($sformatf("the four workgroups ended %0d times on the vertex stream and %0d times on the primitive stream, expected once each",
+                     vtx_last_count - vtx_last_before, prim_last_count - prim_last_before));
+    cpl_hold_all = 1'b0;
+    check_idle_registers();
+
+    // their ring space and descriptors are free again
+    fill_block(16, 64, 64, "with both rings free");
+    fill_block(64, 1, 1, "with every descriptor free");
+    check_idle_registers();
+  endtask
+
   // random tasks
   task automatic traffic(input int tasks);
     for (int t = 0; t < tasks; t++)
@@ -3022,8 +3141,8 @@ module vanth_mwl_tb;
     while (vtx_beats < 60)
       @(negedge clk);
     wraddr_error_percent = 0;
-    if (error_flags != 4'b1001)
-      fail($sformatf("bench: error flags %b before the APB reset, expected 1001", error_flags));
+    if ((error_flags & 4'b1011) != 4'b1001)
+      fail($sformatf("bench: error flags %b before the APB reset, expected 1001 or 1101", error_flags));
 
     // APB reset in mid-traffic
     @(posedge pclk);
@@ -3189,7 +3308,7 @@ module vanth_mwl_tb;
 
     started = 1'b1;
     if (!(test_name inside {"workload", "latency", "capacity", "burst", "conflict", "order", "pair", "rate",
-                            "errors", "core_reset", "apb_reset", "random"})) begin
+                            "errors", "core_reset", "apb_reset", "random", "cull"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3294,6 +3413,14 @@ module vanth_mwl_tb;
     wait (started);
     if (test_name == "random") begin
       run_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cull") begin
+      run_cull();
       end_run();
     end
   end
