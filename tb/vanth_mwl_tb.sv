@@ -137,6 +137,7 @@ module vanth_mwl_tb;
   bit started = 1'b0;
   int settle_cycles;
   real snapshot_bound_ns;
+  real reset_ready_bound_ns;
   int errors;
 
   // clock cycle counters
@@ -2972,24 +2973,93 @@ module vanth_mwl_tb;
       push_task(pick(1, 4), pick(1, 64), pick(1, 128));
   endtask
 
+  // task_ready back after a reset, with a task waiting at the port
+  task automatic wait_task_ready(input real since, input string which);
+    int waited = 0;
+    while (!task_ready && waited < 1000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    $display("%s: task_ready rose %0.2f ns after the reset ended", test_name, $realtime - since);
+    if (!task_ready)
+      fail($sformatf("task_ready still low %0.1f ns after the %s reset ended", $realtime - since, which));
+    else if ($realtime - since > reset_ready_bound_ns)
+      fail($sformatf("task_ready rose %0.1f ns after the %s reset ended, more than %0.1f ns",
+                     $realtime - since, which, reset_ready_bound_ns));
+  endtask
+
+  // launches from first_seq on, handed over after the given edge, follow one control set
+  function automatic void check_launch_set(input int first_seq, input int after, input logic [15:0] enable,
+                                           input int limit, input string when);
+    int checked = 0;
+    int r;
+    for (int s = first_seq; s < seq_next; s++) begin
+      r = s % RECORDS;
+      if (wg_launch_edge[r] > after) begin
+        checked = checked + 1;
+        if (!enable[wg_core[r]] || wg_slot[r] >= limit)
+          fail($sformatf("workgroup %0d launched %s to core %0d slot %0d, outside enables %h and slot limit %0d",
+                         s, when, wg_core[r], wg_slot[r], enable, limit));
+      end
+    end
+    $display("%s: %0d launches %s checked against enables %h and slot limit %0d", test_name, checked, when, enable, limit);
+    if (checked < 8)
+      fail($sformatf("bench: only %0d launches %s", checked, when));
+  endfunction
+
   task automatic run_core_reset();
     logic [31:0] data;
     int polls;
     int first_seq;
     int backed_up;
     int beats;
+    int first_beats;
     bit all_started;
-    full_counts = 1'b0;
     start_max = 6;
     cpl_max = 8;
     write_gap_percent = 10;
+
+    // 5 ns reset between two pclk edges, in mid-traffic with full counts,
+    // and with enables that exclude core 0 so that the reset values would show
+    apb_write(REG_CORE_ENABLE, 32'hF0F0);
+    apb_write(REG_SLOT_LIMIT, 32'h2);
+    wait_cycles(settle_cycles);
+    traffic(12);
+    beats = vtx_beats;
+    while (vtx_beats < beats + 40)
+      @(negedge clk);
+    @(posedge pclk);
+    #(pclk_period * 0.25);
+    rst_n = 1'b0;
+    #(5.0);
+    rst_n = 1'b1;
+    reset_release_time = $realtime;
+    queue_first_cycle_accesses();
+    push_task(2, 8, 8);
+    wait_task_ready(reset_release_time, "5 ns core");
+    wait_cycles(100);
+    for (int p = 0; p < 8; p++)
+      if (inject_write[p] || inject_cpl[p])
+        fail($sformatf("first-cycle access on port %0d was not taken after the 5 ns reset", p));
+    traffic(8);
+    wait_idle(8000);
+    check_launch_set(epoch_seq, epoch_edge, 16'hF0F0, 2, "after the 5 ns core reset");
+    check_idle_registers();
+    apb_write(REG_CORE_ENABLE, 32'hFFFF);
+    apb_write(REG_SLOT_LIMIT, 32'h4);
+    wait_cycles(settle_cycles);
+    fill_block(64, 1, 1, "after the 5 ns core reset");
+    check_idle_registers();
+
+    full_counts = 1'b0;
+    first_beats = vtx_beats;
 
     // two control writes leave the toggle where it started
     apb_write(REG_CORE_ENABLE, 32'h3C3C);
     apb_write(REG_SLOT_LIMIT, 32'h3);
     wait_cycles(settle_cycles);
     traffic(12);
-    while (vtx_beats < 40)
+    while (vtx_beats < first_beats + 40)
       @(negedge clk);
 
     // raster held off before reset
@@ -3037,7 +3107,7 @@ module vanth_mwl_tb;
 
     // late reset with a control write
     traffic(10);
-    while (vtx_beats < 200)
+    while (vtx_beats < first_beats + 200)
       @(negedge clk);
     fork
       core_reset_pulse(0.8, 60);
@@ -3126,10 +3196,58 @@ module vanth_mwl_tb;
     int rise_cycle;
     int launches;
     int tasks;
-    full_counts = 1'b0;
+    int beats;
+    int first_beats;
+    int first_seq;
+    int write_cycle;
+    real release_time;
     start_max = 4;
     cpl_max = 6;
 
+    // presetn falls 50 ps before a clk edge in mid-traffic with full counts,
+    // and the first pclk cycle after it carries a control write
+    apb_write(REG_CORE_ENABLE, 32'h0FF0);
+    wait_cycles(settle_cycles);
+    traffic(12);
+    beats = vtx_beats;
+    while (vtx_beats < beats + 60)
+      @(negedge clk);
+    first_seq = seq_next;
+    @(posedge clk);
+    #(clk_period - 0.05);
+    presetn = 1'b0;
+    fall_cycle = cycle + 1;
+    reg_ctrl = 1'b1;
+    reg_core_enable = 16'hFFFF;
+    reg_slot_limit = 3'd4;
+    repeat (3) @(posedge pclk);
+    if (task_ready)
+      fail("task_ready high three pclk cycles into the APB reset");
+    @(posedge pclk);
+    #(1.0);
+    presetn = 1'b1;
+    rise_cycle = cycle;
+    release_time = $realtime;
+    push_control(fall_cycle, rise_cycle + settle_cycles + 4 * int'(pclk_period / clk_period));
+    push_task(2, 8, 8);
+    fork
+      apb_write(REG_CORE_ENABLE, 32'h3C3C);
+      wait_task_ready(release_time, "APB");
+    join
+    write_cycle = apb_done_cycle;
+    apb_expect(REG_CORE_ENABLE, 32'h3C3C, "CORE_ENABLE written in the first cycle after the APB reset");
+    apb_expect(REG_SLOT_LIMIT, 32'h4, "SLOT_LIMIT after the APB reset");
+    traffic(10);
+    wait_idle(8000);
+    check_launch_set(first_seq, write_cycle + settle_cycles + 4, 16'h3C3C, 4, "after the APB reset and its first write");
+    check_idle_registers();
+    apb_write(REG_CORE_ENABLE, 32'hFFFF);
+    wait_cycles(settle_cycles);
+    fill_block(64, 1, 1, "after the APB reset");
+    check_idle_registers();
+
+    full_counts = 1'b0;
+    first_beats = vtx_beats;
     apb_write(REG_CORE_ENABLE, 32'h00FF);
     apb_write(REG_CORE_ENABLE, 32'h0FF0);
     wait_cycles(settle_cycles);
@@ -3138,7 +3256,7 @@ module vanth_mwl_tb;
     push_task(1, 0, 4);
     wraddr_error_percent = 10;
     traffic(14);
-    while (vtx_beats < 60)
+    while (vtx_beats < first_beats + 60)
       @(negedge clk);
     wraddr_error_percent = 0;
     if ((error_flags & 4'b1011) != 4'b1001)
@@ -3189,7 +3307,7 @@ module vanth_mwl_tb;
     apb_write(REG_SLOT_LIMIT, 32'h2);
     wait_cycles(settle_cycles);
     traffic(12);
-    while (vtx_beats < 500)
+    while (vtx_beats < first_beats + 500)
       @(negedge clk);
     @(posedge pclk);
     #(pclk_period * 0.8);
@@ -3281,6 +3399,7 @@ module vanth_mwl_tb;
     pclk_phase = 0.13 + 0.37 * real'(pick(0, 9));
     settle_cycles = int'((4.0 * pclk_period + 6.0 * clk_period) / clk_period) + 2;
     snapshot_bound_ns = 4.0 * pclk_period + 6.0 * clk_period + pclk_period;
+    reset_ready_bound_ns = 16.0 * pclk_period + 16.0 * clk_period;
     init_state();
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
     clocks_ready = 1'b1;
