@@ -768,7 +768,7 @@ to one word are ordered. Each counterexample is carried by a bench run.
 .. list-table::
    :header-rows: 1
 
-   * - counterexample
+   * - case
      - bench run
    * - buffer only, done early
      - ``order``: each completion shares its cycle with its last write, which
@@ -778,7 +778,7 @@ to one word are ordered. Each counterexample is carried by a bench run.
      - ``pair``: one core of a pair streams 160 writes while the other
        completes the head, with the retirement latency bounded
    * - retire in 4
-     - ``latency``: 13 measured retirements, figure ``retire_latency_cycles``
+     - ``latency``: 21 measured retirements, figure ``retire_latency_cycles``
    * - bank order
      - ``conflict``: same-port rewrites of one word under raster priority must
        land in order
@@ -788,6 +788,35 @@ to one word are ordered. Each counterexample is carried by a bench run.
    * - empty workgroup between two others
      - ``random``: unless a run asks for full counts, the core model completes
        8% of workgroups with no vertices and 8% with no primitives
+   * - completion beside a stalled last write
+     - ``conflict``: port 0 is full behind six ports on bank 2 while raster
+       reads the same bank pair, and core 0 offers its last write together
+       with its completion. Both must be taken at one edge, and raster must
+       read the new word. Every run checks that ``cpl_ready[p]`` is never high
+       while ``wr_ready[p]`` is low
+   * - last write in the completion's cycle or one cycle earlier
+     - ``latency``: eight retirements in an idle block, half with one vertex
+       and half with several, counted in ``retire_latency_cycles`` against
+       the bound of 5 edges
+   * - retirements inside a launch burst
+     - ``burst``: a task of 24 workgroups launches while forty older ones
+       retire about one every four cycles, and six shorter bursts run while
+       eight older ones retire. All are counted in ``launch_bubbles`` against
+       the bound of 0. ``WAIT_COUNT`` is checked against a launch that waits
+       for vertex ring space
+   * - workgroups with a zero count
+     - ``cull``: workgroups with 32 and 0, 64 and 126, 0 and 5, and 0 and 0
+       vertices and primitives. Only the second sends beats, on both streams,
+       and only the third sets ``CPL_COUNT``. Both rings and all 64
+       descriptors can then be reserved at once
+   * - reset of the other domain
+     - ``core_reset`` with a 5 ns ``rst_n`` pulse between two ``pclk`` edges,
+       and ``apb_reset`` with ``presetn`` falling 50 ps before a ``clk`` edge,
+       both in mid-traffic. The control set in use afterwards must be the
+       programmed one, ``task_ready`` must rise within 16 ``pclk`` and 16
+       ``clk`` cycles, every workgroup must retire in order with all 64
+       descriptors free afterwards, and accesses in the first cycle after
+       the reset must be taken
 
 The writer had to decide the following points, which this document now states.
 
