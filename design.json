@@ -42,7 +42,8 @@
     "plusargs": [
       "+test=workload", "+test=latency", "+test=capacity", "+test=burst",
       "+test=conflict", "+test=order", "+test=pair", "+test=rate",
-      "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=random +seed=7"
+      "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=random +seed=7",
+      "+test=cull"
     ]
   },
   "spec": "doc/interface.rst",
