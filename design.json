@@ -42,8 +42,7 @@
     "plusargs": [
       "+test=workload", "+test=latency", "+test=capacity", "+test=burst",
       "+test=conflict", "+test=order", "+test=pair", "+test=rate",
-      "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=random +seed=7",
-      "+test=cull"
+      "+test=errors", "+test=core_reset", "+test=apb_reset", "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

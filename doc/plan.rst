@@ -805,7 +805,7 @@ to one word are ordered. Each counterexample is carried by a bench run.
        the bound of 0. ``WAIT_COUNT`` is checked against a launch that waits
        for vertex ring space
    * - workgroups with a zero count
-     - ``cull``: workgroups with 32 and 0, 64 and 126, 0 and 5, and 0 and 0
+     - ``errors``, after the error cases (also ``+test=cull`` alone): workgroups with 32 and 0, 64 and 126, 0 and 5, and 0 and 0
        vertices and primitives. Only the second sends beats, on both streams,
        and only the third sets ``CPL_COUNT``. Both rings and all 64
        descriptors can then be reserved at once

@@ -3508,6 +3508,10 @@ module vanth_mwl_tb;
     wait (started);
     if (test_name == "errors") begin
       run_errors();
+      // zero-count workgroups after the error cases, from a cleared ERROR
+      apb_write(REG_ERROR_CLEAR, 32'hF);
+      wait_cycles(settle_cycles);
+      run_cull();
       end_run();
     end
   end
