@@ -25,45 +25,126 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
 
-# each SRAM clock pin gets a buffer of its own beside the pin, on the net that drives the nearest leaf
-# buffer of the register tree, because the pin loads as much as fifty flops (25 fF) and would slow a shared leaf
-set number 0
-foreach entry $sram_clocks {
-  lassign $entry pin root
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set leaf ""
-  set best 0
-  foreach inst [$block getInsts] {
-    if { [string match "clkbuf_leaf_*_${root}_regs" [$inst getName]] } {
-      lassign [$inst getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if { $leaf == "" || $distance < $best } {
-        set leaf $inst
-        set best $distance
-      }
-    }
-  }
-  if { $leaf == "" } {
-    error "no leaf buffer of $root near [[$pin getInst] getName]"
-  }
-  set parent [[$leaf findITerm A] getNet]
-  $pin connect $parent
-  set macro [[$pin getInst] getBBox]
-  set side [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? -1.5 : 1.5}]
-  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -net [$parent getName] \
-    -load_pins [list [[$pin getInst] getName]/clk] \
-    -location [list [expr {[ord::dbu_to_microns $x] + $side}] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_sram_$number -net_name clknet_sram_$number
-  incr number
-}
-global_connect
-detailed_placement
-
 # port delays now count from the mean clock arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# each SRAM is clocked slightly ahead of the registers that drive its inputs, because its
+# inputs need 50 ps of hold and a late macro clock costs several hold buffers per pin
+proc launch_arrival { iterm } {
+  set arrival ""
+  set frontier [list $iterm]
+  set seen {}
+  for { set depth 0 } { $depth < 6 && [llength $frontier] > 0 && [llength $seen] < 300 } { incr depth } {
+    set next {}
+    foreach sink $frontier {
+      set driver [[$sink getNet] getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if { [$inst findITerm CLK] != "NULL" } {
+        set launch [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+        if { $arrival == "" || $launch < $arrival } {
+          set arrival $launch
+        }
+        continue
+      }
+      foreach candidate [$inst getITerms] {
+        if { [$candidate isInputSignal] && [$candidate getNet] != "NULL" } {
+          lappend next $candidate
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $arrival
+}
+
+# taps are outputs of the ungated core clock tree
+set taps {}
+foreach inst [$block getInsts] {
+  if { ![string match "*buf_*" [$inst getName]] || ![[$inst getMaster] isCoreAutoPlaceable] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set net_name [[$output getNet] getName]
+  if { [regexp {^(clknet|delaynet)_[0-9_]*(leaf_[0-9_]*)?(core_clk|clk|clk_regs)$} $net_name] } {
+    lassign [$inst getLocation] tap_x tap_y
+    lappend taps [list [$output getNet] [get_property [get_pins [$inst getName]/Y] arrival_min_rise] $tap_x $tap_y]
+  }
+}
+if { [llength $taps] == 0 } {
+  error "no tap of the core clock tree found"
+}
+set leaf_arrival 0
+foreach tap $taps {
+  set leaf_arrival [expr {max($leaf_arrival, [lindex $tap 1])}]
+}
+
+set number 0
+set tap_report [open $reports/cts_sram_taps.txt w]
+foreach entry $sram_clocks {
+  lassign $entry pin root
+  set macro_inst [$pin getInst]
+  set target ""
+  foreach iterm [$macro_inst getITerms] {
+    if { ![$iterm isInputSignal] || $iterm == $pin || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set arrival [launch_arrival $iterm]
+    if { $arrival != "" && ($target == "" || $arrival < $target) } {
+      set target $arrival
+    }
+  }
+  # inputs straight from ports are launched like the leaves of the register tree
+  if { $target == "" } {
+    set target $leaf_arrival
+  }
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # predicted arrival: tap, buffer and wire at about 0.5 ps per um
+  set best ""
+  set best_error 0
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set predicted [expr {$arrival + $::env(CTS_SRAM_BUFFER_PS) + 0.5 * $distance}]
+    set miss [expr {abs($predicted - ($target - $::env(CTS_SRAM_LEAD_PS)))}]
+    if { $best == "" || $miss < $best_error } {
+      set best $tap
+      set best_error $miss
+    }
+  }
+  lassign $best net arrival
+  puts $tap_report [format "%-45s launch %6.1f ps  tap %-32s %6.1f ps" [$macro_inst getName] $target [$net getName] $arrival]
+
+  # the buffer is made in the database, since insert_buffer refuses a netlist with estimated parasitics
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] clkbuf_sram_$number]
+  set side [expr {$x < ([[$macro_inst getBBox] xMin] + [[$macro_inst getBBox] xMax]) / 2 ? -3000 : 1000}]
+  $buffer setLocation [expr {$x + $side}] $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block clknet_sram_$number]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  incr number
+}
+close $tap_report
+global_connect
+detailed_placement
+
 estimate_parasitics -placement
 tee -file $reports/cts_skew_before_repair.txt {report_clock_skew -setup}
 

@@ -43,6 +43,19 @@ def loop_order(flops):
     return west + east
 
 
+def clock_grouped(flops):
+    """Keep the flops of each clock net together, in loop order, because the tree balances a
+    gated net's flops among themselves but not against other nets, and every hop between
+    two nets needs hold buffers."""
+    order = loop_order(flops)
+    position = {flop.getName(): index for index, flop in enumerate(order)}
+    groups = {}
+    for flop in order:
+        groups.setdefault(flop.findITerm("CLK").getNet().getName(), []).append(flop)
+    ranked = sorted(groups.values(), key=lambda group: sum(position[flop.getName()] for flop in group) / len(group))
+    return [flop for group in ranked for flop in group]
+
+
 def stripes(flops, count):
     """Split by x into count stripes of nearly equal length."""
     ordered = sorted(flops, key=lambda flop: centre(flop)[0])
@@ -94,7 +107,7 @@ chains.append((args.core_chains, "pclk", by_domain["pclk"]))
 
 record = []
 for index, clock, flops in chains:
-    order = loop_order(flops)
+    order = clock_grouped(flops)
     if not order:
         raise SystemExit(f"chain {index} has no flops")
     if first_stage(order[-1], synchronizers):
