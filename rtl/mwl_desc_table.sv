@@ -5,7 +5,7 @@ module mwl_desc_table
   input  logic        rst_n,
   input  logic        fire,
   input  logic [5:0]  alloc_desc,
-  input  desc_entry_t alloc_entry,
+  input  desc_word_t  alloc_word,
   input  logic [6:0]  in_flight,
   input  logic [5:0]  head_desc,
   input  logic [5:0]  next_desc,
@@ -15,179 +15,190 @@ module mwl_desc_table
   output desc_entry_t info [2]
 );
 
+  localparam int QUEUE_DEPTH = 2;
+
   // prefetch registers for the head and the one after it
   logic [1:0]  info_pending;
+  desc_word_t  info_word [2];
+  logic [5:0]  info_rows [2];
   logic [1:0]  filled_valid;
   logic [1:0]  filled_pending;
-  desc_entry_t filled [2];
+  desc_word_t  filled [2];
+  logic [5:0]  filled_rows [2];
   logic [1:0]  need_read;
-  logic [1:0]  issue;
-  logic [1:0]  returned;
   logic [1:0]  queue_hit;
-  desc_entry_t queue_hit_entry [2];
+  desc_word_t  queue_hit_word [2];
   logic [1:0]  bypass;
 
-  // allocation write queue, entry 0 is the oldest and drives the macro
-  localparam int QUEUE_DEPTH = 3;
+  // space is reserved contiguously, so the head's bases are the sums of the reservations retired since reset
+  logic [9:0]  head_vert_base;
+  logic [7:0]  head_prim_row;
 
-  logic [1:0]  queue_count;
-  logic [5:0]  queue_desc [QUEUE_DEPTH];
-  desc_entry_t queue_entry [QUEUE_DEPTH];
-  logic        drain;
-  logic [1:0]  queue_index;
-  logic [QUEUE_DEPTH-2:0] queue_shift;
-  logic [QUEUE_DEPTH-1:0] queue_load;
+  // allocation write queues, one per macro, entry 0 is the oldest and drives the macro
+  logic [1:0][1:0]                  queue_count;
+  logic [1:0][QUEUE_DEPTH-1:0][4:0] queue_addr;
+  desc_word_t                       queue_word [2][QUEUE_DEPTH];
 
-  // table port
-  logic        read_issue;
-  logic        read_pending;
-  logic [5:0]  read_desc;
-  logic        table_ce;
-  logic        table_we;
-  logic [5:0]  table_addr;
-  desc_entry_t table_rdata;
+  // table ports, even descriptors in one macro and odd ones in the other
+  logic [1:0]       table_read;
+  logic [1:0][4:0]  read_addr;
+  logic [1:0]       drain;
+  logic [1:0]       table_ce;
+  logic [1:0][5:0]  table_addr;
+  logic [1:0][27:0] table_wdata;
+  logic [1:0][27:0] table_rdata;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
     logic [5:0] slot_desc;
+    logic       parity;
     logic       empty_slot;
+    logic [8:0] rows_rounded;
 
     assign slot_desc = (i == 0) ? head_desc : next_desc;
+    assign parity = slot_desc[0];
     assign empty_slot = !info_valid[i] & !info_pending[i];
 
     always_comb begin
       queue_hit[i] = 1'b0;
-      queue_hit_entry[i] = queue_entry[0];
-      for (int q = QUEUE_DEPTH - 1; q >= 0; q--) begin
-        if ((queue_count > 2'(q)) && (queue_desc[q] == slot_desc)) begin
+      queue_hit_word[i] = queue_word[parity][0];
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if ((queue_count[parity] > 2'(q)) && (queue_addr[parity][q] == slot_desc[5:1])) begin
           queue_hit[i] = 1'b1;
-          queue_hit_entry[i] = queue_entry[q];
+          queue_hit_word[i] = queue_word[parity][q];
         end
       end
     end
 
-    // a descriptor still in the queue is taken from there, a new one straight from the launch
+    // a descriptor still in its queue is taken from there, a new one straight from the launch
     assign bypass[i] = empty_slot & fire & (in_flight == 7'(i));
     assign need_read[i] = empty_slot & (in_flight > 7'(i)) & !queue_hit[i];
-    assign returned[i] = read_pending & (read_desc == slot_desc);
 
+    // a read returns its word in the cycle after it is issued
     always_comb begin
-      filled_valid[i] = info_valid[i] | returned[i] | (empty_slot & (queue_hit[i] | bypass[i]));
-      filled_pending[i] = (info_pending[i] & !returned[i]) | issue[i];
-      if (returned[i]) begin
-        filled[i] = table_rdata;
+      filled_valid[i] = info_valid[i] | info_pending[i] | (empty_slot & (queue_hit[i] | bypass[i]));
+      if (info_pending[i]) begin
+        filled[i] = desc_word_t'(table_rdata[parity][$bits(desc_word_t)-1:0]);
       end else if (empty_slot & queue_hit[i]) begin
-        filled[i] = queue_hit_entry[i];
+        filled[i] = queue_hit_word[i];
       end else if (bypass[i]) begin
-        filled[i] = alloc_entry;
+        filled[i] = alloc_word;
       end else begin
-        filled[i] = info[i];
+        filled[i] = info_word[i];
       end
     end
+
+    assign filled_pending[i] = need_read[i];
+    assign rows_rounded = {1'b0, filled[i].max_prims} + 9'd3;
+    assign filled_rows[i] = rows_rounded[7:2];
   end
 
-  // prefetch reads go first, the queue drains in the other cycles
-  assign issue[0] = need_read[0];
-  assign issue[1] = need_read[1] & !need_read[0];
-  assign read_issue = |need_read;
-  assign drain = !read_issue & (queue_count != 2'd0);
-  assign table_room = (queue_count != 2'(QUEUE_DEPTH)) | drain;
-
-  assign table_ce = read_issue | drain;
-  assign table_we = drain;
-  assign table_addr = read_issue ? (need_read[0] ? head_desc : next_desc) : queue_desc[0];
-
-  mwl_sram_64x28 u_sram_lo (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (queue_entry[0][27:0]),
-    .rdata (table_rdata[27:0])
-  );
-
-  mwl_sram_64x28 u_sram_hi (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (queue_entry[0][55:28]),
-    .rdata (table_rdata[55:28])
-  );
+  // retirement view, head+1 starts where the head's reservation ends
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      info[i].core = info_word[i].core;
+      info[i].prim_rows = info_rows[i];
+      info[i].max_prims = info_word[i].max_prims;
+      info[i].max_verts = info_word[i].max_verts;
+    end
+    info[0].vert_base = head_vert_base;
+    info[0].prim_row = head_prim_row;
+    info[1].vert_base = head_vert_base + {3'd0, info_word[0].max_verts};
+    info[1].prim_row = head_prim_row + {2'd0, info_rows[0]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       info_valid <= 2'b00;
       info_pending <= 2'b00;
-      read_pending <= 1'b0;
+      head_vert_base <= 10'd0;
+      head_prim_row <= 8'd0;
     end else begin
       // a retirement moves the head+1 register down
       if (retire) begin
         info_valid <= {1'b0, filled_valid[1]};
         info_pending <= {1'b0, filled_pending[1]};
+        head_vert_base <= info[1].vert_base;
+        head_prim_row <= info[1].prim_row;
       end else begin
         info_valid <= filled_valid;
         info_pending <= filled_pending;
       end
-      read_pending <= read_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (retire) begin
-      info[0] <= filled[1];
+      info_word[0] <= filled[1];
+      info_rows[0] <= filled_rows[1];
     end else begin
-      info[0] <= filled[0];
-      info[1] <= filled[1];
-    end
-    if (read_issue) begin
-      read_desc <= table_addr;
+      info_word[0] <= filled[0];
+      info_rows[0] <= filled_rows[0];
+      info_word[1] <= filled[1];
+      info_rows[1] <= filled_rows[1];
     end
   end
 
-  // write queue
-  assign queue_index = queue_count - {1'b0, drain};
+  // the head and head+1 always have different parities, so each macro has at most one read
+  for (genvar m = 0; m < 2; m++) begin : g_table
+    logic       own_head;
+    logic       load;
+    logic [1:0] queue_index;
 
-  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
-    if (q < QUEUE_DEPTH - 1) begin : g_shift
-      logic [5:0]  desc_value;
-      desc_entry_t entry_value;
+    assign own_head = head_desc[0] == 1'(m);
+    assign table_read[m] = own_head ? need_read[0] : need_read[1];
+    assign read_addr[m] = own_head ? head_desc[5:1] : next_desc[5:1];
 
-      assign queue_shift[q] = drain & (queue_count > 2'(q + 1));
-      assign queue_load[q] = queue_shift[q] | (fire & (queue_index == 2'(q)));
+    // prefetch reads go first, the queue drains in the other cycles
+    assign drain[m] = !table_read[m] & (queue_count[m] != 2'd0);
+    assign table_ce[m] = table_read[m] | drain[m];
+    assign table_addr[m] = {1'b0, table_read[m] ? read_addr[m] : queue_addr[m][0]};
+    assign table_wdata[m] = 28'(queue_word[m][0]);
 
-      always_ff @(posedge clk) begin
-        if (queue_load[q]) begin
-          desc_value <= queue_shift[q] ? queue_desc[q+1] : alloc_desc;
-          entry_value <= queue_shift[q] ? queue_entry[q+1] : alloc_entry;
-        end
+    assign load = fire & (alloc_desc[0] == 1'(m));
+    assign queue_index = queue_count[m] - {1'b0, drain[m]};
+
+    always_ff @(posedge clk) begin
+      if (drain[m] & (queue_count[m] == 2'd2)) begin
+        queue_addr[m][0] <= queue_addr[m][1];
+        queue_word[m][0] <= queue_word[m][1];
+      end else if (load & (queue_index == 2'd0)) begin
+        queue_addr[m][0] <= alloc_desc[5:1];
+        queue_word[m][0] <= alloc_word;
       end
-
-      assign queue_desc[q] = desc_value;
-      assign queue_entry[q] = entry_value;
-    end else begin : g_tail
-      logic [5:0]  desc_value;
-      desc_entry_t entry_value;
-
-      assign queue_load[q] = fire & (queue_index == 2'(q));
-
-      always_ff @(posedge clk) begin
-        if (queue_load[q]) begin
-          desc_value <= alloc_desc;
-          entry_value <= alloc_entry;
-        end
+      if (load & (queue_index == 2'd1)) begin
+        queue_addr[m][1] <= alloc_desc[5:1];
+        queue_word[m][1] <= alloc_word;
       end
+    end
 
-      assign queue_desc[q] = desc_value;
-      assign queue_entry[q] = entry_value;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[m] <= 2'd0;
+      end else begin
+        queue_count[m] <= queue_index + {1'b0, load};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count <= 2'd0;
-    end else begin
-      queue_count <= queue_index + {1'b0, fire};
-    end
-  end
+  // the queues never hold two entries at the start of a cycle, so room comes from the counts alone
+  assign table_room = alloc_desc[0] ? (queue_count[1] != 2'd2) : (queue_count[0] != 2'd2);
+
+  mwl_sram_64x28 u_sram_even (
+    .clk   (clk),
+    .ce    (table_ce[0]),
+    .we    (drain[0]),
+    .addr  (table_addr[0]),
+    .wdata (table_wdata[0]),
+    .rdata (table_rdata[0])
+  );
+
+  mwl_sram_64x28 u_sram_odd (
+    .clk   (clk),
+    .ce    (table_ce[1]),
+    .we    (drain[1]),
+    .addr  (table_addr[1]),
+    .wdata (table_wdata[1]),
+    .rdata (table_rdata[1])
+  );
 
 endmodule

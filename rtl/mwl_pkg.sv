@@ -56,9 +56,15 @@ package mwl_pkg;
     logic [31:0] arg;
   } launch_word_t;
 
-  // descriptor table word, stored as two 28-bit halves
+  // descriptor table word, the part of a descriptor that cannot be rebuilt
   typedef struct packed {
-    logic [12:0] spare;
+    logic [3:0]  core;
+    logic [7:0]  max_prims;
+    logic [6:0]  max_verts;
+  } desc_word_t;
+
+  // descriptor as retirement sees it, with the bases rebuilt
+  typedef struct packed {
     logic [3:0]  core;
     logic [5:0]  prim_rows;
     logic [7:0]  max_prims;

@@ -104,7 +104,7 @@ module vanth_mwl
   logic [95:0] launch_data_q;
   logic        launch_taken;
   logic        dispatch_empty;
-  desc_entry_t alloc_entry;
+  desc_word_t  alloc_word;
 
   // write side
   logic [7:0]            wr_ready_q;
@@ -252,22 +252,16 @@ module vanth_mwl
     .empty          (dispatch_empty)
   );
 
-  always_comb begin
-    alloc_entry = '0;
-    alloc_entry.vert_base = vert_base;
-    alloc_entry.prim_row = prim_row;
-    alloc_entry.max_verts = wg_max_verts;
-    alloc_entry.max_prims = wg_max_prims;
-    alloc_entry.prim_rows = wg_prim_rows;
-    alloc_entry.core = chosen_core;
-  end
+  assign alloc_word.core = chosen_core;
+  assign alloc_word.max_prims = wg_max_prims;
+  assign alloc_word.max_verts = wg_max_verts;
 
   mwl_desc_table u_desc_table (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .fire        (fire),
     .alloc_desc  (alloc_desc),
-    .alloc_entry (alloc_entry),
+    .alloc_word  (alloc_word),
     .in_flight   (in_flight),
     .head_desc   (head_desc),
     .next_desc   (next_desc),

@@ -2035,7 +2035,9 @@ module vanth_mwl_tb;
 
   task automatic run_burst();
     int first_seq;
+    int bubbles;
     int waits;
+    int limit_waits;
     int windows;
     logic [31:0] count_before;
     logic [31:0] count_after;
@@ -2054,7 +2056,7 @@ module vanth_mwl_tb;
     apb_write(REG_CTRL, 32'd1);
     while (burst_on)
       @(negedge clk);
-    $display("FIGURE launch_bubbles %0d", burst_idle);
+    bubbles = burst_idle;
     if (burst_idle > 0)
       fail($sformatf("%0d idle launch cycles inside a queued burst", burst_idle));
     cpl_hold_all = 1'b0;
@@ -2075,6 +2077,7 @@ module vanth_mwl_tb;
       push_task(8, 4, 4);
       while (burst_on)
         @(negedge clk);
+      bubbles = bubbles + burst_idle;
       waits = waits + burst_idle;
       windows = windows + 1;
       release_all(first_seq, first_seq + 7);
@@ -2093,6 +2096,7 @@ module vanth_mwl_tb;
         wg_cpl_release[s % RECORDS] = 1'b1;
       while (burst_on)
         @(negedge clk);
+      bubbles = bubbles + burst_idle;
       waits = waits + burst_idle;
       windows = windows + 1;
       cpl_order = 0;
@@ -2100,14 +2104,73 @@ module vanth_mwl_tb;
       write_hold_all = 1'b0;
       wait_idle(4000);
     end
+
+    // forty small workgroups in flight retire as fast as they can during a burst of 24
+    cpl_hold_all = 1'b1;
+    first_seq = seq_next;
+    begin_burst(40);
+    push_task(40, 1, 1);
+    while (burst_on)
+      @(negedge clk);
+    bubbles = bubbles + burst_idle;
+    waits = waits + burst_idle;
+    windows = windows + 1;
+    for (int s = first_seq; s < first_seq + 16; s++)
+      wait_written(s, 1000);
+    wait_cycles(10);
+    begin_burst(24);
+    push_task(24, 1, 1);
+    while (burst_first < 0)
+      @(negedge clk);
+    cpl_order = 1;
+    for (int s = first_seq; s < first_seq + 40; s++)
+      wg_cpl_release[s % RECORDS] = 1'b1;
+    while (burst_on)
+      @(negedge clk);
+    bubbles = bubbles + burst_idle;
+    waits = waits + burst_idle;
+    windows = windows + 1;
+    $display("burst: %0d of the 40 workgroups retired during the burst of 24", head_seq - first_seq);
+    if (head_seq - first_seq < 4)
+      fail("too few retirements inside the burst of 24");
+    cpl_order = 0;
+    cpl_hold_all = 1'b0;
+    wait_idle(4000);
+
+    $display("FIGURE launch_bubbles %0d", bubbles);
+    if (bubbles > 0)
+      fail($sformatf("%0d idle launch cycles inside bursts with free resources", bubbles));
+
+    // launches held by the descriptor limit, so WAIT_COUNT has cycles to count
+    cpl_hold_all = 1'b1;
+    first_seq = seq_next;
+    push_task(60, 1, 1);
+    wait_launched(first_seq + 60, 1000);
+    wait_cycles(10);
+    begin_burst(8);
+    push_task(8, 1, 1);
+    wait_launched(first_seq + 64, 1000);
+    wait_cycles(20);
+    cpl_order = 1;
+    for (int s = first_seq; s < first_seq + 68; s++)
+      wg_cpl_release[s % RECORDS] = 1'b1;
+    while (burst_on)
+      @(negedge clk);
+    limit_waits = burst_idle;
+    waits = waits + burst_idle;
+    windows = windows + 1;
+    cpl_order = 0;
+    cpl_hold_all = 1'b0;
+    wait_idle(4000);
+
     snapshot();
     apb_read(REG_WAIT_COUNT, count_after);
-    $display("burst: %0d launch waits seen at the port, WAIT_COUNT rose by %0d, %0d retirements measured inside bursts",
-             waits, count_after - count_before, latency_count);
+    $display("burst: %0d launch waits at the descriptor limit, WAIT_COUNT rose by %0d, %0d retirements measured inside bursts",
+             limit_waits, count_after - count_before, latency_count);
     if (int'(count_after - count_before) < waits || int'(count_after - count_before) > waits + windows)
       fail($sformatf("WAIT_COUNT rose by %0d for %0d launch waits", count_after - count_before, waits));
-    if (waits == 0)
-      fail("no launch wait inside the bursts, so WAIT_COUNT was not exercised");
+    if (limit_waits < 20)
+      fail($sformatf("only %0d launch waits at the descriptor limit", limit_waits));
     if (latency_count == 0)
       fail("no retirement inside a burst was measured");
     check_idle_registers();
