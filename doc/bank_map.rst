@@ -117,37 +117,23 @@ The pair faces a channel in the south strip.
 Descriptor table
 ----------------
 
-The 64 x 56 table is two ``fakeram7_64x28`` addressed by the descriptor
-index. ``u_desc_table.u_sram_lo`` holds bits 27:0 and
-``u_desc_table.u_sram_hi`` holds bits 55:28. Unused bits are written as 0.
+Descriptor d lies in ``u_desc_table.u_sram_even`` when d is even and in
+``u_desc_table.u_sram_odd`` when d is odd, at address d[5:1], so addresses 32
+to 63 of each macro are not used. Each word holds the fields below, and bits
+27:19 are written as 0. The ring bases are not stored, since retirement
+rebuilds them from the reservations of the workgroups retired before.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
-     - macro
      - field
-   * - 9:0
-     - lo
-     - vertex base, a ring position
-   * - 17:10
-     - lo
-     - primitive base as a quad row (the launch's primitive base / 4)
-   * - 24:18
-     - lo
+   * - 6:0
      - maximum vertices
-   * - 32:25
-     - lo (27:25) and hi (32:28)
+   * - 14:7
      - maximum primitives
-   * - 38:33
-     - hi
-     - quad rows reserved, ceil(maximum primitives / 4)
-   * - 42:39
-     - hi
+   * - 18:15
      - core
-   * - 55:43
-     - hi
-     - unused
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +141,9 @@ index. ``u_desc_table.u_sram_lo`` holds bits 27:0 and
    * - instance
      - origin
      - orientation
-   * - ``u_desc_table.u_sram_lo``
+   * - ``u_desc_table.u_sram_even``
      - 126.00, 4.00
      - ``R0``
-   * - ``u_desc_table.u_sram_hi``
+   * - ``u_desc_table.u_sram_odd``
      - 126.00, 14.00
      - ``R0``

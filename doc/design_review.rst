@@ -41,8 +41,9 @@ by its ``+test=`` argument), a model check, or a flow step.
        is done.
      - high
      - Prefetch reads take the port first, and allocation writes wait in a
-       2-entry queue with bypass. Workgroups that drain in one cycle are
-       limited to one launch and one retirement every two cycles.
+       queue with bypass. Even and odd descriptors lie in separate macros,
+       each with its own queue, so a read holds back only writes of its own
+       parity and launches never wait for the table.
      - ``burst``, ``latency``
    * - D4
      - After two control writes the toggle request is back at 0. A reset of

@@ -292,9 +292,8 @@ first launch carries vertex base 0, primitive base 0 and descriptor 0.
 
 The launch output is a register with a two-entry skid. ``launch_valid`` is low
 only when no launch is waiting. A burst of workgroups with free resources and
-``launch_ready`` high leaves no idle launch cycle. The descriptor table has one
-port, so when workgroups retire inside a launch burst a launch can wait one
-cycle for a descriptor read, as the plan states.
+``launch_ready`` high leaves no idle launch cycle, also while earlier
+workgroups retire.
 
 Completion and retirement
 -------------------------
@@ -353,7 +352,8 @@ Timing figures
      - at most 126
    * - launch bubbles
      - idle launch cycles between the first and last launch of a burst of
-       queued workgroups with free resources and ``launch_ready`` high
+       queued workgroups with free resources and ``launch_ready`` high, with or
+       without retirements during the burst
      - 0
    * - write rate
      - writes per cycle on one port to free banks
@@ -361,9 +361,9 @@ Timing figures
 
 Both raster streams carry one beat per cycle while the next workgroup is done,
 with no idle cycle between workgroups of eight beats or more. A workgroup with
-no beat on a stream may add one idle cycle to that stream. Each retirement
-needs one read of the single-port descriptor table, so workgroups of one beat
-retire at most one every two cycles.
+no beat on a stream may add one idle cycle to that stream. Workgroups of one
+beat retire at most one every two cycles on average, because each retirement
+starts the read of a later workgroup's descriptor.
 
 Protocol errors
 ---------------

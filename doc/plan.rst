@@ -16,8 +16,8 @@ A task word is taken at the task port and queued in the task store. The
 expander turns the oldest task into one workgroup per cycle. In the same cycle
 the allocator reserves vertex and primitive ring space from the task's declared
 maxima, takes the next descriptor and a core slot, and loads the launch
-register. The descriptor is written into the descriptor table through a short
-write queue.
+register. The workgroup's maxima and core are written into the descriptor
+table through a short write queue.
 
 The core writes its vertices and primitives through its write port. Each port
 buffers a few writes, and per-bank arbiters move them into bank write registers
@@ -69,8 +69,9 @@ Every unit is one module in its own file with the prefix ``mwl_``.
      - 8 holding registers, per-descriptor done bit, raw counts, core and slot
        in flops, slot release, ``CPL_DESC`` check
    * - ``mwl_desc_table``
-     - 64 x 56 table in two ``mwl_sram_64x28``, prefetch registers for head
-       and head+1, 2-entry write queue with bypass
+     - even and odd descriptors in two ``mwl_sram_64x28``, a 2-entry write
+       queue with bypass for each, prefetch registers for head and head+1,
+       head bases as running sums
    * - ``mwl_retire``
      - in-order head, vertex and primitive stream pointers, count clamp and
        ``CPL_COUNT``, ring and descriptor free
@@ -121,7 +122,7 @@ the project writes one.
      - 4
      - 8.36 x 42.00
      - 1,404.5
-   * - descriptor table, 64 x 56
+   * - descriptor table, 64 x 19 as even and odd descriptors
      - ``fakeram7_64x28``
      - 2
      - 14.63 x 6.00
@@ -266,25 +267,63 @@ allocator launches only while the launch register and its 2-entry skid would
 have room even if nothing were taken at the next edge, so ``launch_ready``
 steers only the output register and the skid, within its 660 ps budget.
 
-Descriptor port
-~~~~~~~~~~~~~~~
+Descriptor table
+~~~~~~~~~~~~~~~~
 
-The descriptor table has one port. Each workgroup uses it twice, once for the
-allocation write and once for the prefetch read before retirement. The port
-serves them in this order:
+The table holds only what retirement cannot rebuild: the maximum vertices, the
+maximum primitives and the core, 19 bits per descriptor. Even descriptors lie in
+``u_desc_table.u_sram_even`` and odd ones in ``u_desc_table.u_sram_odd``. The
+slot is kept in flops in ``mwl_completion``, and the quad rows reserved are
+ceil(maximum primitives / 4), as in the expander, formed when a prefetch
+register is loaded.
 
-1. a prefetch read, whenever the head or head+1 register is empty and its
-   descriptor has been written;
-2. otherwise the oldest entry of the 2-entry write queue.
+The bases are not stored. The allocator reserves both rings contiguously in
+launch order, and workgroups retire in the same order. The head's vertex base
+and quad row are therefore registers that start at 0 after a core reset and
+advance by the head's reservation when it retires. The bases of head+1 are those
+of the head plus the head's reservation.
 
-A prefetch of a descriptor that is still in the write queue takes it from the
-queue without using the port. During an unbroken launch burst each prefetch read
-keeps one queued write from draining. The queue is full after the second
-prefetch read in the burst, and from the third on each prefetch read makes one
-launch wait one cycle. Workgroups that drain in one cycle need one port cycle to
-launch and one to retire, so they sustain at most one launch and one retirement
-every two cycles. Larger workgroups leave the port idle most of the time, and
-launch bursts between their prefetch reads do not wait.
+Each macro has its own write queue and its own prefetch read, and serves them in
+this order:
+
+1. a prefetch read, when the head or head+1 register of its parity is empty and
+   its descriptor has been written;
+2. otherwise the oldest entry of its write queue.
+
+A prefetch of a descriptor that is still in its queue takes it from there, and
+one launched in the same cycle takes it from the launch, without using the
+port. A read returns its word in the next cycle. The head and head+1 always
+have different parities, so their reads go to different macros, and a read
+holds back only writes of its own parity.
+
+The queues are sized from the rates below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per macro
+     - bound
+     - reason
+   * - allocation writes
+     - one every two cycles
+     - launches take consecutive descriptors
+   * - prefetch reads
+     - at least two cycles apart
+     - the register waits for the data in the cycle after its read
+   * - prefetch reads in a retirement burst
+     - about one every four cycles
+     - one read per retirement, on alternate macros, and workgroups of one beat
+       retire at most one every two cycles on average
+   * - queued entries at the start of a cycle
+     - at most one
+     - writes and reads are each at least two cycles apart, so a write waits
+       at most one cycle behind a read
+
+A queue of one entry would be enough if a launch could use the entry that
+drains in its own cycle. That would put the read decision in the launch path,
+so each queue has two entries and the launch checks room from the count
+register alone. The room check never fails, and launches do not wait for the
+table.
 
 Writes
 ~~~~~~
@@ -721,7 +760,7 @@ uncontended case. The two banks stand for both rings. A word write asks for one
 bank and a row write for both lanes, as a quad-row write does. Each workgroup
 owns one row and is read one word per cycle. A launch takes effect between two
 edges, so a new owner can write sooner after a free than the design allows. The
-descriptor table port, the launch path, the separate primitive stream, the
+descriptor table, the launch path, the separate primitive stream, the
 one-per-cycle done bus and the coupling of ``cpl_ready`` to buffer room are
 left out. The three-workgroup run is cut down to finish within five minutes.
 It leaves out words written twice, empty workgroups, row writes, the two bounds
