@@ -9,7 +9,6 @@ module mwl_allocator
   input  logic       launch_allowed,
   input  logic       core_available,
   input  logic       launch_room,
-  input  logic       table_room,
   input  logic       retire,
   input  logic [6:0] retire_max_verts,
   input  logic [5:0] retire_prim_rows,
@@ -35,7 +34,7 @@ module mwl_allocator
   assign desc_fit = !in_flight[6];
 
   assign fire = wg_valid & launch_allowed & vert_fit & prim_fit & desc_fit &
-                core_available & launch_room & table_room;
+                core_available & launch_room;
   assign stalled = wg_valid & !fire;
 
   assign vert_returned = vert_free + (retire ? {4'd0, retire_max_verts} : 11'd0);

@@ -10,12 +10,9 @@ module mwl_desc_table
   input  logic [5:0]  head_desc,
   input  logic [5:0]  next_desc,
   input  logic        retire,
-  output logic        table_room,
   output logic [1:0]  info_valid,
   output desc_entry_t info [2]
 );
-
-  localparam int QUEUE_DEPTH = 2;
 
   // prefetch registers for the head and the one after it
   logic [1:0]  info_pending;
@@ -27,17 +24,17 @@ module mwl_desc_table
   logic [5:0]  filled_rows [2];
   logic [1:0]  need_read;
   logic [1:0]  queue_hit;
-  desc_word_t  queue_hit_word [2];
   logic [1:0]  bypass;
 
-  // space is reserved contiguously, so the head's bases are the sums of the reservations retired since reset
+  // space is reserved contiguously in launch order, so the head's bases are the
+  // sums of the reservations retired since reset
   logic [9:0]  head_vert_base;
   logic [7:0]  head_prim_row;
 
-  // allocation write queues, one per macro, entry 0 is the oldest and drives the macro
-  logic [1:0][1:0]                  queue_count;
-  logic [1:0][QUEUE_DEPTH-1:0][4:0] queue_addr;
-  desc_word_t                       queue_word [2][QUEUE_DEPTH];
+  // one queued allocation write per macro
+  logic [1:0]      queue_valid;
+  logic [1:0][4:0] queue_addr;
+  desc_word_t      queue_word [2];
 
   // table ports, even descriptors in one macro and odd ones in the other
   logic [1:0]       table_read;
@@ -58,16 +55,7 @@ module mwl_desc_table
     assign parity = slot_desc[0];
     assign empty_slot = !info_valid[i] & !info_pending[i];
 
-    always_comb begin
-      queue_hit[i] = 1'b0;
-      queue_hit_word[i] = queue_word[parity][0];
-      for (int q = 0; q < QUEUE_DEPTH; q++) begin
-        if ((queue_count[parity] > 2'(q)) && (queue_addr[parity][q] == slot_desc[5:1])) begin
-          queue_hit[i] = 1'b1;
-          queue_hit_word[i] = queue_word[parity][q];
-        end
-      end
-    end
+    assign queue_hit[i] = queue_valid[parity] & (queue_addr[parity] == slot_desc[5:1]);
 
     // a descriptor still in its queue is taken from there, a new one straight from the launch
     assign bypass[i] = empty_slot & fire & (in_flight == 7'(i));
@@ -79,7 +67,7 @@ module mwl_desc_table
       if (info_pending[i]) begin
         filled[i] = desc_word_t'(table_rdata[parity][$bits(desc_word_t)-1:0]);
       end else if (empty_slot & queue_hit[i]) begin
-        filled[i] = queue_hit_word[i];
+        filled[i] = queue_word[parity];
       end else if (bypass[i]) begin
         filled[i] = alloc_word;
       end else begin
@@ -140,48 +128,39 @@ module mwl_desc_table
 
   // the head and head+1 always have different parities, so each macro has at most one read
   for (genvar m = 0; m < 2; m++) begin : g_table
-    logic       own_head;
-    logic       load;
-    logic [1:0] queue_index;
+    logic own_head;
+    logic load;
 
     assign own_head = head_desc[0] == 1'(m);
     assign table_read[m] = own_head ? need_read[0] : need_read[1];
     assign read_addr[m] = own_head ? head_desc[5:1] : next_desc[5:1];
 
     // prefetch reads go first, the queue drains in the other cycles
-    assign drain[m] = !table_read[m] & (queue_count[m] != 2'd0);
+    assign drain[m] = !table_read[m] & queue_valid[m];
     assign table_ce[m] = table_read[m] | drain[m];
-    assign table_addr[m] = {1'b0, table_read[m] ? read_addr[m] : queue_addr[m][0]};
-    assign table_wdata[m] = 28'(queue_word[m][0]);
+    assign table_addr[m] = {1'b0, table_read[m] ? read_addr[m] : queue_addr[m]};
+    assign table_wdata[m] = 28'(queue_word[m]);
 
+    // one entry needs no room check, because writes of one parity and reads of
+    // one macro each come at least two cycles apart, so an entry waits at most
+    // one cycle and drains by the edge that loads the next one
     assign load = fire & (alloc_desc[0] == 1'(m));
-    assign queue_index = queue_count[m] - {1'b0, drain[m]};
 
     always_ff @(posedge clk) begin
-      if (drain[m] & (queue_count[m] == 2'd2)) begin
-        queue_addr[m][0] <= queue_addr[m][1];
-        queue_word[m][0] <= queue_word[m][1];
-      end else if (load & (queue_index == 2'd0)) begin
-        queue_addr[m][0] <= alloc_desc[5:1];
-        queue_word[m][0] <= alloc_word;
-      end
-      if (load & (queue_index == 2'd1)) begin
-        queue_addr[m][1] <= alloc_desc[5:1];
-        queue_word[m][1] <= alloc_word;
+      if (load) begin
+        queue_addr[m] <= alloc_desc[5:1];
+        queue_word[m] <= alloc_word;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        queue_count[m] <= 2'd0;
+        queue_valid[m] <= 1'b0;
       end else begin
-        queue_count[m] <= queue_index + {1'b0, load};
+        queue_valid[m] <= load | (queue_valid[m] & !drain[m]);
       end
     end
   end
-
-  // the queues never hold two entries at the start of a cycle, so room comes from the counts alone
-  assign table_room = alloc_desc[0] ? (queue_count[1] != 2'd2) : (queue_count[0] != 2'd2);
 
   mwl_sram_64x28 u_sram_even (
     .clk   (clk),

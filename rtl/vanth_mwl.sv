@@ -99,7 +99,6 @@ module vanth_mwl
   logic [3:0]  chosen_core;
   logic [1:0]  chosen_slot;
   logic        launch_room;
-  logic        table_room;
   logic        launch_valid_q;
   logic [95:0] launch_data_q;
   logic        launch_taken;
@@ -214,7 +213,6 @@ module vanth_mwl
     .launch_allowed   (control_received & control_enable),
     .core_available   (core_available),
     .launch_room      (launch_room),
-    .table_room       (table_room),
     .retire           (retire),
     .retire_max_verts (retire_max_verts),
     .retire_prim_rows (retire_prim_rows),
@@ -266,7 +264,6 @@ module vanth_mwl
     .head_desc   (head_desc),
     .next_desc   (next_desc),
     .retire      (retire),
-    .table_room  (table_room),
     .info_valid  (info_valid),
     .info        (info)
   );
