@@ -69,7 +69,7 @@ Every unit is one module in its own file with the prefix ``mwl_``.
      - 8 holding registers, per-descriptor done bit, raw counts, core and slot
        in flops, slot release, ``CPL_DESC`` check
    * - ``mwl_desc_table``
-     - even and odd descriptors in two ``mwl_sram_64x28``, a 2-entry write
+     - even and odd descriptors in two ``mwl_sram_64x28``, a one-entry write
        queue with bypass for each, prefetch registers for head and head+1,
        head bases as running sums
    * - ``mwl_retire``
@@ -283,12 +283,12 @@ and quad row are therefore registers that start at 0 after a core reset and
 advance by the head's reservation when it retires. The bases of head+1 are those
 of the head plus the head's reservation.
 
-Each macro has its own write queue and its own prefetch read, and serves them in
-this order:
+Each macro has its own write queue and its own prefetch read. Its port serves
+them in this order:
 
 1. a prefetch read, when the head or head+1 register of its parity is empty and
    its descriptor has been written;
-2. otherwise the oldest entry of its write queue.
+2. otherwise its queued write.
 
 A prefetch of a descriptor that is still in its queue takes it from there, and
 one launched in the same cycle takes it from the launch, without using the
@@ -296,7 +296,7 @@ port. A read returns its word in the next cycle. The head and head+1 always
 have different parities, so their reads go to different macros, and a read
 holds back only writes of its own parity.
 
-The queues are sized from the rates below.
+The queue depth follows from the rates below.
 
 .. list-table::
    :header-rows: 1
@@ -314,16 +314,15 @@ The queues are sized from the rates below.
      - about one every four cycles
      - one read per retirement, on alternate macros, and workgroups of one beat
        retire at most one every two cycles on average
-   * - queued entries at the start of a cycle
+   * - queued writes at the start of a cycle
      - at most one
      - writes and reads are each at least two cycles apart, so a write waits
-       at most one cycle behind a read
+       at most one cycle behind a read and leaves by the edge that brings the
+       next write of its parity
 
-A queue of one entry would be enough if a launch could use the entry that
-drains in its own cycle. That would put the read decision in the launch path,
-so each queue has two entries and the launch checks room from the count
-register alone. The room check never fails, and launches do not wait for the
-table.
+Each queue therefore has one entry, which a launch may load at the edge that
+drains it. The queues can never be full when a launch needs them, so the
+launch condition does not include the table, and launches never wait for it.
 
 Writes
 ~~~~~~
