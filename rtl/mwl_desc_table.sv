@@ -26,6 +26,10 @@ module mwl_desc_table
   logic [1:0]  queue_hit;
   logic [1:0]  bypass;
 
+  // own copy of the head's parity, which steers every word select below, so
+  // that head_desc keeps only the fanout of the retirement's count multiplexers
+  logic        head_odd;
+
   // space is reserved contiguously in launch order, so the head's bases are the
   // sums of the reservations retired since reset
   logic [9:0]  head_vert_base;
@@ -52,7 +56,7 @@ module mwl_desc_table
     logic [8:0] rows_rounded;
 
     assign slot_desc = (i == 0) ? head_desc : next_desc;
-    assign parity = slot_desc[0];
+    assign parity = (i == 0) ? head_odd : !head_odd;
     assign empty_slot = !info_valid[i] & !info_pending[i];
 
     assign queue_hit[i] = queue_valid[parity] & (queue_addr[parity] == slot_desc[5:1]);
@@ -98,6 +102,7 @@ module mwl_desc_table
     if (!rst_n) begin
       info_valid <= 2'b00;
       info_pending <= 2'b00;
+      head_odd <= 1'b0;
       head_vert_base <= 10'd0;
       head_prim_row <= 8'd0;
     end else begin
@@ -105,6 +110,7 @@ module mwl_desc_table
       if (retire) begin
         info_valid <= {1'b0, filled_valid[1]};
         info_pending <= {1'b0, filled_pending[1]};
+        head_odd <= !head_odd;
         head_vert_base <= info[1].vert_base;
         head_prim_row <= info[1].prim_row;
       end else begin
@@ -131,7 +137,7 @@ module mwl_desc_table
     logic own_head;
     logic load;
 
-    assign own_head = head_desc[0] == 1'(m);
+    assign own_head = head_odd == 1'(m);
     assign table_read[m] = own_head ? need_read[0] : need_read[1];
     assign read_addr[m] = own_head ? head_desc[5:1] : next_desc[5:1];
 
