@@ -133,13 +133,13 @@ for row in range(4):
 facing_pair(find("fakeram_256x64", r"u_task_intake\.u_store_even\.u_macro"),
             find("fakeram_256x64", r"u_task_intake\.u_store_odd\.u_macro"),
             field_x0, core_y0)
-table_lo = find("fakeram7_64x28", r"u_desc_table\.u_sram_lo\.u_macro")
-table_hi = find("fakeram7_64x28", r"u_desc_table\.u_sram_hi\.u_macro")
-table_height = size(table_lo)[1]
+table_even = find("fakeram7_64x28", r"u_desc_table\.u_sram_even\.u_macro")
+table_odd = find("fakeram7_64x28", r"u_desc_table\.u_sram_odd\.u_macro")
+table_height = size(table_even)[1]
 table_x = field_x0 + pair_width + vertex_width
 table_y = core_y0 + (south_height - 3 * table_height) / 2
-place(table_lo, table_x, table_y, "R0")
-place(table_hi, table_x, table_y + 2 * table_height, "R0")
+place(table_even, table_x, table_y, "R0")
+place(table_odd, table_x, table_y + 2 * table_height, "R0")
 
 # routing channels between macro rows stay free of cells
 rows = [[find("fakeram_256x64", rf"g_vertex\[{2 * row + column}\]\.u_bank\.u_sram_{half}\.u_macro").getBBox()
