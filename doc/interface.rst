@@ -321,14 +321,15 @@ same cycle are served round robin.
 Workgroups retire in launch order. When the oldest workgroup is done, its
 vertices are sent on the raster vertex stream and its primitives on the raster
 primitive stream, each in ascending order. ``ras_vtx_last`` and
-``ras_prim_last`` mark the last beat of the workgroup on each stream. A
-workgroup with no vertices sends no vertex beat, and one with no primitives
-sends no primitive beat. The vertex stream may run at most one workgroup ahead
+``ras_prim_last`` mark the last beat of the workgroup on each stream, and raster
+pairs the two streams by them. A workgroup whose vertex count or primitive count
+is 0 after clamping is empty and sends no beat on either stream. It retires in
+its turn like any other. The vertex stream may run at most one workgroup ahead
 of the primitive stream, and the primitive stream never runs ahead of the vertex
 stream. When the last ring read of a workgroup has been issued on both streams,
 its ring space and descriptor are freed, while up to six of its beats can still
-be in the output registers. CPL_COUNT is checked, and a count clamped, when the
-workgroup starts on the raster streams.
+be in the output registers. CPL_COUNT is checked, and the counts clamped, when
+the workgroup starts on the raster streams.
 
 Timing figures
 --------------
@@ -360,8 +361,8 @@ Timing figures
      - 1
 
 Both raster streams carry one beat per cycle while the next workgroup is done,
-with no idle cycle between workgroups of eight beats or more. A workgroup with
-no beat on a stream may add one idle cycle to that stream. Each retirement
+with no idle cycle between workgroups of eight beats or more. An empty
+workgroup may add one idle cycle to each stream. Each retirement
 needs one read of the single-port descriptor table, so workgroups of one beat
 retire at most one every two cycles.
 
@@ -378,8 +379,10 @@ bit    name            cause and handling
 1      CPL_DESC        a completion names a descriptor that is not in flight,
                        is already complete, or belongs to a core that the port
                        does not serve; the completion is accepted and ignored
-2      CPL_COUNT       a count above the workgroup's maximum; the count is
-                       clamped to the maximum
+2      CPL_COUNT       a count above the workgroup's maximum, or a vertex count
+                       of 0 with a primitive count above 0; a count above the
+                       maximum is clamped to it, and a workgroup with either
+                       count at 0 sends nothing
 3      WR_ADDR         a primitive write with ``wr_addr[10:8]`` not 0; the
                        write goes to quad row ``wr_addr[7:0]``
 =====  ==============  =========================================================

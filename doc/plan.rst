@@ -341,7 +341,8 @@ first vertex beat follows the completion handshake by five edges.
      - raster takes the first vertex beat
 
 The raw counts are clamped to the prefetched maxima when the read request is
-formed, and ``CPL_COUNT`` is set then. A read request is issued when the three
+formed, and ``CPL_COUNT`` is set then. A vertex count of 0 with a nonzero
+primitive count sets it too. A read request is issued when the three
 east entries (output register and skid) have room for it, counting the reads
 already in flight and the beat that raster takes at the same edge. For this
 the stream's ready input feeds the read request logic in the same cycle, and
@@ -351,11 +352,12 @@ would not sustain one beat per cycle.
 The vertex stream reads at most one workgroup ahead of the primitive stream,
 and the primitive stream never reads ahead of the vertex stream. A stream
 finishes a workgroup when it issues the read request for the workgroup's last
-beat. A workgroup with no beat on a stream is finished by passing it, which
-costs that stream one idle read cycle. The ring space and descriptor of the
-oldest workgroup are freed at the edge after both streams have finished it,
-which is the edge of its last macro read, one workgroup per cycle in launch
-order. Up to three beats of a freed workgroup may still wait in the east
+beat. A workgroup whose clamped vertex or primitive count is 0 has no beat on
+either stream, because raster pairs the streams by their last flags, and each
+stream finishes it by passing it, which costs that stream one idle read cycle.
+The ring space and descriptor of the oldest workgroup are freed at the edge
+after both streams have finished it, which is the edge of its last macro read,
+one workgroup per cycle in launch order. Up to three beats of a freed workgroup may still wait in the east
 registers of each stream. Their data has been read, and a new owner's first
 write reaches the macros several cycles after the space is allocated again.
 
@@ -800,8 +802,10 @@ The writer had to decide the following points, which this document now states.
   read on the later stream, one workgroup per cycle in launch order, so beats
   of a freed workgroup may still be in the east registers.
 - A workgroup with no beat on a stream costs that stream one idle cycle and
-  is passed in order. A first draft of the model made the next workgroup's
-  beats wait until the empty one was freed, and the order check caught it.
+  is passed in order. Since raster pairs the streams by their last flags, a
+  count of 0 on either stream empties the workgroup on both. A first draft of
+  the model made the next workgroup's beats wait until the empty one was
+  freed, and the order check caught it.
 - A core raises ``cpl_valid`` no earlier than the cycle of its last write
   handshake.
 - The rule that the vertex stream runs at most one workgroup ahead applies to

@@ -375,8 +375,16 @@ class MwlModel:
         launch = workgroup.launch
         if vertex_count > launch.max_vertices or prim_count > launch.max_prims:
             self.error |= ERROR_CPL_COUNT
-        workgroup.vertex_count = min(vertex_count, launch.max_vertices)
-        workgroup.prim_count = min(prim_count, launch.max_prims)
+        if vertex_count == 0 and prim_count > 0:
+            self.error |= ERROR_CPL_COUNT
+        vertices = min(vertex_count, launch.max_vertices)
+        prims = min(prim_count, launch.max_prims)
+        # raster pairs the streams by their last flags, so a workgroup that is
+        # empty on one stream sends nothing on the other either
+        if vertices == 0 or prims == 0:
+            vertices = prims = 0
+        workgroup.vertex_count = vertices
+        workgroup.prim_count = prims
         workgroup.done = True
         self.busy_slots[launch.core][launch.slot] = False
         self._advance()

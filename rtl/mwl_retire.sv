@@ -34,6 +34,16 @@ module mwl_retire
   logic [1:0]  vertex_lead;
   logic        prim_lead;
 
+  // counts of the head and head+1
+  logic [6:0]  head_vertices;
+  logic [7:0]  head_prims;
+  logic [6:0]  next_vertices;
+  logic [7:0]  next_prims;
+  logic        head_empty;
+  logic        next_empty;
+  logic        head_orphan;
+  logic        next_orphan;
+
   // vertex stream
   logic        vertex_busy;
   logic [9:0]  vertex_pos;
@@ -42,6 +52,8 @@ module mwl_retire
   logic        vertex_info_valid;
   logic        vertex_done;
   logic [6:0]  vertex_raw;
+  logic        vertex_empty;
+  logic        vertex_orphan;
   logic        vertex_over;
   logic [6:0]  vertex_count;
   logic        vertex_start;
@@ -62,6 +74,7 @@ module mwl_retire
   logic        prim_info_valid;
   logic        prim_done;
   logic [7:0]  prim_raw;
+  logic        prim_empty;
   logic        prim_over;
   logic [7:0]  prim_count_eff;
   logic        prim_start;
@@ -79,13 +92,27 @@ module mwl_retire
   assign retire_max_verts = info[0].max_verts;
   assign retire_prim_rows = info[0].prim_rows;
 
+  assign head_vertices = vert_count[head_desc];
+  assign head_prims = prim_count[head_desc];
+  assign next_vertices = vert_count[next_desc];
+  assign next_prims = prim_count[next_desc];
+
+  // a workgroup with nothing on one stream sends nothing on either, since
+  // raster pairs the streams by their last flags
+  assign head_empty = (head_vertices == 7'd0) | (head_prims == 8'd0);
+  assign next_empty = (next_vertices == 7'd0) | (next_prims == 8'd0);
+  assign head_orphan = (head_vertices == 7'd0) & (head_prims != 8'd0);
+  assign next_orphan = (next_vertices == 7'd0) & (next_prims != 8'd0);
+
   // vertex stream runs on the head or, one workgroup ahead, on head+1
   assign vertex_info = vertex_lead[0] ? info[1] : info[0];
   assign vertex_info_valid = vertex_lead[0] ? info_valid[1] : info_valid[0];
   assign vertex_done = vertex_lead[0] ? done[next_desc] : done[head_desc];
-  assign vertex_raw = vertex_lead[0] ? vert_count[next_desc] : vert_count[head_desc];
+  assign vertex_raw = vertex_lead[0] ? next_vertices : head_vertices;
+  assign vertex_empty = vertex_lead[0] ? next_empty : head_empty;
+  assign vertex_orphan = vertex_lead[0] ? next_orphan : head_orphan;
   assign vertex_over = vertex_raw > vertex_info.max_verts;
-  assign vertex_count = vertex_over ? vertex_info.max_verts : vertex_raw;
+  assign vertex_count = vertex_empty ? 7'd0 : vertex_over ? vertex_info.max_verts : vertex_raw;
   assign vertex_start = !vertex_busy & !vertex_lead[1] & vertex_info_valid & vertex_done;
 
   assign vertex_active = vertex_busy | (vertex_start & (vertex_count != 7'd0));
@@ -99,9 +126,10 @@ module mwl_retire
   assign prim_info = prim_lead ? info[1] : info[0];
   assign prim_info_valid = prim_lead ? info_valid[1] : info_valid[0];
   assign prim_done = prim_lead ? done[next_desc] : done[head_desc];
-  assign prim_raw = prim_lead ? prim_count[next_desc] : prim_count[head_desc];
+  assign prim_raw = prim_lead ? next_prims : head_prims;
+  assign prim_empty = prim_lead ? next_empty : head_empty;
   assign prim_over = prim_raw > prim_info.max_prims;
-  assign prim_count_eff = prim_over ? prim_info.max_prims : prim_raw;
+  assign prim_count_eff = prim_empty ? 8'd0 : prim_over ? prim_info.max_prims : prim_raw;
   assign prim_start = !prim_busy & prim_info_valid & prim_done & (!prim_lead | (vertex_lead != 2'd0));
 
   assign prim_active = prim_busy | (prim_start & (prim_count_eff != 8'd0));
@@ -113,7 +141,8 @@ module mwl_retire
   assign prim_last = prim_cur_left == 8'd1;
   assign prim_finish = (prim_start & (prim_count_eff == 8'd0)) | (prim_issue & prim_last);
 
-  assign count_error = (vertex_start & vertex_over) | (prim_start & prim_over);
+  // primitives without vertices count as a count error too
+  assign count_error = (vertex_start & (vertex_over | vertex_orphan)) | (prim_start & prim_over);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

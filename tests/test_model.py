@@ -181,13 +181,14 @@ def test_workgroups_retire_in_launch_order():
     model.push_task(mwl.task_word(0, 3, 2, 2))
     first, second, third = launch_all(model)
     finish(model, third, 2, 2)
-    finish(model, second, 1, 0)
+    finish(model, second, 1, 1)
     assert model.vertex_beat() is None and model.prim_beat() is None
-    finish(model, first, 0, 1)
+    finish(model, first, 1, 2)
     vertices, prims = model.drain()
-    assert [beat.position for beat in vertices] == [2, 4, 5]
-    assert [beat.last for beat in vertices] == [True, False, True]
-    assert [beat.positions[0] for beat in prims] == [0, 4, 5]
+    assert [beat.position for beat in vertices] == [0, 2, 4, 5]
+    assert [beat.last for beat in vertices] == [True, True, False, True]
+    assert [beat.positions[0] for beat in prims] == [0, 1, 2, 4, 5]
+    assert [beat.last for beat in prims] == [False, True, True, False, True]
     assert model.in_flight() == 0 and model.idle()
 
 
@@ -227,8 +228,42 @@ def test_empty_workgroups_send_nothing():
     finish(model, first, 0, 0)
     finish(model, second, 1, 0)
     vertices, prims = model.drain()
-    assert [beat.position for beat in vertices] == [8]
-    assert prims == []
+    assert vertices == [] and prims == []
+    assert model.idle()
+    assert error_flags(model) == 0
+
+
+def test_zero_count_on_one_stream_keeps_the_streams_paired():
+    model = mwl.MwlModel()
+    model.push_task(mwl.task_word(0, 5, 8, 8))
+    no_prims, no_vertices, at_maximum, both_empty, full = launch_all(model)
+    finish(model, no_prims, 3, 0)
+    assert error_flags(model) == 0
+    finish(model, no_vertices, 0, 5)
+    assert error_flags(model) == mwl.ERROR_CPL_COUNT
+    model.apb_write(mwl.ADDR_ERROR_CLEAR, mwl.ERROR_CPL_COUNT)
+    finish(model, at_maximum, 8, 0)
+    finish(model, both_empty, 0, 0)
+    finish(model, full, 2, 3)
+    vertices, prims = model.drain()
+    assert [beat.position for beat in vertices] == [32, 33]
+    assert [beat.last for beat in vertices] == [False, True]
+    assert [beat.positions[0] for beat in prims] == [32, 33, 34]
+    assert [beat.last for beat in prims] == [False, False, True]
+    assert model.idle()
+    model.apb_write(mwl.ADDR_SNAPSHOT, 1)
+    assert model.apb_read(mwl.ADDR_RETIRE_COUNT) == (5, False)
+    assert model.apb_read(mwl.ADDR_ERROR) == (0, False)
+
+
+def test_count_above_maximum_with_no_primitives():
+    model = mwl.MwlModel()
+    model.push_task(mwl.task_word(0, 2, 8, 8))
+    first, second = launch_all(model)
+    finish(model, first, 8, 0)
+    model.complete(second.core // 2, second.desc, 9, 0)
+    assert error_flags(model) == mwl.ERROR_CPL_COUNT
+    assert model.drain() == ([], [])
     assert model.idle()
 
 
