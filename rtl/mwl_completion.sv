@@ -11,6 +11,7 @@ module mwl_completion
   output logic [7:0]       hold_next,
   input  logic [7:0]       drained,
   input  logic [7:0]       port_room_next,
+  input  logic [5:0]       head_desc,
   input  logic             fire,
   input  logic [5:0]       alloc_desc,
   input  logic [3:0]       alloc_core,
@@ -19,6 +20,9 @@ module mwl_completion
   output logic [63:0]      done,
   output logic [63:0][6:0] vert_count,
   output logic [63:0][7:0] prim_count,
+  output logic             bus_head,
+  output logic [6:0]       bus_vcount,
+  output logic [7:0]       bus_pcount,
   output logic             desc_error
 );
 
@@ -40,18 +44,16 @@ module mwl_completion
   logic [7:0]       reject;
   logic [7:0]       request;
   logic [7:0]       grant;
+  logic [7:0]       at_head;
 
   // completion bus, one done bit and count pair written per cycle
   logic             bus_valid;
   logic [5:0]       bus_desc;
-  logic [6:0]       bus_vcount;
-  logic [7:0]       bus_pcount;
   logic [63:0]      closing;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic [3:0] lookup_core;
     logic [1:0] lookup_slot;
-    logic       ok;
 
     assign accept[p] = cpl_valid[p] & cpl_ready_q[p];
 
@@ -61,10 +63,12 @@ module mwl_completion
     assign valid_now[p] = open[hold_desc[p]] & (lookup_core[3:1] == 3'(p));
     assign match[p] = hold_valid[p] & hold_fresh[p] & valid_now[p];
     assign reject[p] = hold_valid[p] & hold_fresh[p] & !valid_now[p];
-    assign ok = hold_fresh[p] ? valid_now[p] : hold_ok[p];
 
-    // done once no earlier write of this port is in its buffer or a bank register
-    assign request[p] = hold_valid[p] & ok & drained[p];
+    // done once no earlier write of this port is in its buffer or kept in a bank
+    // register past this edge. requests wait for the registered descriptor
+    // check, which keeps the lookup off the bus and the retirement bypass.
+    assign request[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & drained[p];
+    assign at_head[p] = hold_desc[p] == head_desc;
     assign hold_next[p] = accept[p] | (hold_valid[p] & !(reject[p] | grant[p]));
 
     // the port serves cores 2p and 2p+1, so eight slots
@@ -103,6 +107,9 @@ module mwl_completion
     .advance     (1'b1),
     .grant       (grant)
   );
+
+  // retirement may start the head from the bus in the cycle its done bit is written
+  assign bus_head = |(grant & at_head);
 
   always_comb begin
     bus_valid = |grant;

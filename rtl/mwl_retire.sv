@@ -8,6 +8,9 @@ module mwl_retire
   input  logic [63:0]      done,
   input  logic [63:0][6:0] vert_count,
   input  logic [63:0][7:0] prim_count,
+  input  logic             bus_head,
+  input  logic [6:0]       bus_vcount,
+  input  logic [7:0]       bus_pcount,
   input  logic             vertex_credit,
   input  logic             prim_credit,
   output logic [5:0]       head_desc,
@@ -34,7 +37,8 @@ module mwl_retire
   logic [1:0]  vertex_lead;
   logic        prim_lead;
 
-  // counts of the head and head+1
+  // done bits and counts of the head and head+1
+  logic        head_done;
   logic [6:0]  head_vertices;
   logic [7:0]  head_prims;
   logic [6:0]  next_vertices;
@@ -92,8 +96,11 @@ module mwl_retire
   assign retire_max_verts = info[0].max_verts;
   assign retire_prim_rows = info[0].prim_rows;
 
-  assign head_vertices = vert_count[head_desc];
-  assign head_prims = prim_count[head_desc];
+  // the head can start from the completion bus in the cycle that writes its
+  // done bit, since the done rule has already seen its writes into the macros
+  assign head_done = done[head_desc] | bus_head;
+  assign head_vertices = bus_head ? bus_vcount : vert_count[head_desc];
+  assign head_prims = bus_head ? bus_pcount : prim_count[head_desc];
   assign next_vertices = vert_count[next_desc];
   assign next_prims = prim_count[next_desc];
 
@@ -107,7 +114,7 @@ module mwl_retire
   // vertex stream runs on the head or, one workgroup ahead, on head+1
   assign vertex_info = vertex_lead[0] ? info[1] : info[0];
   assign vertex_info_valid = vertex_lead[0] ? info_valid[1] : info_valid[0];
-  assign vertex_done = vertex_lead[0] ? done[next_desc] : done[head_desc];
+  assign vertex_done = vertex_lead[0] ? done[next_desc] : head_done;
   assign vertex_raw = vertex_lead[0] ? next_vertices : head_vertices;
   assign vertex_empty = vertex_lead[0] ? next_empty : head_empty;
   assign vertex_orphan = vertex_lead[0] ? next_orphan : head_orphan;
@@ -125,7 +132,7 @@ module mwl_retire
   // primitive stream never runs ahead of the vertex stream
   assign prim_info = prim_lead ? info[1] : info[0];
   assign prim_info_valid = prim_lead ? info_valid[1] : info_valid[0];
-  assign prim_done = prim_lead ? done[next_desc] : done[head_desc];
+  assign prim_done = prim_lead ? done[next_desc] : head_done;
   assign prim_raw = prim_lead ? next_prims : head_prims;
   assign prim_empty = prim_lead ? next_empty : head_empty;
   assign prim_over = prim_raw > prim_info.max_prims;

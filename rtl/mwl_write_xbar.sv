@@ -21,13 +21,15 @@ module mwl_write_xbar
   output logic [3:0]            lane_write_valid,
   output logic [3:0][7:0]       lane_write_row,
   output logic [3:0][31:0]      lane_write_data,
-  output logic [7:0]            port_in_bank
+  output logic [7:0]            port_waiting
 );
 
   logic [7:0][7:0] bank_grant;
   logic [3:0][7:0] lane_grant_by_lane;
   logic [7:0][2:0] bank_source;
   logic [3:0][2:0] lane_source;
+  logic [7:0]      bank_stays;
+  logic [3:0]      lane_stays;
 
   // vertex word w goes to bank w mod 8, row w / 8
   for (genvar b = 0; b < NUM_VBANKS; b++) begin : g_bank
@@ -103,6 +105,7 @@ module mwl_write_xbar
     assign bank_write_row[b] = row;
     assign bank_source[b] = source;
     assign bank_write_valid[b] = valid;
+    assign bank_stays[b] = valid & read_busy;
   end
 
   // primitive quad row r goes to row r of every lane bank
@@ -176,21 +179,24 @@ module mwl_write_xbar
     assign lane_write_row[k] = row;
     assign lane_source[k] = source;
     assign lane_write_valid[k] = valid;
+    assign lane_stays[k] = valid & read_busy;
   end
 
-  // grants back to the ports, and writes still on their way to a macro
+  // grants back to the ports, and words that raster keeps from their macros at
+  // this edge. any other full register writes its macro at this edge, so the
+  // done rule can count it as written.
   always_comb begin
     vertex_grant = '0;
     lane_grant = '0;
-    port_in_bank = '0;
+    port_waiting = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int b = 0; b < NUM_VBANKS; b++) begin
         vertex_grant[p] = vertex_grant[p] | bank_grant[b][p];
-        port_in_bank[p] = port_in_bank[p] | (bank_write_valid[b] & (bank_source[b] == 3'(p)));
+        port_waiting[p] = port_waiting[p] | (bank_stays[b] & (bank_source[b] == 3'(p)));
       end
       for (int k = 0; k < NUM_LANES; k++) begin
         lane_grant[p][k] = lane_grant_by_lane[k][p];
-        port_in_bank[p] = port_in_bank[p] | (lane_write_valid[k] & (lane_source[k] == 3'(p)));
+        port_waiting[p] = port_waiting[p] | (lane_stays[k] & (lane_source[k] == 3'(p)));
       end
     end
   end

@@ -123,7 +123,7 @@ module vanth_mwl
   logic [3:0]            lane_write_valid;
   logic [3:0][7:0]       lane_write_row;
   logic [3:0][31:0]      lane_write_data;
-  logic [7:0]            port_in_bank;
+  logic [7:0]            port_waiting;
   logic [7:0][127:0]     vertex_rdata;
   logic [3:0][31:0]      prim_rdata;
 
@@ -135,6 +135,9 @@ module vanth_mwl
   logic [63:0]           done;
   logic [63:0][6:0]      vert_count;
   logic [63:0][7:0]      prim_count;
+  logic                  bus_head;
+  logic [6:0]            bus_vcount;
+  logic [7:0]            bus_pcount;
   logic                  desc_error;
   logic [1:0]            info_valid;
   desc_entry_t           info [2];
@@ -322,7 +325,7 @@ module vanth_mwl
     .lane_write_valid (lane_write_valid),
     .lane_write_row   (lane_write_row),
     .lane_write_data  (lane_write_data),
-    .port_in_bank     (port_in_bank)
+    .port_waiting     (port_waiting)
   );
 
   // ring banks
@@ -351,7 +354,7 @@ module vanth_mwl
   end
 
   // completion
-  assign drained = port_empty & ~port_in_bank;
+  assign drained = port_empty & ~port_waiting;
 
   mwl_completion u_completion (
     .clk            (clk),
@@ -364,6 +367,7 @@ module vanth_mwl
     .hold_next      (hold_next),
     .drained        (drained),
     .port_room_next (port_room_next),
+    .head_desc      (head_desc),
     .fire           (fire),
     .alloc_desc     (alloc_desc),
     .alloc_core     (chosen_core),
@@ -372,6 +376,9 @@ module vanth_mwl
     .done           (done),
     .vert_count     (vert_count),
     .prim_count     (prim_count),
+    .bus_head       (bus_head),
+    .bus_vcount     (bus_vcount),
+    .bus_pcount     (bus_pcount),
     .desc_error     (desc_error)
   );
 
@@ -384,6 +391,9 @@ module vanth_mwl
     .done             (done),
     .vert_count       (vert_count),
     .prim_count       (prim_count),
+    .bus_head         (bus_head),
+    .bus_vcount       (bus_vcount),
+    .bus_pcount       (bus_pcount),
     .vertex_credit    (vertex_credit),
     .prim_credit      (prim_credit),
     .head_desc        (head_desc),
