@@ -12,6 +12,8 @@ module mwl_completion
   input  logic [7:0]       drained,
   input  logic [7:0]       port_room_next,
   input  logic [5:0]       head_desc,
+  input  logic [5:0]       next_desc,
+  input  logic             retire,
   input  logic             fire,
   input  logic [5:0]       alloc_desc,
   input  logic [3:0]       alloc_core,
@@ -20,9 +22,9 @@ module mwl_completion
   output logic [63:0]      done,
   output logic [63:0][6:0] vert_count,
   output logic [63:0][7:0] prim_count,
-  output logic             bus_head,
-  output logic [6:0]       bus_vcount,
-  output logic [7:0]       bus_pcount,
+  output logic             head_finish,
+  output logic [6:0]       head_vcount,
+  output logic [7:0]       head_pcount,
   output logic             desc_error
 );
 
@@ -44,12 +46,21 @@ module mwl_completion
   logic [7:0]       reject;
   logic [7:0]       request;
   logic [7:0]       grant;
+
+  // holding registers that carry the retirement head's completion
+  logic [5:0]       head_desc_next;
   logic [7:0]       at_head;
+  logic [7:0]       at_head_next;
+  logic [7:0]       head_held;
 
   // completion bus, one done bit and count pair written per cycle
   logic             bus_valid;
   logic [5:0]       bus_desc;
+  logic [6:0]       bus_vcount;
+  logic [7:0]       bus_pcount;
   logic [63:0]      closing;
+
+  assign head_desc_next = retire ? next_desc : head_desc;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic [3:0] lookup_core;
@@ -68,7 +79,10 @@ module mwl_completion
     // register past this edge. requests wait for the registered descriptor
     // check, which keeps the lookup off the bus and the retirement bypass.
     assign request[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & drained[p];
+
     assign at_head[p] = hold_desc[p] == head_desc;
+    assign at_head_next[p] = (accept[p] ? cpl_desc[6*p +: 6] : hold_desc[p]) == head_desc_next;
+    assign head_held[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & at_head[p];
     assign hold_next[p] = accept[p] | (hold_valid[p] & !(reject[p] | grant[p]));
 
     // the port serves cores 2p and 2p+1, so eight slots
@@ -99,17 +113,29 @@ module mwl_completion
     end
   end
 
+  // the head's completion goes first, so it is granted whenever it asks
   mwl_rr_arbiter #(.WIDTH(NUM_PORTS)) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (request),
-    .urgent_next (8'd0),
+    .urgent_next (at_head_next),
     .advance     (1'b1),
     .grant       (grant)
   );
 
-  // retirement may start the head from the bus in the cycle its done bit is written
-  assign bus_head = |(grant & at_head);
+  // retirement can start the head in the cycle that writes its done bit. the
+  // request stands for the grant and the counts come from the checked holding
+  // register, which keeps the bus arbiter and selects out of the bypass.
+  assign head_finish = |(request & at_head);
+
+  always_comb begin
+    head_vcount = '0;
+    head_pcount = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      head_vcount = head_vcount | ({7{head_held[p]}} & hold_vcount[p]);
+      head_pcount = head_pcount | ({8{head_held[p]}} & hold_pcount[p]);
+    end
+  end
 
   always_comb begin
     bus_valid = |grant;

@@ -8,9 +8,9 @@ module mwl_retire
   input  logic [63:0]      done,
   input  logic [63:0][6:0] vert_count,
   input  logic [63:0][7:0] prim_count,
-  input  logic             bus_head,
-  input  logic [6:0]       bus_vcount,
-  input  logic [7:0]       bus_pcount,
+  input  logic             head_finish,
+  input  logic [6:0]       head_vcount,
+  input  logic [7:0]       head_pcount,
   input  logic             vertex_credit,
   input  logic             prim_credit,
   output logic [5:0]       head_desc,
@@ -38,6 +38,7 @@ module mwl_retire
   logic        prim_lead;
 
   // done bits and counts of the head and head+1
+  logic [63:0] desc_empty;
   logic        head_done;
   logic [6:0]  head_vertices;
   logic [7:0]  head_prims;
@@ -96,18 +97,23 @@ module mwl_retire
   assign retire_max_verts = info[0].max_verts;
   assign retire_prim_rows = info[0].prim_rows;
 
+  // a workgroup with nothing on one stream sends nothing on either, since
+  // raster pairs the streams by their last flags. the test comes ahead of the
+  // head and head+1 selects to keep it off their paths.
+  for (genvar d = 0; d < NUM_DESC; d++) begin : g_empty
+    assign desc_empty[d] = (vert_count[d] == 7'd0) | (prim_count[d] == 8'd0);
+  end
+
   // the head can start from the completion bus in the cycle that writes its
   // done bit, since the done rule has already seen its writes into the macros
-  assign head_done = done[head_desc] | bus_head;
-  assign head_vertices = bus_head ? bus_vcount : vert_count[head_desc];
-  assign head_prims = bus_head ? bus_pcount : prim_count[head_desc];
+  assign head_done = done[head_desc] | head_finish;
+  assign head_vertices = done[head_desc] ? vert_count[head_desc] : head_vcount;
+  assign head_prims = done[head_desc] ? prim_count[head_desc] : head_pcount;
+  assign head_empty = done[head_desc] ? desc_empty[head_desc]
+                                      : (head_vcount == 7'd0) | (head_pcount == 8'd0);
   assign next_vertices = vert_count[next_desc];
   assign next_prims = prim_count[next_desc];
-
-  // a workgroup with nothing on one stream sends nothing on either, since
-  // raster pairs the streams by their last flags
-  assign head_empty = (head_vertices == 7'd0) | (head_prims == 8'd0);
-  assign next_empty = (next_vertices == 7'd0) | (next_prims == 8'd0);
+  assign next_empty = desc_empty[next_desc];
   assign head_orphan = (head_vertices == 7'd0) & (head_prims != 8'd0);
   assign next_orphan = (next_vertices == 7'd0) & (next_prims != 8'd0);
 

@@ -135,9 +135,9 @@ module vanth_mwl
   logic [63:0]           done;
   logic [63:0][6:0]      vert_count;
   logic [63:0][7:0]      prim_count;
-  logic                  bus_head;
-  logic [6:0]            bus_vcount;
-  logic [7:0]            bus_pcount;
+  logic                  head_finish;
+  logic [6:0]            head_vcount;
+  logic [7:0]            head_pcount;
   logic                  desc_error;
   logic [1:0]            info_valid;
   desc_entry_t           info [2];
@@ -368,6 +368,8 @@ module vanth_mwl
     .drained        (drained),
     .port_room_next (port_room_next),
     .head_desc      (head_desc),
+    .next_desc      (next_desc),
+    .retire         (retire),
     .fire           (fire),
     .alloc_desc     (alloc_desc),
     .alloc_core     (chosen_core),
@@ -376,9 +378,9 @@ module vanth_mwl
     .done           (done),
     .vert_count     (vert_count),
     .prim_count     (prim_count),
-    .bus_head       (bus_head),
-    .bus_vcount     (bus_vcount),
-    .bus_pcount     (bus_pcount),
+    .head_finish    (head_finish),
+    .head_vcount    (head_vcount),
+    .head_pcount    (head_pcount),
     .desc_error     (desc_error)
   );
 
@@ -391,9 +393,9 @@ module vanth_mwl
     .done             (done),
     .vert_count       (vert_count),
     .prim_count       (prim_count),
-    .bus_head         (bus_head),
-    .bus_vcount       (bus_vcount),
-    .bus_pcount       (bus_pcount),
+    .head_finish      (head_finish),
+    .head_vcount      (head_vcount),
+    .head_pcount      (head_pcount),
     .vertex_credit    (vertex_credit),
     .prim_credit      (prim_credit),
     .head_desc        (head_desc),
