@@ -28,8 +28,8 @@ module mwl_write_xbar
   logic [3:0][7:0] lane_grant_by_lane;
   logic [7:0][2:0] bank_source;
   logic [3:0][2:0] lane_source;
-  logic [7:0]      bank_stays;
-  logic [3:0]      lane_stays;
+  logic [7:0][3:0] pair_holds;
+  logic [7:0][3:0] lane_holds;
 
   // vertex word w goes to bank w mod 8, row w / 8
   for (genvar b = 0; b < NUM_VBANKS; b++) begin : g_bank
@@ -105,7 +105,6 @@ module mwl_write_xbar
     assign bank_write_row[b] = row;
     assign bank_source[b] = source;
     assign bank_write_valid[b] = valid;
-    assign bank_stays[b] = valid & read_busy;
   end
 
   // primitive quad row r goes to row r of every lane bank
@@ -179,25 +178,36 @@ module mwl_write_xbar
     assign lane_write_row[k] = row;
     assign lane_source[k] = source;
     assign lane_write_valid[k] = valid;
-    assign lane_stays[k] = valid & read_busy;
   end
 
-  // grants back to the ports, and words that raster keeps from their macros at
-  // this edge. any other full register writes its macro at this edge, so the
-  // done rule can count it as written.
+  // grants back to the ports
   always_comb begin
     vertex_grant = '0;
     lane_grant = '0;
-    port_waiting = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int b = 0; b < NUM_VBANKS; b++) begin
         vertex_grant[p] = vertex_grant[p] | bank_grant[b][p];
-        port_waiting[p] = port_waiting[p] | (bank_stays[b] & (bank_source[b] == 3'(p)));
       end
       for (int k = 0; k < NUM_LANES; k++) begin
         lane_grant[p][k] = lane_grant_by_lane[k][p];
-        port_waiting[p] = port_waiting[p] | (lane_stays[k] & (lane_source[k] == 3'(p)));
       end
+    end
+  end
+
+  // words that raster keeps from their macros at this edge. any other full
+  // register writes its macro at this edge, so the done rule can count it as
+  // written. the read request selects last, since it comes from the far side.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_VBANKS / 2; q++) begin
+        pair_holds[p][q] = (bank_write_valid[2*q] & (bank_source[2*q] == 3'(p)))
+                         | (bank_write_valid[2*q+1] & (bank_source[2*q+1] == 3'(p)));
+      end
+      for (int k = 0; k < NUM_LANES; k++) begin
+        lane_holds[p][k] = lane_write_valid[k] & (lane_source[k] == 3'(p));
+      end
+      port_waiting[p] = (vertex_read & pair_holds[p][vertex_read_pair])
+                      | (prim_read & lane_holds[p][prim_read_lane]);
     end
   end
 
