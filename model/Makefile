@@ -8,7 +8,8 @@ TIMEOUT ?= 300
 passing := protocol pipeline pipeline_live pipeline3
 failing := protocol_cores_keep_work protocol_done_early \
 	pipeline_buffer_only pipeline_writes_while_held \
-	pipeline_retire_4 pipeline_hold_3 pipeline_bank_order
+	pipeline_retire_4 pipeline_hold_3 pipeline_bank_order \
+	pipeline_no_lookahead pipeline_no_bypass pipeline_late_4
 
 .PHONY: all pass fail clean
 .SECONDARY:
@@ -47,6 +48,12 @@ pipeline_hold_3_src := mwl_pipeline.m
 pipeline_hold_3_edit := -e 's/^  HOLD_BOUND: 4;/  HOLD_BOUND: 3;/' -e '/^liveness/d'
 pipeline_bank_order_src := mwl_pipeline.m
 pipeline_bank_order_edit := $(pipeline3_edit) -e 's/^  STRICT_ORDER: false;/  STRICT_ORDER: true;/'
+pipeline_no_lookahead_src := mwl_pipeline.m
+pipeline_no_lookahead_edit := -e 's/^  DONE_RULE: 0;/  DONE_RULE: 2;/' -e '/^liveness/d'
+pipeline_no_bypass_src := mwl_pipeline.m
+pipeline_no_bypass_edit := -e 's/^  BYPASS: true;/  BYPASS: false;/' -e '/^liveness/d'
+pipeline_late_4_src := mwl_pipeline.m
+pipeline_late_4_edit := $(pipeline_retire_4_edit) -e 's/^  LATE_ONLY: false;/  LATE_ONLY: true;/'
 
 $(BUILD)/%.m: $$($$*_src) Makefile
 	mkdir -p $(BUILD)

@@ -8,8 +8,13 @@ const
   HOLD_BOUND: 4;
   RETIRE_BOUND: 5;
 
-  -- done rule: 0 port buffer and bank write registers, 1 port buffer only
+  -- done rule: 0 port buffer and bank write registers that raster keeps at
+  -- the edge, 1 port buffer only, 2 port buffer and every bank write register
   DONE_RULE: 0;
+  -- the oldest workgroup may start at the edge that sets its done bit
+  BYPASS: true;
+  -- time only completions that share their edge with a write of their port
+  LATE_ONLY: false;
   -- a held completion drops wr_ready
   HOLD_STOPS_WRITES: true;
   -- cores may write a word twice, or nothing
@@ -60,6 +65,7 @@ type
 
   hold_t: record
     full: boolean;
+    checked: boolean;
     desc: desc_t;
   end;
 
@@ -185,11 +191,6 @@ begin
   return exists b: bank_t do l[b] endexists;
 end;
 
-function port_pending(p: port_t): boolean;
-begin
-  return fill[p] > 0 | exists b: bank_t do bank_reg[b].full & bank_reg[b].port = p endexists;
-end;
-
 procedure clear_input(var i: input_t);
 begin
   undefine i;
@@ -212,6 +213,7 @@ procedure clear_hold(var h: hold_t);
 begin
   undefine h;
   h.full := false;
+  h.checked := false;
 end;
 
 procedure free_head();
@@ -349,6 +351,8 @@ var rd: desc_t;
 var write_taken: array [port_t] of boolean;
 var timed: boolean;
 var timed_desc: desc_t;
+var timed_port: port_t;
+var pre_read_ahead: inflight_t;
 begin
   -- inputs of the cycle
   if w0 != 0 then
@@ -381,6 +385,7 @@ begin
     pre_state[e] := dstate[e];
   endfor;
   pre_request := request;
+  pre_read_ahead := read_ahead;
   pre_macro_out := macro_out.valid;
   pre_timed := macro_out.timed;
   take := out_fill > 0 & ready;
@@ -466,13 +471,13 @@ begin
     endif;
   endfor;
 
-  -- bank arbiters, round robin over the port buffer heads
+  -- bank arbiters, ports holding a completion first, round robin within each group
   for b: bank_t do
     bank_free := !bank_reg[b].full;
     granted := false;
-    for k: port_t do
+    for k: 0..2*PORTS-1 do
       p := (arbiter[b] + k) % PORTS;
-      if bank_free & !granted & pre_fill[p] > 0 then
+      if bank_free & !granted & pre_fill[p] > 0 & (pre_hold[p].full = (k < PORTS)) then
         if buffer[p][0].lanes[b] then
           granted := true;
           bank_reg[b].full := true;
@@ -500,20 +505,27 @@ begin
     endif;
   endfor;
 
-  -- done bits from the holding registers
+  -- done bits from the holding registers, from the cycle after the completion's
+  -- check on, counting a bank write register that writes its macro at this edge
   for q: port_t do
     if pre_hold[q].full then
-      if (DONE_RULE = 0 & pre_fill[q] = 0
-          & !exists b: bank_t do pre_bank[b].full & pre_bank[b].port = q endexists)
-         | (DONE_RULE = 1 & pre_fill[q] = 0) then
+      if pre_hold[q].checked
+         & ((DONE_RULE = 0 & pre_fill[q] = 0
+             & !exists b: bank_t do pre_bank[b].full & pre_bank[b].port = q & read_bank_busy[b] endexists)
+            | (DONE_RULE = 1 & pre_fill[q] = 0)
+            | (DONE_RULE = 2 & pre_fill[q] = 0
+               & !exists b: bank_t do pre_bank[b].full & pre_bank[b].port = q endexists)) then
         d := pre_hold[q].desc;
         assert dstate[d] = FLIGHT "done bit set twice";
         dstate[d] := DONE;
         clear_hold(hold[q]);
         hold_age[q] := 0;
-      elsif BOUNDS then
-        assert hold_age[q] < HOLD_BOUND "completion held above its bound";
-        hold_age[q] := hold_age[q] + 1;
+      else
+        hold[q].checked := true;
+        if BOUNDS then
+          assert hold_age[q] < HOLD_BOUND "completion held above its bound";
+          hold_age[q] := hold_age[q] + 1;
+        endif;
       endif;
     endif;
   endfor;
@@ -542,11 +554,16 @@ begin
       c := cpl_in[q].core;
       assert core[c].sent = write_count(c) "completion before the last write";
       hold[q].full := true;
+      hold[q].checked := false;
       hold[q].desc := core[c].desc;
       hold_age[q] := 0;
-      if core[c].desc = retire_head & dcount[core[c].desc] > 0 & !port_pending(q) then
+      -- the last write may share the completion's edge
+      if core[c].desc = retire_head & dcount[core[c].desc] > 0
+         & fill[q] = (write_taken[q] ? 1 : 0) & (write_taken[q] | !LATE_ONLY)
+         & !exists b: bank_t do bank_reg[b].full & bank_reg[b].port = q endexists then
         timed := true;
         timed_desc := core[c].desc;
+        timed_port := q;
       endif;
       undefine core[c];
       core[c].busy := false;
@@ -563,11 +580,12 @@ begin
   macro_out.valid := pre_request.valid;
   macro_out.timed := pre_request.valid & latency_on & latency_desc = pre_request.desc & pre_request.index = 0;
 
-  -- next read request from the done head, counting the beat taken at this edge as room
+  -- next read request from the done head, counting the beat taken at this edge as
+  -- room. the oldest workgroup may start at the edge that sets its done bit.
   clear_read(request);
   if read_ahead < inflight then
     rd := (retire_head + read_ahead) % DESCS;
-    if pre_state[rd] = DONE then
+    if pre_state[rd] = DONE | (BYPASS & pre_read_ahead = 0 & dstate[rd] = DONE) then
       if dcount[rd] = 0 then
         read_ahead := read_ahead + 1;
       elsif room - (take ? 1 : 0) <= OUT_DEPTH then
@@ -585,8 +603,9 @@ begin
     endif;
   endif;
 
-  -- the latency figure starts when nothing else streams
-  if BOUNDS & timed & !latency_on & read_ahead = 0 & !request.valid & !macro_out.valid & out_fill = 0 then
+  -- the latency figure starts when nothing else streams and no other completion is held
+  if BOUNDS & timed & !latency_on & read_ahead = 0 & !request.valid & !macro_out.valid & out_fill = 0
+     & !exists q: port_t do q != timed_port & hold[q].full endexists then
     latency_on := true;
     latency_desc := timed_desc;
     latency := 0;
