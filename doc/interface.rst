@@ -312,11 +312,17 @@ registered and is high while the holding register is free and the port's write
 buffer has room for one more write, so a completion offered with its last write
 is always accepted together with it. While a completion is held,
 ``wr_ready[p]`` is low, and port p goes first in every bank and lane arbiter, so
-that its remaining writes drain within about the buffer depth. The workgroup is marked done once no write
-accepted on port p up to the completion's edge is still in the port buffer or
-in a bank write register, and the holding register is then freed. At most one
-workgroup is marked done per cycle, and completions that become ready in the
-same cycle are served round robin.
+that its remaining writes drain within about the buffer depth. The completion
+is checked against the descriptors in the cycle after its handshake. From the
+next edge on, the workgroup is marked done at the first edge at which every
+write accepted on port p up to the completion's edge has left the port buffer
+and is either in its macro or written into it at that edge, and the holding
+register is freed at the same edge. A completion with no write of its port
+left in the block is therefore marked done two edges after its handshake, and
+``cpl_ready[p]`` and ``wr_ready[p]`` are high again for the edge after that.
+At most one workgroup is marked done per cycle. The oldest workgroup's
+completion goes first, and other completions that become ready in the same
+cycle are served round robin.
 
 Workgroups retire in launch order. When the oldest workgroup is done, its
 vertices are sent on the raster vertex stream and its primitives on the raster
@@ -341,11 +347,12 @@ Timing figures
      - definition
      - bound
    * - retirement latency
-     - edges from the completion handshake of the oldest workgroup, with all of
-       its writes already in the macros, no other write of its port still in
-       the block and no other completion waiting, to the handshake of its first
-       vertex
-       beat, with ``ras_vtx_ready`` high and no other workgroup streaming
+     - edges from the completion handshake of the oldest workgroup to the
+       handshake of its first vertex beat, when every write that its port took
+       before the completion's cycle is already in the macros, no other
+       completion is held or taken in that cycle, no other workgroup is
+       streaming and ``ras_vtx_ready`` is high. The port may take one more
+       write, normally the workgroup's last, in the completion's cycle.
      - at most 5
    * - drain
      - cycles from the first beat of a workgroup of 64 vertices and 126

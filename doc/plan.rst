@@ -23,8 +23,8 @@ The core writes its vertices and primitives through its write port. Each port
 buffers a few writes, and per-bank arbiters move them into bank write registers
 and then into the macros. When the core has finished, it reports the actual
 counts on its completion port. The completion waits in the port's holding
-register until the port's earlier writes have reached the macros, and then the
-workgroup's done bit is set.
+register until the port's earlier writes reach the macros, and the workgroup's
+done bit is set at the edge at which the last of them is written.
 
 Retirement follows launch order. When the oldest workgroup is done, its
 vertices are read out as 256-bit beats and its primitives as 48-bit beats on
@@ -303,42 +303,90 @@ Completion and the done bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A completion taken at edge 0 goes into the port's holding register. From edge 0
-on ``wr_ready`` is low, so no later write joins the port. The done bit is set at
-the first edge before which the port buffer is empty and no bank write
-register holds a word of that port. A write taken at the same edge as the
-completion is in the buffer after that edge, so it counts as earlier (D1). The
-holding register is freed at the same edge as the done bit is set, and
+on ``wr_ready`` is low, so no later write joins the port. In the cycle after
+edge 0 the descriptor is looked up for the ``CPL_DESC`` check, and the result
+is registered at edge 1. From then on the port asks for the completion bus in
+every cycle in which its buffer is empty and no bank write register holds a
+word of the port that raster keeps from its macro at the coming edge. Any other
+full bank write register writes its macro at that edge, so the done bit is set
+at the edge at which the port's last write reaches its macro, or later. Every
+input of this rule is a register (buffer count, bank write register valid and
+source, and the registered read request), so the look-ahead adds one AND per
+bank to the drain signal. A write taken at the same edge as the completion is
+in the buffer after that edge, so it counts as earlier (D1).
+
+The request waits for the registered check rather than using the lookup in the
+cycle after the handshake. The lookup is a 64-way select, and on the bus it was
+the worst path after global route (-47.5 ps, run p3), from the holding register
+through the bus to the per-descriptor count registers. A completion with its
+writes already in the macros is therefore marked done at edge 2.
+
+The holding register is freed at the same edge as the done bit is set, and
 ``cpl_ready`` and ``wr_ready`` rise for the next edge. Done bits and counts are
 written over one bus, one completion per cycle, round robin over the ports
-whose holding registers are ready. ``cpl_ready`` is also low while the port
-buffer has no room, so a last write offered in the same cycle as its
-completion is always taken with it. The wait is bounded by
-the buffer depth and the bank conflicts, not by the partner core's traffic
-(D2).
+whose holding registers are ready, with the oldest workgroup's completion
+first. ``cpl_ready`` is also low while the port buffer has no room, so a last
+write offered in the same cycle as its completion is always taken with it. The
+wait is bounded by the buffer depth and the bank conflicts, not by the partner
+core's traffic (D2).
 
 Retirement
 ~~~~~~~~~~
 
-With no contention and every write of the workgroup already in the macros, the
-first vertex beat follows the completion handshake by five edges.
+When the completion bus carries the oldest workgroup, retirement starts it in
+the same cycle, so the first read request is registered at the edge that sets
+the done bit. The done rule has by then seen every earlier write of the port
+written into its macro at that edge or before, and the first macro read comes
+one edge later. Each holding register compares its descriptor with the
+retirement head, and the head's completion goes first in the bus arbiter
+(its order is registered a cycle ahead, as in the bank arbiters), so its
+request stands for the grant. Retirement takes the counts from the checked
+holding register rather than from the bus. The bypass therefore adds an AND
+and an OR of eight to the drain signal and keeps the bus arbiter and the count
+selects out of the retirement path.
+
+Without contention the first vertex beat follows the completion handshake by
+five edges, whether the port's writes were in the macros long before or the
+last of them shares the completion's cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - step
+     - writes in the macros before the completion
+     - last write with the completion
    * - 0
      - completion handshake into the holding register
+     - completion into the holding register, last write into the port buffer
    * - 1
-     - done bit set
+     - descriptor check registered
+     - descriptor check registered, last write in its bank write register
    * - 2
-     - read request registered from the done head and its prefetched descriptor
+     - done bit set, read request registered from the bus
+     - last write in its macro, done bit set, read request registered
    * - 3
+     - macro read
      - macro read
    * - 4
      - east output register loaded
+     - east output register loaded
    * - 5
      - raster takes the first vertex beat
+     - raster takes the first vertex beat
+
+A last write taken one edge before the completion follows the same steps as
+the first column.
+
+Contention moves the done bit and the first read by one edge for each edge that
+the port's last write waits, so the first read still comes after the write. A
+held port goes first in the bank and lane arbiters, so a write of another port
+to the same bank delays it only if that port also holds a completion. A raster
+read of another workgroup on the bank at the edge at which the bank write
+register would write its macro keeps the word and the done bit for one more
+edge. A primitive write leaves the port buffer when all four lanes are in bank
+write registers, and each lane register counts like a vertex bank's. The read
+of the done workgroup that follows can target the word that waited, since it
+comes at least one edge after the word's macro write.
 
 The raw counts are clamped to the prefetched maxima when the read request is
 formed, and ``CPL_COUNT`` is set then. A vertex count of 0 with a nonzero
@@ -666,8 +714,9 @@ Model checking
 
 The message protocol and the write, completion and retirement pipeline are
 checked with Rumur. ``make -C model`` builds and runs them, outside CI, with
-three threads. Each configuration in the first table must pass, and each
-variant in the second table must give a counterexample.
+three threads unless ``THREADS`` is given. The times below are with two
+threads. Each configuration in the first table must pass, and each variant in
+the second table must give a counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -680,21 +729,21 @@ variant in the second table must give a counterexample.
      - two cores on one port, one slot each, 3 descriptors, vertex ring of 3,
        primitive ring of 2 rows of 2, with liveness
      - 3,374,496
-     - 31
+     - 34
    * - pipeline
      - 2 ports, 3 cores (two on port 0), 2 banks, 2 workgroups, buffer of 2,
        east entries of 3, with both bounds
-     - 1,186,986
-     - 46
+     - 1,118,228
+     - 66
    * - pipeline, liveness
      - as above without rewrites and bounds, with liveness
-     - 104,192
-     - 19
+     - 126,762
+     - 25
    * - pipeline, three workgroups
      - as above with 3 workgroups, without rewrites, empty workgroups, row
        writes, bounds and liveness
-     - 1,798,413
-     - 85
+     - 2,428,308
+     - 163
 
 The protocol model has the block, two cores on one write port and raster as
 separate processes that exchange launch, write, completion and beat messages
@@ -712,14 +761,17 @@ crossing, the error handling, and primitives with more than one index.
 
 The pipeline model takes one rule per clock edge with the inputs of the cycle.
 It has the port buffers, bank write registers with raster read priority and
-round-robin arbiters, the holding registers with registered ``wr_ready`` and
-``cpl_ready``, the done bits, the read request, macro and east registers, and
-freeing at the last read. It checks that raster never reads a word before its
-last write has reached the macro (D1), that no write reaches space that its
-workgroup no longer owns, that nothing overflows, that words are read in order
-with correct last flags, that the done bit follows a completion within 5 edges,
-and that the first beat follows the completion by at most 5 edges in the
-uncontended case. The two banks stand for both rings. A word write asks for one
+round-robin arbiters in which held ports go first, the holding registers with
+their one-edge descriptor check and registered ``wr_ready`` and ``cpl_ready``,
+the done rule with its look-ahead, the done bits, the read request with the
+bypass for the oldest workgroup, macro and east registers, and freeing at the
+last read. It checks that raster never reads a word before its last write has
+reached the macro (D1), that no write reaches space that its workgroup no
+longer owns, that nothing overflows, that words are read in order with correct
+last flags, that the done bit follows a completion within 5 edges, and that the
+first beat follows the completion by at most 5 edges in the uncontended case.
+That case includes a completion that shares its edge with a write of its port,
+and it requires that no other completion is held. The two banks stand for both rings. A word write asks for one
 bank and a row write for both lanes, as a quad-row write does. Each workgroup
 owns one row and is read one word per cycle. A launch takes effect between two
 edges, so a new owner can write sooner after a free than the design allows. The
@@ -740,7 +792,8 @@ and the liveness check, which the two-workgroup runs cover.
      - raster reads a stale word with three workgroups on one bank
    * - writes while held
      - ``wr_ready`` stays high while a completion is held
-     - the completion waits for the partner core's writes (D2)
+     - the completion waits for the partner core's writes, and the first beat
+       misses its bound (D2)
    * - retire in 4
      - latency bound 4 edges
      - fails, so 5 edges is exact
@@ -756,16 +809,28 @@ and the liveness check, which the two-workgroup runs cover.
    * - done early
      - done bit ignores the port buffer
      - a write lands after its workgroup was marked done
+   * - no look-ahead
+     - done bit waits until no bank write register holds a word of the port
+     - the first beat comes 6 edges after a completion that shares its edge
+       with the last write
+   * - no bypass
+     - the read request waits for the registered done bit
+     - the first beat comes 6 edges after the completion
+   * - late in 4
+     - latency bound 4 edges, timing only completions that share their edge
+       with a write of their port
+     - fails, so such a completion also reaches the bound of 5 edges
 
 The checks found no fault in the plan as written. In the pipeline model a freed
 workgroup's space is allocated and written again while its beats still wait in
 the east registers, and no stale or overwritten word was read. The buffer-only
-variant
-shows that the bank write registers must count in the done rule even when the
+variant shows that the bank write registers must count in the done rule even when the
 completion does not share a cycle with a write, because the vertex stream can
 read one bank pair on several consecutive edges. The bank order variant showed
 that writes of one port can reach different banks out of order, so only writes
-to one word are ordered. Each counterexample is carried by a bench run.
+to one word are ordered. The look-ahead and bypass variants show that each of
+the two is needed for the bound of 5 edges once the last write may share the
+completion's edge. The bench runs below carry the counterexamples.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +844,11 @@ to one word are ordered. Each counterexample is carried by a bench run.
    * - writes while held, hold in 3
      - ``pair``: one core of a pair streams 160 writes while the other
        completes the head, with the retirement latency bounded
-   * - retire in 4
+   * - retire in 4, no bypass
      - ``latency``: 13 measured retirements, figure ``retire_latency_cycles``
+   * - no look-ahead, late in 4
+     - none: the ``latency`` run measures only completions whose writes have
+       long reached the macros
    * - bank order
      - ``conflict``: same-port rewrites of one word under raster priority must
        land in order
@@ -794,7 +862,8 @@ to one word are ordered. Each counterexample is carried by a bench run.
 The writer had to decide the following points, which this document now states.
 
 - The done condition is evaluated on the state before the edge, so the write
-  taken at the completion's own edge counts.
+  taken at the completion's own edge counts. A bank write register that writes
+  its macro at that edge counts as written.
 - Only the head of a port buffer asks for a bank, and a bank write register
   takes a new word at the edge it writes its macro.
 - The read request counts the beat that raster takes at the same edge as room.
