@@ -311,9 +311,11 @@ word of the port that raster keeps from its macro at the coming edge. Any other
 full bank write register writes its macro at that edge, so the done bit is set
 at the edge at which the port's last write reaches its macro, or later. Every
 input of this rule is a register (buffer count, bank write register valid and
-source, and the registered read request), so the look-ahead adds one AND per
-bank to the drain signal. A write taken at the same edge as the completion is
-in the buffer after that edge, so it counts as earlier (D1).
+source, and the registered read request). The words of each port are grouped by
+bank pair and lane first, and the read request selects a group last, so the
+look-ahead adds two gates to the drain signal. A write taken at the same edge
+as the completion is in the buffer after that edge, so it counts as earlier
+(D1).
 
 The request waits for the registered check rather than using the lookup in the
 cycle after the handshake. The lookup is a 64-way select, and on the bus it was
@@ -342,8 +344,8 @@ retirement head, and the head's completion goes first in the bus arbiter
 (its order is registered a cycle ahead, as in the bank arbiters), so its
 request stands for the grant. Retirement takes the counts from the checked
 holding register rather than from the bus. The bypass therefore adds an AND
-and an OR of eight to the drain signal and keeps the bus arbiter and the count
-selects out of the retirement path.
+and an OR of eight after the drain signal and keeps the bus arbiter and the
+count selects out of the retirement path.
 
 Without contention the first vertex beat follows the completion handshake by
 five edges, whether the port's writes were in the macros long before or the
@@ -405,9 +407,10 @@ either stream, because raster pairs the streams by their last flags, and each
 stream finishes it by passing it, which costs that stream one idle read cycle.
 The ring space and descriptor of the oldest workgroup are freed at the edge
 after both streams have finished it, which is the edge of its last macro read,
-one workgroup per cycle in launch order. Up to three beats of a freed workgroup may still wait in the east
-registers of each stream. Their data has been read, and a new owner's first
-write reaches the macros several cycles after the space is allocated again.
+one workgroup per cycle in launch order. Up to three beats of a freed workgroup
+may still wait in the east registers of each stream. Their data has been read,
+and a new owner's first write reaches the macros several cycles after the space
+is allocated again.
 
 Clocks, resets and modes
 ------------------------
@@ -771,15 +774,16 @@ longer owns, that nothing overflows, that words are read in order with correct
 last flags, that the done bit follows a completion within 5 edges, and that the
 first beat follows the completion by at most 5 edges in the uncontended case.
 That case includes a completion that shares its edge with a write of its port,
-and it requires that no other completion is held. The two banks stand for both rings. A word write asks for one
-bank and a row write for both lanes, as a quad-row write does. Each workgroup
-owns one row and is read one word per cycle. A launch takes effect between two
-edges, so a new owner can write sooner after a free than the design allows. The
-descriptor table port, the launch path, the separate primitive stream, the
-one-per-cycle done bus and the coupling of ``cpl_ready`` to buffer room are
-left out. The three-workgroup run is cut down to finish within five minutes.
-It leaves out words written twice, empty workgroups, row writes, the two bounds
-and the liveness check, which the two-workgroup runs cover.
+and it requires that no other completion is held. The two banks stand for both
+rings. A word write asks for one bank and a row write for both lanes, as a
+quad-row write does. Each workgroup owns one row and is read one word per
+cycle. A launch takes effect between two edges, so a new owner can write sooner
+after a free than the design allows. The descriptor table port, the launch
+path, the separate primitive stream, the one-per-cycle done bus and the
+coupling of ``cpl_ready`` to buffer room are left out. The three-workgroup run
+is cut down to finish within five minutes. It leaves out words written twice,
+empty workgroups, row writes, the two bounds and the liveness check, which the
+two-workgroup runs cover.
 
 .. list-table::
    :header-rows: 1
@@ -811,11 +815,11 @@ and the liveness check, which the two-workgroup runs cover.
      - a write lands after its workgroup was marked done
    * - no look-ahead
      - done bit waits until no bank write register holds a word of the port
-     - the first beat comes 6 edges after a completion that shares its edge
-       with the last write
+     - the first beat misses the bound of 5 edges after a completion that
+       shares its edge with the last write
    * - no bypass
      - the read request waits for the registered done bit
-     - the first beat comes 6 edges after the completion
+     - the first beat misses the bound of 5 edges
    * - late in 4
      - latency bound 4 edges, timing only completions that share their edge
        with a write of their port
@@ -824,13 +828,14 @@ and the liveness check, which the two-workgroup runs cover.
 The checks found no fault in the plan as written. In the pipeline model a freed
 workgroup's space is allocated and written again while its beats still wait in
 the east registers, and no stale or overwritten word was read. The buffer-only
-variant shows that the bank write registers must count in the done rule even when the
-completion does not share a cycle with a write, because the vertex stream can
-read one bank pair on several consecutive edges. The bank order variant showed
-that writes of one port can reach different banks out of order, so only writes
-to one word are ordered. The look-ahead and bypass variants show that each of
-the two is needed for the bound of 5 edges once the last write may share the
-completion's edge. The bench runs below carry the counterexamples.
+variant shows that a bank write register that raster keeps from its macro must
+count in the done rule even when the completion does not share a cycle with a
+write, because the vertex stream can read one bank pair on several consecutive
+edges. The bank order variant showed that writes of one port can reach
+different banks out of order, so only writes to one word are ordered. The
+look-ahead and bypass variants show that each of the two is needed for the
+bound of 5 edges once the last write may share the completion's edge. The bench
+runs below carry the counterexamples.
 
 .. list-table::
    :header-rows: 1
