@@ -24,7 +24,8 @@ by its ``+test=`` argument), a model check, or a flow step.
      - high
      - A completion may share its cycle with its last write, which counts as
        earlier. The done bit waits until no write taken on the port up to the
-       completion is in the port buffer or a bank write register.
+       completion is in the port buffer, or in a bank write register that
+       raster keeps from its macro at that edge.
      - ``order``, ``conflict``, pipeline model
    * - D2
      - Cores 0 and 1 share port 0. Core 1 streams 160 or more writes while core
