@@ -125,15 +125,16 @@ module mwl_retire
   assign vertex_empty = vertex_lead[0] ? next_empty : head_empty;
   assign vertex_orphan = vertex_lead[0] ? next_orphan : head_orphan;
   assign vertex_over = vertex_raw > vertex_info.max_verts;
-  assign vertex_count = vertex_empty ? 7'd0 : vertex_over ? vertex_info.max_verts : vertex_raw;
+  assign vertex_count = vertex_over ? vertex_info.max_verts : vertex_raw;
   assign vertex_start = !vertex_busy & !vertex_lead[1] & vertex_info_valid & vertex_done;
 
-  assign vertex_active = vertex_busy | (vertex_start & (vertex_count != 7'd0));
+  // the maxima are at least 1, so only an empty workgroup has no beat
+  assign vertex_active = vertex_busy | (vertex_start & !vertex_empty);
   assign vertex_cur_pos = vertex_busy ? vertex_pos : vertex_info.vert_base;
   assign vertex_cur_left = vertex_busy ? vertex_left : vertex_count;
   assign vertex_issue = vertex_active & vertex_credit;
   assign vertex_last = vertex_cur_left == 7'd1;
-  assign vertex_finish = (vertex_start & (vertex_count == 7'd0)) | (vertex_issue & vertex_last);
+  assign vertex_finish = (vertex_start & vertex_empty) | (vertex_issue & vertex_last);
 
   // primitive stream never runs ahead of the vertex stream
   assign prim_info = prim_lead ? info[1] : info[0];
@@ -142,17 +143,17 @@ module mwl_retire
   assign prim_raw = prim_lead ? next_prims : head_prims;
   assign prim_empty = prim_lead ? next_empty : head_empty;
   assign prim_over = prim_raw > prim_info.max_prims;
-  assign prim_count_eff = prim_empty ? 8'd0 : prim_over ? prim_info.max_prims : prim_raw;
+  assign prim_count_eff = prim_over ? prim_info.max_prims : prim_raw;
   assign prim_start = !prim_busy & prim_info_valid & prim_done & (!prim_lead | (vertex_lead != 2'd0));
 
-  assign prim_active = prim_busy | (prim_start & (prim_count_eff != 8'd0));
+  assign prim_active = prim_busy | (prim_start & !prim_empty);
   assign prim_cur_entry = prim_busy ? prim_entry : {prim_info.prim_row, 2'b00};
   assign prim_cur_left = prim_busy ? prim_left : prim_count_eff;
   assign prim_cur_base = prim_busy ? prim_base : prim_info.vert_base;
   assign prim_cur_core = prim_busy ? prim_core : prim_info.core;
   assign prim_issue = prim_active & prim_credit;
   assign prim_last = prim_cur_left == 8'd1;
-  assign prim_finish = (prim_start & (prim_count_eff == 8'd0)) | (prim_issue & prim_last);
+  assign prim_finish = (prim_start & prim_empty) | (prim_issue & prim_last);
 
   // primitives without vertices count as a count error too
   assign count_error = (vertex_start & (vertex_over | vertex_orphan)) | (prim_start & prim_over);
