@@ -318,8 +318,9 @@ next edge on, the workgroup is marked done at the first edge at which every
 write accepted on port p up to the completion's edge has left the port buffer
 and is either in its macro or written into it at that edge, and the holding
 register is freed at the same edge. A completion with no write of its port
-left in the block is therefore marked done two edges after its handshake, and
-``cpl_ready[p]`` and ``wr_ready[p]`` are high again for the edge after that.
+left in the block is marked done two edges after its handshake at the
+earliest, and ``cpl_ready[p]`` and ``wr_ready[p]`` are high again for the edge
+after that.
 At most one workgroup is marked done per cycle. The oldest workgroup's
 completion goes first, and other completions that become ready in the same
 cycle are served round robin.
