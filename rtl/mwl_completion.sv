@@ -60,7 +60,17 @@ module mwl_completion
   logic [7:0]       bus_pcount;
   logic [63:0]      closing;
 
+  // at_head equals hold_desc == head_desc, registered from the next values of
+  // both so that the compares stay off the head descriptor's wide fan-out
   assign head_desc_next = retire ? next_desc : head_desc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_head <= '0;
+    end else begin
+      at_head <= at_head_next;
+    end
+  end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic [3:0] lookup_core;
@@ -80,7 +90,6 @@ module mwl_completion
     // check, which keeps the lookup off the bus and the retirement bypass.
     assign request[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & drained[p];
 
-    assign at_head[p] = hold_desc[p] == head_desc;
     assign at_head_next[p] = (accept[p] ? cpl_desc[6*p +: 6] : hold_desc[p]) == head_desc_next;
     assign head_held[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & at_head[p];
     assign hold_next[p] = accept[p] | (hold_valid[p] & !(reject[p] | grant[p]));
