@@ -340,12 +340,13 @@ the same cycle, so the first read request is registered at the edge that sets
 the done bit. The done rule has by then seen every earlier write of the port
 written into its macro at that edge or before, and the first macro read comes
 one edge later. Each holding register compares its descriptor with the
-retirement head, and the head's completion goes first in the bus arbiter
-(its order is registered a cycle ahead, as in the bank arbiters), so its
-request stands for the grant. Retirement takes the counts from the checked
-holding register rather than from the bus. The bypass therefore adds an AND
-and an OR of eight after the drain signal and keeps the bus arbiter and the
-count selects out of the retirement path.
+retirement head, with the match registered from the next values of both, and
+the head's completion goes first in the bus arbiter (its order is registered a
+cycle ahead, as in the bank arbiters), so its request stands for the grant.
+Retirement takes the counts from the checked holding register rather than from
+the bus. The bypass therefore adds an AND and an OR of eight after the drain
+signal and keeps the bus arbiter and the count selects out of the retirement
+path.
 
 Without contention the first vertex beat follows the completion handshake by
 five edges, whether the port's writes were in the macros long before or the
