@@ -738,16 +738,16 @@ the second table must give a counterexample.
      - 2 ports, 3 cores (two on port 0), 2 banks, 2 workgroups, buffer of 2,
        east entries of 3, with both bounds
      - 1,118,228
-     - 66
+     - 68
    * - pipeline, liveness
      - as above without rewrites and bounds, with liveness
      - 126,762
-     - 25
+     - 24
    * - pipeline, three workgroups
      - as above with 3 workgroups, without rewrites, empty workgroups, row
        writes, bounds and liveness
      - 2,428,308
-     - 163
+     - 165
 
 The protocol model has the block, two cores on one write port and raster as
 separate processes that exchange launch, write, completion and beat messages
