@@ -311,23 +311,31 @@ registered and is high while the holding register is free and the port's write
 buffer has room for one more write, so a completion offered with its last write
 is always accepted together with it. While a completion is held,
 ``wr_ready[p]`` is low, and port p goes first in every bank and lane arbiter, so
-that its remaining writes drain within about the buffer depth. The workgroup is marked done once no write
-accepted on port p up to the completion's edge is still in the port buffer or
-in a bank write register, and the holding register is then freed. At most one
-workgroup is marked done per cycle, and completions that become ready in the
-same cycle are served round robin.
+that its remaining writes drain within about the buffer depth. The completion
+is checked against the descriptors in the cycle after its handshake. From the
+next edge on, the workgroup is marked done at the first edge at which every
+write accepted on port p up to the completion's edge has left the port buffer
+and is either in its macro or written into it at that edge, and the holding
+register is freed at the same edge. A completion with no write of its port
+left in the block is marked done two edges after its handshake at the
+earliest, and ``cpl_ready[p]`` and ``wr_ready[p]`` are high again for the edge
+after that.
+At most one workgroup is marked done per cycle. The oldest workgroup's
+completion goes first, and other completions that become ready in the same
+cycle are served round robin.
 
 Workgroups retire in launch order. When the oldest workgroup is done, its
 vertices are sent on the raster vertex stream and its primitives on the raster
 primitive stream, each in ascending order. ``ras_vtx_last`` and
-``ras_prim_last`` mark the last beat of the workgroup on each stream. A
-workgroup with no vertices sends no vertex beat, and one with no primitives
-sends no primitive beat. The vertex stream may run at most one workgroup ahead
+``ras_prim_last`` mark the last beat of the workgroup on each stream, and raster
+pairs the two streams by them. A workgroup whose vertex count or primitive count
+is 0 after clamping is empty and sends no beat on either stream. It retires in
+its turn like any other. The vertex stream may run at most one workgroup ahead
 of the primitive stream, and the primitive stream never runs ahead of the vertex
 stream. When the last ring read of a workgroup has been issued on both streams,
 its ring space and descriptor are freed, while up to six of its beats can still
-be in the output registers. CPL_COUNT is checked, and a count clamped, when the
-workgroup starts on the raster streams.
+be in the output registers. CPL_COUNT is checked, and the counts clamped, when
+the workgroup starts on the raster streams.
 
 Timing figures
 --------------
@@ -339,11 +347,12 @@ Timing figures
      - definition
      - bound
    * - retirement latency
-     - edges from the completion handshake of the oldest workgroup, with all of
-       its writes already in the macros, no other write of its port still in
-       the block and no other completion waiting, to the handshake of its first
-       vertex
-       beat, with ``ras_vtx_ready`` high and no other workgroup streaming
+     - edges from the completion handshake of the oldest workgroup to the
+       handshake of its first vertex beat, when every write that its port took
+       before the completion's cycle is already in the macros, no other
+       completion is held or taken in that cycle, no other workgroup is
+       streaming and ``ras_vtx_ready`` is high. The port may take one more
+       write, normally the workgroup's last, in the completion's cycle.
      - at most 5
    * - drain
      - cycles from the first beat of a workgroup of 64 vertices and 126
@@ -360,10 +369,10 @@ Timing figures
      - 1
 
 Both raster streams carry one beat per cycle while the next workgroup is done,
-with no idle cycle between workgroups of eight beats or more. A workgroup with
-no beat on a stream may add one idle cycle to that stream. Workgroups of one
-beat retire at most one every two cycles on average, because each retirement
-starts the read of a later workgroup's descriptor.
+with no idle cycle between workgroups of eight beats or more. An empty
+workgroup may add one idle cycle to each stream. Workgroups of one beat retire
+at most one every two cycles on average, because each retirement starts the
+read of a later workgroup's descriptor.
 
 Protocol errors
 ---------------
@@ -378,8 +387,10 @@ bit    name            cause and handling
 1      CPL_DESC        a completion names a descriptor that is not in flight,
                        is already complete, or belongs to a core that the port
                        does not serve; the completion is accepted and ignored
-2      CPL_COUNT       a count above the workgroup's maximum; the count is
-                       clamped to the maximum
+2      CPL_COUNT       a count above the workgroup's maximum, or a vertex count
+                       of 0 with a primitive count above 0; a count above the
+                       maximum is clamped to it, and a workgroup with either
+                       count at 0 sends nothing
 3      WR_ADDR         a primitive write with ``wr_addr[10:8]`` not 0; the
                        write goes to quad row ``wr_addr[7:0]``
 =====  ==============  =========================================================

@@ -11,6 +11,9 @@ module mwl_completion
   output logic [7:0]       hold_next,
   input  logic [7:0]       drained,
   input  logic [7:0]       port_room_next,
+  input  logic [5:0]       head_desc,
+  input  logic [5:0]       next_desc,
+  input  logic             retire,
   input  logic             fire,
   input  logic [5:0]       alloc_desc,
   input  logic [3:0]       alloc_core,
@@ -19,6 +22,9 @@ module mwl_completion
   output logic [63:0]      done,
   output logic [63:0][6:0] vert_count,
   output logic [63:0][7:0] prim_count,
+  output logic             head_finish,
+  output logic [6:0]       head_vcount,
+  output logic [7:0]       head_pcount,
   output logic             desc_error
 );
 
@@ -41,6 +47,12 @@ module mwl_completion
   logic [7:0]       request;
   logic [7:0]       grant;
 
+  // holding registers that carry the retirement head's completion
+  logic [5:0]       head_desc_next;
+  logic [7:0]       at_head;
+  logic [7:0]       at_head_next;
+  logic [7:0]       head_held;
+
   // completion bus, one done bit and count pair written per cycle
   logic             bus_valid;
   logic [5:0]       bus_desc;
@@ -48,10 +60,21 @@ module mwl_completion
   logic [7:0]       bus_pcount;
   logic [63:0]      closing;
 
+  // at_head equals hold_desc == head_desc, registered from the next values of
+  // both so that the compares stay off the head descriptor's wide fan-out
+  assign head_desc_next = retire ? next_desc : head_desc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_head <= '0;
+    end else begin
+      at_head <= at_head_next;
+    end
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic [3:0] lookup_core;
     logic [1:0] lookup_slot;
-    logic       ok;
 
     assign accept[p] = cpl_valid[p] & cpl_ready_q[p];
 
@@ -61,10 +84,14 @@ module mwl_completion
     assign valid_now[p] = open[hold_desc[p]] & (lookup_core[3:1] == 3'(p));
     assign match[p] = hold_valid[p] & hold_fresh[p] & valid_now[p];
     assign reject[p] = hold_valid[p] & hold_fresh[p] & !valid_now[p];
-    assign ok = hold_fresh[p] ? valid_now[p] : hold_ok[p];
 
-    // done once no earlier write of this port is in its buffer or a bank register
-    assign request[p] = hold_valid[p] & ok & drained[p];
+    // done once no earlier write of this port is in its buffer or kept in a bank
+    // register past this edge. requests wait for the registered descriptor
+    // check, which keeps the lookup off the bus and the retirement bypass.
+    assign request[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & drained[p];
+
+    assign at_head_next[p] = (accept[p] ? cpl_desc[6*p +: 6] : hold_desc[p]) == head_desc_next;
+    assign head_held[p] = hold_valid[p] & !hold_fresh[p] & hold_ok[p] & at_head[p];
     assign hold_next[p] = accept[p] | (hold_valid[p] & !(reject[p] | grant[p]));
 
     // the port serves cores 2p and 2p+1, so eight slots
@@ -95,14 +122,29 @@ module mwl_completion
     end
   end
 
+  // the head's completion goes first, so it is granted whenever it asks
   mwl_rr_arbiter #(.WIDTH(NUM_PORTS)) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (request),
-    .urgent_next (8'd0),
+    .urgent_next (at_head_next),
     .advance     (1'b1),
     .grant       (grant)
   );
+
+  // retirement can start the head in the cycle that writes its done bit. the
+  // request stands for the grant and the counts come from the checked holding
+  // register, which keeps the bus arbiter and selects out of the bypass.
+  assign head_finish = |(request & at_head);
+
+  always_comb begin
+    head_vcount = '0;
+    head_pcount = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      head_vcount = head_vcount | ({7{head_held[p]}} & hold_vcount[p]);
+      head_pcount = head_pcount | ({8{head_held[p]}} & hold_pcount[p]);
+    end
+  end
 
   always_comb begin
     bus_valid = |grant;

@@ -122,7 +122,7 @@ module vanth_mwl
   logic [3:0]            lane_write_valid;
   logic [3:0][7:0]       lane_write_row;
   logic [3:0][31:0]      lane_write_data;
-  logic [7:0]            port_in_bank;
+  logic [7:0]            port_waiting;
   logic [7:0][127:0]     vertex_rdata;
   logic [3:0][31:0]      prim_rdata;
 
@@ -134,6 +134,9 @@ module vanth_mwl
   logic [63:0]           done;
   logic [63:0][6:0]      vert_count;
   logic [63:0][7:0]      prim_count;
+  logic                  head_finish;
+  logic [6:0]            head_vcount;
+  logic [7:0]            head_pcount;
   logic                  desc_error;
   logic [1:0]            info_valid;
   desc_entry_t           info [2];
@@ -313,7 +316,7 @@ module vanth_mwl
     .lane_write_valid (lane_write_valid),
     .lane_write_row   (lane_write_row),
     .lane_write_data  (lane_write_data),
-    .port_in_bank     (port_in_bank)
+    .port_waiting     (port_waiting)
   );
 
   // ring banks
@@ -342,7 +345,7 @@ module vanth_mwl
   end
 
   // completion
-  assign drained = port_empty & ~port_in_bank;
+  assign drained = port_empty & ~port_waiting;
 
   mwl_completion u_completion (
     .clk            (clk),
@@ -355,6 +358,9 @@ module vanth_mwl
     .hold_next      (hold_next),
     .drained        (drained),
     .port_room_next (port_room_next),
+    .head_desc      (head_desc),
+    .next_desc      (next_desc),
+    .retire         (retire),
     .fire           (fire),
     .alloc_desc     (alloc_desc),
     .alloc_core     (chosen_core),
@@ -363,6 +369,9 @@ module vanth_mwl
     .done           (done),
     .vert_count     (vert_count),
     .prim_count     (prim_count),
+    .head_finish    (head_finish),
+    .head_vcount    (head_vcount),
+    .head_pcount    (head_pcount),
     .desc_error     (desc_error)
   );
 
@@ -375,6 +384,9 @@ module vanth_mwl
     .done             (done),
     .vert_count       (vert_count),
     .prim_count       (prim_count),
+    .head_finish      (head_finish),
+    .head_vcount      (head_vcount),
+    .head_pcount      (head_pcount),
     .vertex_credit    (vertex_credit),
     .prim_credit      (prim_credit),
     .head_desc        (head_desc),
