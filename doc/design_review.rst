@@ -1,11 +1,13 @@
 Vanth-MWL design review
 =======================
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it. They worked concrete cases through it and
-reported the faults below, each with its failing case. The plan was changed
-for every fault except D10. Each fault is covered by a testbench run (named
-by its ``+test=`` argument), a model check, or a flow step.
+The plan was checked against the requirements before design work began, by
+working concrete cases through it. Each fault below comes with its failing
+case. The plan was changed for every fault except D10. A later reading of the
+plan gave D11 to D15, which were run against the design as it then stood. D11
+and D15 were already handled by the RTL, and D12 to D14 changed it. Each fault
+is covered by a testbench run (named by its ``+test=`` argument), a model
+check, or a flow step.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +105,62 @@ by its ``+test=`` argument), a model check, or a flow step.
        pins, fed where the chip's M8 straps cross them. The chip grid is
        budgeted at chip level, as the integration notes state.
      - sign-off IR check with the feed points of the integration notes
+   * - D11
+     - Port 0's buffer is full after bank conflicts, so ``wr_ready[0]`` is low
+       while the free holding register keeps ``cpl_ready[0]`` high. The core
+       offers its last write and its completion together. The completion is
+       taken and the write is not, so the workgroup can be done and read
+       before its last write enters the ring.
+     - high
+     - ``cpl_ready[p]`` is high only while the port buffer has room, as
+       ``wr_ready[p]`` is, so a write offered with its completion is taken at
+       the same edge.
+     - assertion in every run, ``conflict``
+   * - D12
+     - An idle block takes a workgroup's last write and its completion at the
+       same edge. The done bit waits until the write has left its bank write
+       register, and the first vertex beat comes 7 edges after the
+       completion, against the bound of 5 without contention.
+     - high
+     - The done rule counts a bank write register that writes its macro at
+       that edge as written, and the oldest workgroup's first read request is
+       registered at the edge its done bit is set. A raster read on that bank
+       at that edge holds both by one edge.
+     - ``latency``, pipeline model
+   * - D13
+     - With forty small workgroups in flight, a task of 24 launches one per
+       cycle while older ones retire every four cycles. Each retirement's
+       prefetch read takes the single table port, the write queue fills after
+       two reads, and each later read costs a launch one idle cycle.
+     - high
+     - The table keeps only the maximum counts and the core, so each
+       descriptor fits one 64x28 macro. Even and odd descriptors lie in
+       separate macros with their own queue and prefetch read, and the ring
+       bases are rebuilt at retirement by running sums.
+     - ``burst``
+   * - D14
+     - Workgroup A reports 32 vertices and no primitives, and B 64 and 126.
+       The vertex stream carries a last for each, the primitive stream only
+       for B, so raster, which pairs the streams by last, takes B's
+       primitives for A's.
+     - high
+     - A workgroup whose vertex or primitive count is zero sends no beat on
+       either stream and is freed in its turn. Primitives with no vertices
+       also set ``CPL_COUNT``.
+     - ``errors``, ``random``, reference model
+   * - D15
+     - The plan resets the other domain's end of each handshake from that
+       domain's reset. A reset that falls close to a ``clk`` edge then changes
+       synchronous-reset registers inside their setup window, and a plain
+       two-flop synchronizer would miss a 5 ns ``rst_n`` pulse between
+       ``pclk`` edges.
+     - high
+     - No register uses the other domain's reset. Each domain sends its own
+       reset state as a level, set by its synchronized reset and held until
+       the other domain echoes it, through ``mwl_sync``.
+     - ``core_reset`` (a 5 ns ``rst_n`` pulse between ``pclk`` edges),
+       ``apb_reset`` (``presetn`` 50 ps before a ``clk`` edge), crossings
+       check
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)
