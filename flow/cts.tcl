@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 
 # port delays now count from the mean clock arrival, so the constraints are read again
 set ::clock_tree_built 1
