@@ -13,7 +13,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
-global_route -congestion_report_file $reports/route_congestion.rpt
+global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing

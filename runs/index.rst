@@ -64,5 +64,14 @@ utilization of cells and macros over the core.
      - 0 at global route
      - 29,981 router violations after 40 minutes
      - 23,573 um2, 54%
+   * - :doc:`p6`
+     - 1ffe3a8
+     - clock tree, then global route and repair
+     - +9.3 after the tree, -90.6 at global route, -9.5 after repair there
+     - 0 after the tree, -9.5 after repair at global route
+     - +9.8 after the tree, -41.2 after repair at global route
+     - no overflow reported
+     - not routed
+     - 22,968 um2, 53% after the tree; 23,118 um2 after repair
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
