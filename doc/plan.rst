@@ -487,8 +487,11 @@ synchronous reset too (D5).
 
 Control crosses from ``pclk`` to ``clk`` by a toggle handshake that carries the
 whole control set, and status and counters cross back as a requested snapshot.
-Each domain's reset is synchronized into the other domain and resets that
-domain's end of both handshakes. After either reset ends, the APB side sends
+Each domain sends its own reset state to the other as a level through
+``mwl_sync``. The level is set by the domain's synchronized reset and held
+until the other domain echoes it, so a short pulse is never lost, and no
+register uses the other domain's reset (D15). Each domain's end of both
+handshakes is reset while either domain reports a reset. After either reset ends, the APB side sends
 the whole control set again and reissues a pending snapshot request, and the
 core domain holds ``task_ready`` low and launches nothing until that transfer
 has arrived (D4). Every crossing is a listed scheme in the sign-off
@@ -497,13 +500,22 @@ configuration.
 Clock gates sit on the write buffer entries, the bank write registers, the east
 output registers and the APB registers, with ``scan_en`` as test enable.
 
+The clock tree is built at SS and FF together, with a buffer at least every
+40 um of wire, and clock nets are routed on M4 to M7. The SRAM clock pins are
+left off the tree while it is built. Each is then tapped at the point of the
+ungated tree whose predicted arrival is 20 ps ahead of the earliest register
+that launches its inputs, because an SRAM input needs 50 ps of hold and a late
+macro clock would cost hold buffers on every pin.
+
 Scan
 ----
 
 There are 8 scan chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
 ``pclk`` flops, so no chain crosses a domain and no lockup latch is needed.
 Flops are swapped to ``SDFH`` after the floorplan and stitched in placement
-order after global placement by the project's own OpenDB script. ``SDFH`` has
+order after global placement by the project's own OpenDB script. The flops of
+each clock net stay together in a chain, because the tree balances a gated
+net's flops among themselves and each hop between two nets needs hold buffers. ``SDFH`` has
 only a QN output, so each chain inverts at every stage, and the scan shift
 simulation expects that.
 
