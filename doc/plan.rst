@@ -912,6 +912,12 @@ runs below carry the counterexamples.
      - ``latency``: eight retirements in an idle block, half with one vertex
        and half with several, counted in ``retire_latency_cycles`` against
        the bound of 5 edges
+   * - completion with its port drained while raster streams
+     - ``latency``: four younger workgroups complete while an older one of
+       64 vertices streams, each at another phase of the stream's walk over
+       the bank pairs, on a port that was the last to write every bank.
+       ``cpl_ready[p]`` and ``wr_ready[p]`` must be low at the first two
+       edges after the handshake and high at the third
    * - retirements inside a launch burst
      - ``burst``: a task of 24 workgroups launches while forty older ones
        retire about one every four cycles, and six shorter bursts run while

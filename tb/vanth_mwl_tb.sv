@@ -402,6 +402,14 @@ module vanth_mwl_tb;
   bit watch_read;
   int watch_raster_beats;
 
+  // one completion on a port whose writes are all in the rings
+  int drained_seq;
+  int drained_port;
+  int drained_edge;
+  int drained_gap;
+  int drained_beats;
+  int port_write_edge [8];
+
   // previous edge values
   bit hold_armed;
   logic prev_launch_valid;
@@ -548,6 +556,7 @@ module vanth_mwl_tb;
       cpl_turn[p] = 0;
       rate_on[p] = 1'b0;
       edge_write[p] = 1'b0;
+      port_write_edge[p] = -100;
     end
     task_busy = 1'b0;
     task_held = '0;
@@ -585,6 +594,8 @@ module vanth_mwl_tb;
     end
     watch_core = -1;
     watch_seq = -1;
+    drained_seq = -1;
+    drained_edge = -1;
     latency_max = 0;
     latency_count = 0;
     burst_on = 1'b0;
@@ -1050,6 +1061,7 @@ module vanth_mwl_tb;
     edge_addr[port] = address;
     edge_prim[port] = wr_prim[port];
     last_write_edge = cycle;
+    port_write_edge[port] = cycle;
     if (rate_on[port]) begin
       if (rate_count[port] == 0)
         rate_first[port] = cycle;
@@ -1092,6 +1104,12 @@ module vanth_mwl_tb;
     take_completion(port, desc, int'(cpl_vcount[7*port +: 7]), int'(cpl_pcount[8*port +: 8]));
     if (owner >= 0 && owner == watch_core && core_seq[owner] == watch_seq)
       watch_cpl_edge = cycle;
+    if (owner >= 0 && core_seq[owner] == drained_seq) begin
+      drained_port = port;
+      drained_edge = cycle;
+      drained_gap = cycle - port_write_edge[port];
+      drained_beats = 0;
+    end
 
     // same-cycle completion cases
     if (owner >= 0 && edge_write[port] && write_owner[port] == owner) begin
@@ -1236,6 +1254,16 @@ module vanth_mwl_tb;
         if (prev_prim_valid && !prev_prim_ready
             && (!ras_prim_valid || ras_prim_data != prev_prim_data || ras_prim_last != prev_prim_last))
           fail("raster primitive beat changed before the transfer");
+      end
+
+      // with no write of its port left, the holding register is free at the
+      // second edge after the handshake and both readies are high at the third
+      if (drained_edge >= 0 && cycle > drained_edge && cycle <= drained_edge + 3) begin
+        if (ras_vtx_valid && ras_vtx_ready)
+          drained_beats = drained_beats + 1;
+        if (cpl_ready[drained_port] != (cycle == drained_edge + 3) || wr_ready[drained_port] != (cycle == drained_edge + 3))
+          fail($sformatf("cpl_ready[%0d] %b and wr_ready[%0d] %b at edge %0d after a completion on a drained port",
+                         drained_port, cpl_ready[drained_port], drained_port, wr_ready[drained_port], cycle - drained_edge));
       end
 
       vtx_ready_run = ras_vtx_ready ? vtx_ready_run + 1 : 0;
@@ -2071,6 +2099,57 @@ module vanth_mwl_tb;
     if (latency_max > LATENCY_BOUND)
       fail($sformatf("retirement latency %0d is above %0d", latency_max, LATENCY_BOUND));
     cpl_hold_all = 1'b0;
+    check_idle_registers();
+    run_drained_release();
+  endtask
+
+  // a younger workgroup completes while an older one of 64 vertices streams,
+  // on a port that was the last to write every bank. a bank write register
+  // wrongly left full would hold back the done bit at the edges at which
+  // raster reads its pair, so the four rounds put the completion at each
+  // phase of the stream's walk over the pairs.
+  task automatic run_drained_release();
+    int first_seq;
+    int worst_beats = 4;
+    apb_write(REG_CORE_ENABLE, 32'h5555);
+    wait_cycles(settle_cycles);
+    for (int offset = 0; offset < 4; offset++) begin
+      cpl_hold_all = 1'b1;
+      write_hold_all = 1'b1;
+      first_seq = seq_next;
+      push_task(1, 64, 128);
+      push_task(1, 8, 8);
+      wait_launched(first_seq + 2, 1000);
+      wg_write_release[first_seq % RECORDS] = 1'b1;
+      wait_written(first_seq, 1000);
+      wg_write_release[(first_seq + 1) % RECORDS] = 1'b1;
+      wait_written(first_seq + 1, 1000);
+      wait_cycles(20);
+      wg_cpl_release[first_seq % RECORDS] = 1'b1;
+      while (wg_vfirst_edge[first_seq % RECORDS] < 0)
+        @(negedge clk);
+      wait_cycles(8 + offset);
+      drained_seq = first_seq + 1;
+      drained_edge = -1;
+      wg_cpl_release[(first_seq + 1) % RECORDS] = 1'b1;
+      wait_idle(1000);
+      if (drained_edge < 0)
+        fail($sformatf("bench: the completion of workgroup %0d was not seen", first_seq + 1));
+      else if (drained_gap < 16 || wg_vlast_edge[first_seq % RECORDS] <= drained_edge + 3)
+        fail($sformatf("bench: completion of workgroup %0d came %0d edges after its port's last write, with the stream over at edge %0d",
+                       first_seq + 1, drained_gap, wg_vlast_edge[first_seq % RECORDS] - drained_edge));
+      worst_beats = smaller(worst_beats, drained_beats);
+      drained_seq = -1;
+      drained_edge = -1;
+      cpl_hold_all = 1'b0;
+      write_hold_all = 1'b0;
+    end
+    $display("latency: four completions on drained ports freed their holding registers at the second edge, with at least %0d of 3 raster vertex beats alongside",
+             worst_beats);
+    if (worst_beats < 3)
+      fail("bench: raster did not stream beside every completion on a drained port");
+    apb_write(REG_CORE_ENABLE, 32'hFFFF);
+    wait_cycles(settle_cycles);
     check_idle_registers();
   endtask
 
