@@ -89,108 +89,108 @@ mode = "func"
 workload = "test=workload"
 # feed points written by scripts/feed_points.py from build/vanth_mwl/pdn.odb
 sources.VDD = [
-  ["M7", 4.832, 14.075], ["M7", 4.832, 34.075], ["M7", 4.832, 54.075], ["M7", 4.832, 74.075],
-  ["M7", 4.832, 94.075], ["M7", 4.832, 114.075], ["M7", 4.832, 134.075], ["M7", 4.832, 154.075],
-  ["M7", 4.832, 174.075], ["M7", 4.832, 194.075], ["M7", 4.832, 214.075], ["M7", 15.632, 14.075],
-  ["M7", 15.632, 34.075], ["M7", 15.632, 54.075], ["M7", 15.632, 74.075], ["M7", 15.632, 94.075],
-  ["M7", 15.632, 114.075], ["M7", 15.632, 134.075], ["M7", 15.632, 154.075], ["M7", 15.632, 174.075],
-  ["M7", 15.632, 194.075], ["M7", 15.632, 214.075], ["M7", 26.432, 14.075], ["M7", 26.432, 34.075],
-  ["M7", 26.432, 54.075], ["M7", 26.432, 74.075], ["M7", 26.432, 94.075], ["M7", 26.432, 114.075],
-  ["M7", 26.432, 134.075], ["M7", 26.432, 154.075], ["M7", 26.432, 174.075], ["M7", 26.432, 194.075],
-  ["M7", 26.432, 214.075], ["M7", 37.232, 14.075], ["M7", 37.232, 34.075], ["M7", 37.232, 54.075],
-  ["M7", 37.232, 74.075], ["M7", 37.232, 94.075], ["M7", 37.232, 114.075], ["M7", 37.232, 134.075],
-  ["M7", 37.232, 154.075], ["M7", 37.232, 174.075], ["M7", 37.232, 194.075], ["M7", 37.232, 214.075],
-  ["M7", 48.032, 14.075], ["M7", 48.032, 34.075], ["M7", 48.032, 54.075], ["M7", 48.032, 74.075],
-  ["M7", 48.032, 94.075], ["M7", 48.032, 114.075], ["M7", 48.032, 134.075], ["M7", 48.032, 154.075],
-  ["M7", 48.032, 174.075], ["M7", 48.032, 194.075], ["M7", 48.032, 214.075], ["M7", 58.832, 14.075],
-  ["M7", 58.832, 34.075], ["M7", 58.832, 54.075], ["M7", 58.832, 74.075], ["M7", 58.832, 94.075],
-  ["M7", 58.832, 114.075], ["M7", 58.832, 134.075], ["M7", 58.832, 154.075], ["M7", 58.832, 174.075],
-  ["M7", 58.832, 194.075], ["M7", 58.832, 214.075], ["M7", 69.632, 14.075], ["M7", 69.632, 34.075],
-  ["M7", 69.632, 54.075], ["M7", 69.632, 74.075], ["M7", 69.632, 94.075], ["M7", 69.632, 114.075],
-  ["M7", 69.632, 134.075], ["M7", 69.632, 154.075], ["M7", 69.632, 174.075], ["M7", 69.632, 194.075],
-  ["M7", 69.632, 214.075], ["M7", 80.432, 14.075], ["M7", 80.432, 34.075], ["M7", 80.432, 54.075],
-  ["M7", 80.432, 74.075], ["M7", 80.432, 94.075], ["M7", 80.432, 114.075], ["M7", 80.432, 134.075],
-  ["M7", 80.432, 154.075], ["M7", 80.432, 174.075], ["M7", 80.432, 194.075], ["M7", 80.432, 214.075],
-  ["M7", 91.232, 14.075], ["M7", 91.232, 34.075], ["M7", 91.232, 54.075], ["M7", 91.232, 74.075],
-  ["M7", 91.232, 94.075], ["M7", 91.232, 114.075], ["M7", 91.232, 134.075], ["M7", 91.232, 154.075],
-  ["M7", 91.232, 174.075], ["M7", 91.232, 194.075], ["M7", 91.232, 214.075], ["M7", 102.032, 14.075],
-  ["M7", 102.032, 34.075], ["M7", 102.032, 54.075], ["M7", 102.032, 74.075], ["M7", 102.032, 94.075],
-  ["M7", 102.032, 114.075], ["M7", 102.032, 134.075], ["M7", 102.032, 154.075], ["M7", 102.032, 174.075],
-  ["M7", 102.032, 194.075], ["M7", 102.032, 214.075], ["M7", 112.832, 14.075], ["M7", 112.832, 34.075],
-  ["M7", 112.832, 54.075], ["M7", 112.832, 74.075], ["M7", 112.832, 94.075], ["M7", 112.832, 114.075],
-  ["M7", 112.832, 134.075], ["M7", 112.832, 154.075], ["M7", 112.832, 174.075], ["M7", 112.832, 194.075],
-  ["M7", 112.832, 214.075], ["M7", 123.632, 14.075], ["M7", 123.632, 34.075], ["M7", 123.632, 54.075],
-  ["M7", 123.632, 74.075], ["M7", 123.632, 94.075], ["M7", 123.632, 114.075], ["M7", 123.632, 134.075],
-  ["M7", 123.632, 154.075], ["M7", 123.632, 174.075], ["M7", 123.632, 194.075], ["M7", 123.632, 214.075],
-  ["M7", 134.432, 14.075], ["M7", 134.432, 34.075], ["M7", 134.432, 54.075], ["M7", 134.432, 74.075],
-  ["M7", 134.432, 94.075], ["M7", 134.432, 114.075], ["M7", 134.432, 134.075], ["M7", 134.432, 154.075],
-  ["M7", 134.432, 174.075], ["M7", 134.432, 194.075], ["M7", 134.432, 214.075], ["M7", 145.232, 14.075],
-  ["M7", 145.232, 34.075], ["M7", 145.232, 54.075], ["M7", 145.232, 74.075], ["M7", 145.232, 94.075],
-  ["M7", 145.232, 114.075], ["M7", 145.232, 134.075], ["M7", 145.232, 154.075], ["M7", 145.232, 174.075],
-  ["M7", 145.232, 194.075], ["M7", 145.232, 214.075], ["M7", 156.032, 14.075], ["M7", 156.032, 34.075],
-  ["M7", 156.032, 54.075], ["M7", 156.032, 74.075], ["M7", 156.032, 94.075], ["M7", 156.032, 114.075],
-  ["M7", 156.032, 134.075], ["M7", 156.032, 154.075], ["M7", 156.032, 174.075], ["M7", 156.032, 194.075],
-  ["M7", 156.032, 214.075], ["M7", 166.832, 14.075], ["M7", 166.832, 34.075], ["M7", 166.832, 54.075],
-  ["M7", 166.832, 74.075], ["M7", 166.832, 94.075], ["M7", 166.832, 114.075], ["M7", 166.832, 134.075],
-  ["M7", 166.832, 154.075], ["M7", 166.832, 174.075], ["M7", 166.832, 194.075], ["M7", 166.832, 214.075],
-  ["M7", 177.632, 14.075], ["M7", 177.632, 34.075], ["M7", 177.632, 54.075], ["M7", 177.632, 74.075],
-  ["M7", 177.632, 94.075], ["M7", 177.632, 114.075], ["M7", 177.632, 134.075], ["M7", 177.632, 154.075],
-  ["M7", 177.632, 174.075], ["M7", 177.632, 194.075], ["M7", 177.632, 214.075], ["M7", 188.432, 14.075],
-  ["M7", 188.432, 34.075], ["M7", 188.432, 54.075], ["M7", 188.432, 74.075], ["M7", 188.432, 94.075],
-  ["M7", 188.432, 114.075], ["M7", 188.432, 134.075], ["M7", 188.432, 154.075], ["M7", 188.432, 174.075],
-  ["M7", 188.432, 194.075], ["M7", 188.432, 214.075],
+  ["M7", 4.832, 16.505], ["M7", 4.832, 36.505], ["M7", 4.832, 56.505], ["M7", 4.832, 76.505],
+  ["M7", 4.832, 96.505], ["M7", 4.832, 116.505], ["M7", 4.832, 136.505], ["M7", 4.832, 156.505],
+  ["M7", 4.832, 176.505], ["M7", 4.832, 196.505], ["M7", 4.832, 216.505], ["M7", 15.632, 16.505],
+  ["M7", 15.632, 36.505], ["M7", 15.632, 56.505], ["M7", 15.632, 76.505], ["M7", 15.632, 96.505],
+  ["M7", 15.632, 116.505], ["M7", 15.632, 136.505], ["M7", 15.632, 156.505], ["M7", 15.632, 176.505],
+  ["M7", 15.632, 196.505], ["M7", 15.632, 216.505], ["M7", 26.432, 16.505], ["M7", 26.432, 36.505],
+  ["M7", 26.432, 56.505], ["M7", 26.432, 76.505], ["M7", 26.432, 96.505], ["M7", 26.432, 116.505],
+  ["M7", 26.432, 136.505], ["M7", 26.432, 156.505], ["M7", 26.432, 176.505], ["M7", 26.432, 196.505],
+  ["M7", 26.432, 216.505], ["M7", 37.232, 16.505], ["M7", 37.232, 36.505], ["M7", 37.232, 56.505],
+  ["M7", 37.232, 76.505], ["M7", 37.232, 96.505], ["M7", 37.232, 116.505], ["M7", 37.232, 136.505],
+  ["M7", 37.232, 156.505], ["M7", 37.232, 176.505], ["M7", 37.232, 196.505], ["M7", 37.232, 216.505],
+  ["M7", 48.032, 16.505], ["M7", 48.032, 36.505], ["M7", 48.032, 56.505], ["M7", 48.032, 76.505],
+  ["M7", 48.032, 96.505], ["M7", 48.032, 116.505], ["M7", 48.032, 136.505], ["M7", 48.032, 156.505],
+  ["M7", 48.032, 176.505], ["M7", 48.032, 196.505], ["M7", 48.032, 216.505], ["M7", 58.832, 16.505],
+  ["M7", 58.832, 36.505], ["M7", 58.832, 56.505], ["M7", 58.832, 76.505], ["M7", 58.832, 96.505],
+  ["M7", 58.832, 116.505], ["M7", 58.832, 136.505], ["M7", 58.832, 156.505], ["M7", 58.832, 176.505],
+  ["M7", 58.832, 196.505], ["M7", 58.832, 216.505], ["M7", 69.632, 16.505], ["M7", 69.632, 36.505],
+  ["M7", 69.632, 56.505], ["M7", 69.632, 76.505], ["M7", 69.632, 96.505], ["M7", 69.632, 116.505],
+  ["M7", 69.632, 136.505], ["M7", 69.632, 156.505], ["M7", 69.632, 176.505], ["M7", 69.632, 196.505],
+  ["M7", 69.632, 216.505], ["M7", 80.432, 16.505], ["M7", 80.432, 36.505], ["M7", 80.432, 56.505],
+  ["M7", 80.432, 76.505], ["M7", 80.432, 96.505], ["M7", 80.432, 116.505], ["M7", 80.432, 136.505],
+  ["M7", 80.432, 156.505], ["M7", 80.432, 176.505], ["M7", 80.432, 196.505], ["M7", 80.432, 216.505],
+  ["M7", 91.232, 16.505], ["M7", 91.232, 36.505], ["M7", 91.232, 56.505], ["M7", 91.232, 76.505],
+  ["M7", 91.232, 96.505], ["M7", 91.232, 116.505], ["M7", 91.232, 136.505], ["M7", 91.232, 156.505],
+  ["M7", 91.232, 176.505], ["M7", 91.232, 196.505], ["M7", 91.232, 216.505], ["M7", 102.032, 16.505],
+  ["M7", 102.032, 36.505], ["M7", 102.032, 56.505], ["M7", 102.032, 76.505], ["M7", 102.032, 96.505],
+  ["M7", 102.032, 116.505], ["M7", 102.032, 136.505], ["M7", 102.032, 156.505], ["M7", 102.032, 176.505],
+  ["M7", 102.032, 196.505], ["M7", 102.032, 216.505], ["M7", 112.832, 16.505], ["M7", 112.832, 36.505],
+  ["M7", 112.832, 56.505], ["M7", 112.832, 76.505], ["M7", 112.832, 96.505], ["M7", 112.832, 116.505],
+  ["M7", 112.832, 136.505], ["M7", 112.832, 156.505], ["M7", 112.832, 176.505], ["M7", 112.832, 196.505],
+  ["M7", 112.832, 216.505], ["M7", 123.632, 16.505], ["M7", 123.632, 36.505], ["M7", 123.632, 56.505],
+  ["M7", 123.632, 76.505], ["M7", 123.632, 96.505], ["M7", 123.632, 116.505], ["M7", 123.632, 136.505],
+  ["M7", 123.632, 156.505], ["M7", 123.632, 176.505], ["M7", 123.632, 196.505], ["M7", 123.632, 216.505],
+  ["M7", 134.432, 16.505], ["M7", 134.432, 36.505], ["M7", 134.432, 56.505], ["M7", 134.432, 76.505],
+  ["M7", 134.432, 96.505], ["M7", 134.432, 116.505], ["M7", 134.432, 136.505], ["M7", 134.432, 156.505],
+  ["M7", 134.432, 176.505], ["M7", 134.432, 196.505], ["M7", 134.432, 216.505], ["M7", 145.232, 16.505],
+  ["M7", 145.232, 36.505], ["M7", 145.232, 56.505], ["M7", 145.232, 76.505], ["M7", 145.232, 96.505],
+  ["M7", 145.232, 116.505], ["M7", 145.232, 136.505], ["M7", 145.232, 156.505], ["M7", 145.232, 176.505],
+  ["M7", 145.232, 196.505], ["M7", 145.232, 216.505], ["M7", 156.032, 16.505], ["M7", 156.032, 36.505],
+  ["M7", 156.032, 56.505], ["M7", 156.032, 76.505], ["M7", 156.032, 96.505], ["M7", 156.032, 116.505],
+  ["M7", 156.032, 136.505], ["M7", 156.032, 156.505], ["M7", 156.032, 176.505], ["M7", 156.032, 196.505],
+  ["M7", 156.032, 216.505], ["M7", 166.832, 16.505], ["M7", 166.832, 36.505], ["M7", 166.832, 56.505],
+  ["M7", 166.832, 76.505], ["M7", 166.832, 96.505], ["M7", 166.832, 116.505], ["M7", 166.832, 136.505],
+  ["M7", 166.832, 156.505], ["M7", 166.832, 176.505], ["M7", 166.832, 196.505], ["M7", 166.832, 216.505],
+  ["M7", 177.632, 16.505], ["M7", 177.632, 36.505], ["M7", 177.632, 56.505], ["M7", 177.632, 76.505],
+  ["M7", 177.632, 96.505], ["M7", 177.632, 116.505], ["M7", 177.632, 136.505], ["M7", 177.632, 156.505],
+  ["M7", 177.632, 176.505], ["M7", 177.632, 196.505], ["M7", 177.632, 216.505], ["M7", 188.432, 16.505],
+  ["M7", 188.432, 36.505], ["M7", 188.432, 56.505], ["M7", 188.432, 76.505], ["M7", 188.432, 96.505],
+  ["M7", 188.432, 116.505], ["M7", 188.432, 136.505], ["M7", 188.432, 156.505], ["M7", 188.432, 176.505],
+  ["M7", 188.432, 196.505], ["M7", 188.432, 216.505],
 ]
 sources.VSS = [
-  ["M7", 4.16, 14.075], ["M7", 4.16, 34.075], ["M7", 4.16, 54.075], ["M7", 4.16, 74.075],
-  ["M7", 4.16, 94.075], ["M7", 4.16, 114.075], ["M7", 4.16, 134.075], ["M7", 4.16, 154.075],
-  ["M7", 4.16, 174.075], ["M7", 4.16, 194.075], ["M7", 4.16, 214.075], ["M7", 14.96, 14.075],
-  ["M7", 14.96, 34.075], ["M7", 14.96, 54.075], ["M7", 14.96, 74.075], ["M7", 14.96, 94.075],
-  ["M7", 14.96, 114.075], ["M7", 14.96, 134.075], ["M7", 14.96, 154.075], ["M7", 14.96, 174.075],
-  ["M7", 14.96, 194.075], ["M7", 14.96, 214.075], ["M7", 25.76, 14.075], ["M7", 25.76, 34.075],
-  ["M7", 25.76, 54.075], ["M7", 25.76, 74.075], ["M7", 25.76, 94.075], ["M7", 25.76, 114.075],
-  ["M7", 25.76, 134.075], ["M7", 25.76, 154.075], ["M7", 25.76, 174.075], ["M7", 25.76, 194.075],
-  ["M7", 25.76, 214.075], ["M7", 36.56, 14.075], ["M7", 36.56, 34.075], ["M7", 36.56, 54.075],
-  ["M7", 36.56, 74.075], ["M7", 36.56, 94.075], ["M7", 36.56, 114.075], ["M7", 36.56, 134.075],
-  ["M7", 36.56, 154.075], ["M7", 36.56, 174.075], ["M7", 36.56, 194.075], ["M7", 36.56, 214.075],
-  ["M7", 47.36, 14.075], ["M7", 47.36, 34.075], ["M7", 47.36, 54.075], ["M7", 47.36, 74.075],
-  ["M7", 47.36, 94.075], ["M7", 47.36, 114.075], ["M7", 47.36, 134.075], ["M7", 47.36, 154.075],
-  ["M7", 47.36, 174.075], ["M7", 47.36, 194.075], ["M7", 47.36, 214.075], ["M7", 58.16, 14.075],
-  ["M7", 58.16, 34.075], ["M7", 58.16, 54.075], ["M7", 58.16, 74.075], ["M7", 58.16, 94.075],
-  ["M7", 58.16, 114.075], ["M7", 58.16, 134.075], ["M7", 58.16, 154.075], ["M7", 58.16, 174.075],
-  ["M7", 58.16, 194.075], ["M7", 58.16, 214.075], ["M7", 68.96, 14.075], ["M7", 68.96, 34.075],
-  ["M7", 68.96, 54.075], ["M7", 68.96, 74.075], ["M7", 68.96, 94.075], ["M7", 68.96, 114.075],
-  ["M7", 68.96, 134.075], ["M7", 68.96, 154.075], ["M7", 68.96, 174.075], ["M7", 68.96, 194.075],
-  ["M7", 68.96, 214.075], ["M7", 79.76, 14.075], ["M7", 79.76, 34.075], ["M7", 79.76, 54.075],
-  ["M7", 79.76, 74.075], ["M7", 79.76, 94.075], ["M7", 79.76, 114.075], ["M7", 79.76, 134.075],
-  ["M7", 79.76, 154.075], ["M7", 79.76, 174.075], ["M7", 79.76, 194.075], ["M7", 79.76, 214.075],
-  ["M7", 90.56, 14.075], ["M7", 90.56, 34.075], ["M7", 90.56, 54.075], ["M7", 90.56, 74.075],
-  ["M7", 90.56, 94.075], ["M7", 90.56, 114.075], ["M7", 90.56, 134.075], ["M7", 90.56, 154.075],
-  ["M7", 90.56, 174.075], ["M7", 90.56, 194.075], ["M7", 90.56, 214.075], ["M7", 101.36, 14.075],
-  ["M7", 101.36, 34.075], ["M7", 101.36, 54.075], ["M7", 101.36, 74.075], ["M7", 101.36, 94.075],
-  ["M7", 101.36, 114.075], ["M7", 101.36, 134.075], ["M7", 101.36, 154.075], ["M7", 101.36, 174.075],
-  ["M7", 101.36, 194.075], ["M7", 101.36, 214.075], ["M7", 112.16, 14.075], ["M7", 112.16, 34.075],
-  ["M7", 112.16, 54.075], ["M7", 112.16, 74.075], ["M7", 112.16, 94.075], ["M7", 112.16, 114.075],
-  ["M7", 112.16, 134.075], ["M7", 112.16, 154.075], ["M7", 112.16, 174.075], ["M7", 112.16, 194.075],
-  ["M7", 112.16, 214.075], ["M7", 122.96, 14.075], ["M7", 122.96, 34.075], ["M7", 122.96, 54.075],
-  ["M7", 122.96, 74.075], ["M7", 122.96, 94.075], ["M7", 122.96, 114.075], ["M7", 122.96, 134.075],
-  ["M7", 122.96, 154.075], ["M7", 122.96, 174.075], ["M7", 122.96, 194.075], ["M7", 122.96, 214.075],
-  ["M7", 133.76, 14.075], ["M7", 133.76, 34.075], ["M7", 133.76, 54.075], ["M7", 133.76, 74.075],
-  ["M7", 133.76, 94.075], ["M7", 133.76, 114.075], ["M7", 133.76, 134.075], ["M7", 133.76, 154.075],
-  ["M7", 133.76, 174.075], ["M7", 133.76, 194.075], ["M7", 133.76, 214.075], ["M7", 144.56, 14.075],
-  ["M7", 144.56, 34.075], ["M7", 144.56, 54.075], ["M7", 144.56, 74.075], ["M7", 144.56, 94.075],
-  ["M7", 144.56, 114.075], ["M7", 144.56, 134.075], ["M7", 144.56, 154.075], ["M7", 144.56, 174.075],
-  ["M7", 144.56, 194.075], ["M7", 144.56, 214.075], ["M7", 155.36, 14.075], ["M7", 155.36, 34.075],
-  ["M7", 155.36, 54.075], ["M7", 155.36, 74.075], ["M7", 155.36, 94.075], ["M7", 155.36, 114.075],
-  ["M7", 155.36, 134.075], ["M7", 155.36, 154.075], ["M7", 155.36, 174.075], ["M7", 155.36, 194.075],
-  ["M7", 155.36, 214.075], ["M7", 166.16, 14.075], ["M7", 166.16, 34.075], ["M7", 166.16, 54.075],
-  ["M7", 166.16, 74.075], ["M7", 166.16, 94.075], ["M7", 166.16, 114.075], ["M7", 166.16, 134.075],
-  ["M7", 166.16, 154.075], ["M7", 166.16, 174.075], ["M7", 166.16, 194.075], ["M7", 166.16, 214.075],
-  ["M7", 176.96, 14.075], ["M7", 176.96, 34.075], ["M7", 176.96, 54.075], ["M7", 176.96, 74.075],
-  ["M7", 176.96, 94.075], ["M7", 176.96, 114.075], ["M7", 176.96, 134.075], ["M7", 176.96, 154.075],
-  ["M7", 176.96, 174.075], ["M7", 176.96, 194.075], ["M7", 176.96, 214.075], ["M7", 187.76, 14.075],
-  ["M7", 187.76, 34.075], ["M7", 187.76, 54.075], ["M7", 187.76, 74.075], ["M7", 187.76, 94.075],
-  ["M7", 187.76, 114.075], ["M7", 187.76, 134.075], ["M7", 187.76, 154.075], ["M7", 187.76, 174.075],
-  ["M7", 187.76, 194.075], ["M7", 187.76, 214.075],
+  ["M7", 4.16, 16.505], ["M7", 4.16, 36.505], ["M7", 4.16, 56.505], ["M7", 4.16, 76.505],
+  ["M7", 4.16, 96.505], ["M7", 4.16, 116.505], ["M7", 4.16, 136.505], ["M7", 4.16, 156.505],
+  ["M7", 4.16, 176.505], ["M7", 4.16, 196.505], ["M7", 4.16, 216.505], ["M7", 14.96, 16.505],
+  ["M7", 14.96, 36.505], ["M7", 14.96, 56.505], ["M7", 14.96, 76.505], ["M7", 14.96, 96.505],
+  ["M7", 14.96, 116.505], ["M7", 14.96, 136.505], ["M7", 14.96, 156.505], ["M7", 14.96, 176.505],
+  ["M7", 14.96, 196.505], ["M7", 14.96, 216.505], ["M7", 25.76, 16.505], ["M7", 25.76, 36.505],
+  ["M7", 25.76, 56.505], ["M7", 25.76, 76.505], ["M7", 25.76, 96.505], ["M7", 25.76, 116.505],
+  ["M7", 25.76, 136.505], ["M7", 25.76, 156.505], ["M7", 25.76, 176.505], ["M7", 25.76, 196.505],
+  ["M7", 25.76, 216.505], ["M7", 36.56, 16.505], ["M7", 36.56, 36.505], ["M7", 36.56, 56.505],
+  ["M7", 36.56, 76.505], ["M7", 36.56, 96.505], ["M7", 36.56, 116.505], ["M7", 36.56, 136.505],
+  ["M7", 36.56, 156.505], ["M7", 36.56, 176.505], ["M7", 36.56, 196.505], ["M7", 36.56, 216.505],
+  ["M7", 47.36, 16.505], ["M7", 47.36, 36.505], ["M7", 47.36, 56.505], ["M7", 47.36, 76.505],
+  ["M7", 47.36, 96.505], ["M7", 47.36, 116.505], ["M7", 47.36, 136.505], ["M7", 47.36, 156.505],
+  ["M7", 47.36, 176.505], ["M7", 47.36, 196.505], ["M7", 47.36, 216.505], ["M7", 58.16, 16.505],
+  ["M7", 58.16, 36.505], ["M7", 58.16, 56.505], ["M7", 58.16, 76.505], ["M7", 58.16, 96.505],
+  ["M7", 58.16, 116.505], ["M7", 58.16, 136.505], ["M7", 58.16, 156.505], ["M7", 58.16, 176.505],
+  ["M7", 58.16, 196.505], ["M7", 58.16, 216.505], ["M7", 68.96, 16.505], ["M7", 68.96, 36.505],
+  ["M7", 68.96, 56.505], ["M7", 68.96, 76.505], ["M7", 68.96, 96.505], ["M7", 68.96, 116.505],
+  ["M7", 68.96, 136.505], ["M7", 68.96, 156.505], ["M7", 68.96, 176.505], ["M7", 68.96, 196.505],
+  ["M7", 68.96, 216.505], ["M7", 79.76, 16.505], ["M7", 79.76, 36.505], ["M7", 79.76, 56.505],
+  ["M7", 79.76, 76.505], ["M7", 79.76, 96.505], ["M7", 79.76, 116.505], ["M7", 79.76, 136.505],
+  ["M7", 79.76, 156.505], ["M7", 79.76, 176.505], ["M7", 79.76, 196.505], ["M7", 79.76, 216.505],
+  ["M7", 90.56, 16.505], ["M7", 90.56, 36.505], ["M7", 90.56, 56.505], ["M7", 90.56, 76.505],
+  ["M7", 90.56, 96.505], ["M7", 90.56, 116.505], ["M7", 90.56, 136.505], ["M7", 90.56, 156.505],
+  ["M7", 90.56, 176.505], ["M7", 90.56, 196.505], ["M7", 90.56, 216.505], ["M7", 101.36, 16.505],
+  ["M7", 101.36, 36.505], ["M7", 101.36, 56.505], ["M7", 101.36, 76.505], ["M7", 101.36, 96.505],
+  ["M7", 101.36, 116.505], ["M7", 101.36, 136.505], ["M7", 101.36, 156.505], ["M7", 101.36, 176.505],
+  ["M7", 101.36, 196.505], ["M7", 101.36, 216.505], ["M7", 112.16, 16.505], ["M7", 112.16, 36.505],
+  ["M7", 112.16, 56.505], ["M7", 112.16, 76.505], ["M7", 112.16, 96.505], ["M7", 112.16, 116.505],
+  ["M7", 112.16, 136.505], ["M7", 112.16, 156.505], ["M7", 112.16, 176.505], ["M7", 112.16, 196.505],
+  ["M7", 112.16, 216.505], ["M7", 122.96, 16.505], ["M7", 122.96, 36.505], ["M7", 122.96, 56.505],
+  ["M7", 122.96, 76.505], ["M7", 122.96, 96.505], ["M7", 122.96, 116.505], ["M7", 122.96, 136.505],
+  ["M7", 122.96, 156.505], ["M7", 122.96, 176.505], ["M7", 122.96, 196.505], ["M7", 122.96, 216.505],
+  ["M7", 133.76, 16.505], ["M7", 133.76, 36.505], ["M7", 133.76, 56.505], ["M7", 133.76, 76.505],
+  ["M7", 133.76, 96.505], ["M7", 133.76, 116.505], ["M7", 133.76, 136.505], ["M7", 133.76, 156.505],
+  ["M7", 133.76, 176.505], ["M7", 133.76, 196.505], ["M7", 133.76, 216.505], ["M7", 144.56, 16.505],
+  ["M7", 144.56, 36.505], ["M7", 144.56, 56.505], ["M7", 144.56, 76.505], ["M7", 144.56, 96.505],
+  ["M7", 144.56, 116.505], ["M7", 144.56, 136.505], ["M7", 144.56, 156.505], ["M7", 144.56, 176.505],
+  ["M7", 144.56, 196.505], ["M7", 144.56, 216.505], ["M7", 155.36, 16.505], ["M7", 155.36, 36.505],
+  ["M7", 155.36, 56.505], ["M7", 155.36, 76.505], ["M7", 155.36, 96.505], ["M7", 155.36, 116.505],
+  ["M7", 155.36, 136.505], ["M7", 155.36, 156.505], ["M7", 155.36, 176.505], ["M7", 155.36, 196.505],
+  ["M7", 155.36, 216.505], ["M7", 166.16, 16.505], ["M7", 166.16, 36.505], ["M7", 166.16, 56.505],
+  ["M7", 166.16, 76.505], ["M7", 166.16, 96.505], ["M7", 166.16, 116.505], ["M7", 166.16, 136.505],
+  ["M7", 166.16, 156.505], ["M7", 166.16, 176.505], ["M7", 166.16, 196.505], ["M7", 166.16, 216.505],
+  ["M7", 176.96, 16.505], ["M7", 176.96, 36.505], ["M7", 176.96, 56.505], ["M7", 176.96, 76.505],
+  ["M7", 176.96, 96.505], ["M7", 176.96, 116.505], ["M7", 176.96, 136.505], ["M7", 176.96, 156.505],
+  ["M7", 176.96, 176.505], ["M7", 176.96, 196.505], ["M7", 176.96, 216.505], ["M7", 187.76, 16.505],
+  ["M7", 187.76, 36.505], ["M7", 187.76, 56.505], ["M7", 187.76, 76.505], ["M7", 187.76, 96.505],
+  ["M7", 187.76, 116.505], ["M7", 187.76, 136.505], ["M7", 187.76, 156.505], ["M7", 187.76, 176.505],
+  ["M7", 187.76, 196.505], ["M7", 187.76, 216.505],
 ]
 
 [[fault]]
