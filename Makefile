@@ -188,10 +188,11 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 	cp constraints/shift.sdc $(VIEWS)/vanth_mwl_shift.sdc
 	cp $(BUILD)/final.gds $(VIEWS)/vanth_mwl.gds
 
-# the whole sign-off from a clean checkout: the command, then the project's own scripts
+# the whole sign-off from a clean checkout: the command, then the project's own scripts;
+# RECORD=--record writes the run's figures to runs/signoff.csv
 signoff: views
 	failed=0; \
-	signoff run signoff/vanth_mwl.toml -j $(NUM_THREADS) || failed=1; \
+	signoff run signoff/vanth_mwl.toml -j $(NUM_THREADS) $(RECORD) || failed=1; \
 	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(VIEWS)/vanth_mwl.v $(LIB_DIR) || failed=1; \
 	python3 scripts/reset_x_sim.py $(VIEWS)/vanth_mwl.v --work $(BUILD)/reset_x_final || failed=1; \
 	python3 scripts/scan_shift_sim.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
