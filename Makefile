@@ -187,6 +187,8 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 	done
 	cp constraints/shift.sdc $(VIEWS)/vanth_mwl_shift.sdc
 	cp $(BUILD)/final.gds $(VIEWS)/vanth_mwl.gds
+	INPUT_DB=$(BUILD)/final.odb IMAGE=$(REPORTS)/final_layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui $(FLOW_DIR)/final_picture.tcl > $(LOGS)/final_picture.log 2>&1
 
 # the whole sign-off from a clean checkout: the command, then the project's own scripts;
 # RECORD=--record writes the run's figures to runs/signoff.csv
