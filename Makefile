@@ -191,10 +191,12 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 	  openroad -no_init -no_splash -gui $(FLOW_DIR)/final_picture.tcl > $(LOGS)/final_picture.log 2>&1
 
 # the whole sign-off from a clean checkout: the command, then the project's own scripts;
-# RECORD=--record writes the run's figures to runs/signoff.csv
-signoff: views
+# RECORD=--record writes the run's figures to runs/signoff.csv; the views are built beside the command
+signoff: $(BUILD)/final.gds
 	failed=0; \
+	$(MAKE) views > $(LOGS)/views.log 2>&1 & views=$$!; \
 	signoff run signoff/vanth_mwl.toml -j $(NUM_THREADS) $(RECORD) || failed=1; \
+	wait $$views || { echo "make views failed, see $(LOGS)/views.log"; failed=1; }; \
 	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(VIEWS)/vanth_mwl.v $(LIB_DIR) || failed=1; \
 	python3 scripts/reset_x_sim.py $(VIEWS)/vanth_mwl.v --work $(BUILD)/reset_x_final || failed=1; \
 	python3 scripts/scan_shift_sim.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
