@@ -18,7 +18,7 @@ export FLOW_DIR LIB_DIR PLATFORM_DIR DESIGN NUM_THREADS
 export REPORTS_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan place groute cts route gds ci-flow model clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan place groute cts grt route gds ci-flow model clean-flow FORCE
 all: groute
 
 setup: $(LIB_DIR)/done
@@ -29,6 +29,7 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.odb
 groute: $(BUILD)/groute.odb
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -119,31 +120,19 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sum
 	$(call run,place,$(PLACE_ENV) PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 	  INPUT_DB=$(BUILD)/stitched.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
 
-GROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3)
-$(eval $(call stamp,groute,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl \
-  $(FLOW_DIR)/pictures.tcl $(FLOW_DIR)/crossing_report.py,$(GROUTE_SETTINGS),$(BUILD)/placed.odb))
-$(BUILD)/groute.odb: $(STAMPS)/groute.sum
-	$(call run,groute,$(PLACE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M3=$(ROUTE_ADJUSTMENT_M3) \
-	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
-	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
-
-CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_BUFFER_PS) $(CTS_SRAM_LEAD_PS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
-$(BUILD)/cts.odb: $(STAMPS)/cts.sum
-	$(call run,cts,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-	  PLACE_DONT_USE="$(PLACE_DONT_USE)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_SRAM_BUFFER_PS=$(CTS_SRAM_BUFFER_PS) CTS_SRAM_LEAD_PS=$(CTS_SRAM_LEAD_PS) \
-	  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
-
-ROUTE_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3) \
+GGRT_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3) \
   $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-$(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl,$(ROUTE_SETTINGS),$(BUILD)/cts.odb))
+$(eval $(call stamp,grt,$(BUILD)/cts.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/grt.tcl,$(GRT_SETTINGS),$(BUILD)/cts.odb))
+$(BUILD)/grt.odb: $(STAMPS)/grt.sum
+	$(call run,grt,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M3=$(ROUTE_ADJUSTMENT_M3) \
+	  PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/grt.tcl)
+
+ROUTE_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+$(eval $(call stamp,route,$(BUILD)/grt.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl,$(ROUTE_SETTINGS),$(BUILD)/grt.odb))
 $(BUILD)/final.odb: $(STAMPS)/route.sum
 	$(call run,route,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M3=$(ROUTE_ADJUSTMENT_M3) \
-	  PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
+	  INPUT_DB=$(BUILD)/grt.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 $(eval $(call stamp,gds,$(BUILD)/final.odb $(FLOW_DIR)/gds.py,,$(BUILD)/final.odb))
 $(BUILD)/final.gds: $(STAMPS)/gds.sum

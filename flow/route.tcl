@@ -4,51 +4,24 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set reports $::env(REPORTS_DIR)
 
-# M2 and M3 carry most pin access, so the global router leaves them more room
+# the guides of the global route are in the database
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
-set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
-global_route -verbose -congestion_report_file $reports/route_congestion.rpt
-
-# repair with global-route parasitics
-estimate_parasitics -global_routing
-tee -file $reports/route_before_repair.txt {report_worst_slack -max -digits 1}
-tee -append -file $reports/route_before_repair.txt {report_worst_slack -min -digits 1}
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_final.rpt
-
-estimate_parasitics -global_routing
-tee -file $reports/route_groute_summary.txt {report_worst_slack -max -digits 1}
-tee -append -file $reports/route_groute_summary.txt {report_tns -max -digits 1}
-tee -append -file $reports/route_groute_summary.txt {report_worst_slack -min -digits 1}
-tee -append -file $reports/route_groute_summary.txt {report_design_area}
-write_db [file rootname $::env(OUTPUT_DB)]_groute.odb
-
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 4 -verbose 1
+write_db [file rootname $::env(OUTPUT_DB)]_unfilled.odb
 
-# fill in the base flavour
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# repair swaps some cells to SLVT, and each flavour's rows need their own fillers
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-tee -file $reports/route_summary.txt {report_worst_slack -max -digits 1}
-tee -append -file $reports/route_summary.txt {report_worst_slack -min -digits 1}
 
 # the database and DEF are written before any extraction, which drops the router's patches
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
 write_verilog [file rootname $::env(OUTPUT_DB)].v
+
+estimate_parasitics -global_routing
+tee -file $reports/route_summary.txt {report_worst_slack -max -digits 1}
+tee -append -file $reports/route_summary.txt {report_worst_slack -min -digits 1}

@@ -1,0 +1,39 @@
+set input_db $::env(INPUT_DB)
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set reports $::env(REPORTS_DIR)
+
+# M2 and M3 carry most pin access, so the global router leaves them more room
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
+global_route -verbose -congestion_report_file $reports/route_congestion.rpt
+
+# repair with global-route parasitics
+estimate_parasitics -global_routing
+tee -file $reports/route_before_repair.txt {report_worst_slack -max -digits 1}
+tee -append -file $reports/route_before_repair.txt {report_worst_slack -min -digits 1}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_final.rpt
+
+estimate_parasitics -global_routing
+tee -file $reports/route_groute_summary.txt {report_worst_slack -max -digits 1}
+tee -append -file $reports/route_groute_summary.txt {report_tns -max -digits 1}
+tee -append -file $reports/route_groute_summary.txt {report_worst_slack -min -digits 1}
+tee -append -file $reports/route_groute_summary.txt {report_design_area}
+write_db $::env(OUTPUT_DB)
+
