@@ -75,7 +75,7 @@ Closed:
   chains kept within one clock net, clocks on M4 to M7. The tree needs 1,206
   hold buffers, where run p4 needed 5,690.
 - `make ci` from a clean clone with an empty HOME passed all six steps in
-  454 s, on commit 09cf728 with the CI script of the next commit.
+  598 s on commit e697b25, beside a detailed route on 14 threads.
 
 Open:
 
