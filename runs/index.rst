@@ -75,12 +75,12 @@ utilization of cells and macros over the core.
      - 22,968 um2, 53% after the tree; 23,118 um2 after repair
    * - :doc:`p7`
      - 79ff9de RTL, 01e2ffb flow
-     - detailed route, stopped at filler placement
+     - detailed route, routed database written at the second attempt
      - +3.4 placed, -2.0 after the tree, -15.3 after repair at global route
      - 0 placed, -3.1 after the tree, -50.9 after repair at global route
      - +12.4 placed, +8.9 after the tree, -9.1 after repair at global route
      - 0
-     - 2 router violations after 64 iterations, database lost
+     - 2 router violations after 64 iterations, in both attempts
      - 22,012 um2, 51% placed; 22,990 um2, 53% after repair at global route
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

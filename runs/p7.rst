@@ -81,8 +81,14 @@ Repair at global route had swapped 0.58% of the cells to SLVT, and the stage
 filled with the LVT fillers only. The route stage was split in two: global
 routing with repair writes ``grt.odb``, and detailed routing starts from its
 saved guides, writes ``final_unfilled.odb`` before filling and fills with the
-LVT, SLVT and RVT fillers. The detailed route was started again from the saved
-global route of this run at 14 threads.
+LVT, SLVT and RVT fillers. The detailed route was started again from the saved global route of this run
+at 14 threads. It took 65 minutes, again left 2 violations after 64
+iterations, and the stage then filled the rows (58,307 cells, 336 of them
+SLVT, 0.58%) and wrote ``final.odb`` and ``final.def``. With global-route
+parasitics the routed design reads -15.3 ps of setup slack and -9.1 ps of
+hold slack at the slow corner. The ``gds`` target that followed found its
+global-route stamp changed by the Makefile fix of commit e697b25 and began to
+rebuild the global route, so it was stopped, and no GDS was written.
 
-Not run on this database: filler placement, GDS, the hand-off views,
-extraction and every sign-off check after placement.
+Not run on this database: the GDS, the hand-off views, extraction and the
+full sign-off run.

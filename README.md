@@ -28,7 +28,7 @@ is from extracted parasitics.
 | setup and hold after repair at global route | >= 0 | -15.3 ps (TNS -50.9 ps) setup, -9.1 ps hold | p7 global route (open) |
 | global-route overflow | 0 | 0 | p7 |
 | M6 crossing of a macro column (D8) | within the plan's 80% | 72% in the busiest column | p7 |
-| detailed-route violations | 0 | 2 after 64 iterations, then lost (see Status) | p7 (open) |
+| detailed-route violations | 0 | 2 | p7 (open) |
 | size | about 48,000 cells | 49,858 synthesized | p7 |
 | macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28, no 256x128 | p7, `scripts/check_no_256x128.py` |
 | starting utilization | 48% | 48% at floorplan, 51% placed | p7 |
@@ -81,10 +81,12 @@ Open:
 
 - **Routed database.** The first detailed route of the final RTL (run p7) came
   down to 2 violations, but the stage stopped at filler placement (DPL-0050:
-  no fillers for the SLVT cells that repair had swapped in). It stopped before
-  it wrote any database. The stage now saves the routed database before
-  filling and fills every flavour's rows. The detailed route was started again
-  from the saved global route, and its result is not in this commit.
+  no fillers for the SLVT cells that repair had swapped in) before it wrote
+  any database. The stage now saves the routed database before filling and
+  fills every flavour's rows. Run again from the saved global route at 14
+  threads, the detailed route took 65 minutes and left 2 router
+  violations; with global-route parasitics after routing, setup reads
+  -15.3 ps and hold -9.1 ps. The `gds` target that followed found its global-route stamp changed by the Makefile fix of commit e697b25 and began to rebuild the global route, so it was stopped; no GDS was written.
 - **Sign-off.** GDS, the hand-off views and a full `signoff run` in both modes
   have not run on a routed database, and `make signoff` has not reached a
   verdict. `runs/signoff.csv` holds only the four bench figures, recorded by
