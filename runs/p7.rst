@@ -90,5 +90,9 @@ hold slack at the slow corner. The ``gds`` target that followed found its
 global-route stamp changed by the Makefile fix of commit e697b25 and began to
 rebuild the global route, so it was stopped, and no GDS was written.
 
+On ``final.odb``, ``signoff run --only placement,routing`` passed the
+placement check (4 of 4 items, 62 s). The routing check had not ended when
+this record was written and is not counted.
+
 Not run on this database: the GDS, the hand-off views, extraction and the
 full sign-off run.
