@@ -15,8 +15,11 @@ table. The withdrawn 256x128 macro is in no library or netlist of the project.
 
 ## Targets and results
 
-The figures come from run p7 (`runs/p7.rst`) on the RTL of commit 79ff9de
-and the flow of commit f560bc2, and from the bench on that RTL. Slacks are at
+The figures come from run p7 (`runs/p7.rst`) on the RTL of commit 79ff9de,
+with the flow of commit 01e2ffb up to global routing and repair and the
+detailed-route stage of commit 6e75565, and from the bench on that RTL. The
+run table is `runs/index.rst`; pictures and the M6 crossing excerpt are in
+`runs/p7/`. Slacks are at
 the slow corner (SS, 0.63 V, 100 C) with the specification's derates and
 uncertainty. No routed database has reached sign-off yet, so no figure below
 is from extracted parasitics.
