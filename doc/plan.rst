@@ -579,7 +579,10 @@ pairs, and each channel sends only 128 bits east. The four macro rows are 42 um
 tall with gaps of about 3 um. The gaps are routing channels on M2 and M4 and
 hold no cells. Every macro keeps a 2 um halo, and the hold buffering that the
 macro inputs need (about 55 ps after derate) is placed in the channels. The
-bank map gives every macro origin.
+two rows of primitive banks stand 2 um apart, one halo each, because with the
+rows abutting, the lowest read data pin of an upper bank lies at the lower
+bank's obstruction and the detailed route kept an M4 spacing violation there
+(run p7). The bank map gives every macro origin.
 
 Pins
 ~~~~

@@ -105,10 +105,13 @@ prim_width, prim_height = size(find("fakeram7_256x32", r"g_prim\[0\]\.u_bank\.u_
 pair_width = 2 * vertex_width + args.channel
 prim_pair_width = 2 * prim_width + args.channel
 
-# east band: primitive banks flush with the south-east corner, banks 0 and 1 on top
+# east band: primitive banks flush with the south-east corner, banks 0 and 1 on top;
+# the two rows keep both halos between them, since a pin at the foot of an upper bank
+# that abuts the lower bank's obstruction leaves the router an M4 spacing violation
 prim_x = core_x1 - prim_pair_width
+prim_row_pitch = snap(prim_height + 2 * args.halo, TRACK_PITCH, True)
 for row, (west, east) in enumerate([(2, 3), (0, 1)]):
-    y = core_y0 + row * prim_height
+    y = core_y0 + row * prim_row_pitch
     facing_pair(find("fakeram7_256x32", rf"g_prim\[{west}\]\.u_bank\.u_sram\.u_macro"),
                 find("fakeram7_256x32", rf"g_prim\[{east}\]\.u_bank\.u_sram\.u_macro"),
                 core_x1, y, from_east=True)
