@@ -18,7 +18,7 @@ export FLOW_DIR LIB_DIR PLATFORM_DIR DESIGN NUM_THREADS
 export REPORTS_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan place groute cts grt route gds ci-flow model clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan place groute cts grt route eco gds ci-flow model clean-flow FORCE
 all: groute
 
 setup: $(LIB_DIR)/done
@@ -30,7 +30,8 @@ place: $(BUILD)/placed.odb
 groute: $(BUILD)/groute.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 # the flow through global placement and scan stitching, with its checks
@@ -120,37 +121,26 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sum
 	$(call run,place,$(PLACE_ENV) PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 	  INPUT_DB=$(BUILD)/stitched.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
 
-GROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3)
-$(eval $(call stamp,groute,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl \
-  $(FLOW_DIR)/pictures.tcl $(FLOW_DIR)/crossing_report.py,$(GROUTE_SETTINGS),$(BUILD)/placed.odb))
-$(BUILD)/groute.odb: $(STAMPS)/groute.sum
-	$(call run,groute,$(PLACE_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M3=$(ROUTE_ADJUSTMENT_M3) \
-	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
-	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
-
-CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_SRAM_BUFFER) $(CTS_SRAM_BUFFER_PS) $(CTS_SRAM_LEAD_PS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
-$(BUILD)/cts.odb: $(STAMPS)/cts.sum
-	$(call run,cts,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-	  PLACE_DONT_USE="$(PLACE_DONT_USE)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_SRAM_BUFFER_PS=$(CTS_SRAM_BUFFER_PS) CTS_SRAM_LEAD_PS=$(CTS_SRAM_LEAD_PS) \
-	  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
-
-GRT_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3) \
-  $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-$(eval $(call stamp,grt,$(BUILD)/cts.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/grt.tcl,$(GRT_SETTINGS),$(BUILD)/cts.odb))
-$(BUILD)/grt.odb: $(STAMPS)/grt.sum
-	$(call run,grt,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M3=$(ROUTE_ADJUSTMENT_M3) \
-	  PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/grt.tcl)
-
-ROUTE_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+GROUTE_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER)
 $(eval $(call stamp,route,$(BUILD)/grt.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl,$(ROUTE_SETTINGS),$(BUILD)/grt.odb))
-$(BUILD)/final.odb: $(STAMPS)/route.sum
+$(BUILD)/routed.odb: $(STAMPS)/route.sum
 	$(call run,route,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-	  INPUT_DB=$(BUILD)/grt.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
+	  ROUTE_END_ITER=$(ROUTE_END_ITER) INPUT_DB=$(BUILD)/grt.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+# timing ECO on the routed database: extraction in a session of its own, then repair,
+# incremental route and fill, then the slack of the result from its own extraction
+ECO_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
+$(eval $(call stamp,eco,$(BUILD)/routed.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl eco_parasitics.tcl eco.tcl),$(ECO_SETTINGS),$(BUILD)/routed.odb))
+$(BUILD)/final.odb: $(STAMPS)/eco.sum
+	$(call run,eco,export STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) && \
+	  INPUT_DB=$(BUILD)/routed.odb SPEF=$(BUILD)/routed.spef REPORT=$(REPORTS)/eco_before.txt \
+	    $(OPENROAD) $(FLOW_DIR)/eco_parasitics.tcl && \
+	  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	    PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	    ROUTE_DRC=$(REPORTS)/route_drc.rpt SPEF=$(BUILD)/routed.spef INPUT_DB=$(BUILD)/routed.odb OUTPUT_DB=$@ \
+	    $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
+	  INPUT_DB=$@ SPEF=$(BUILD)/final.spef REPORT=$(REPORTS)/eco_after.txt \
+	    $(OPENROAD) $(FLOW_DIR)/eco_parasitics.tcl)
 
 $(eval $(call stamp,gds,$(BUILD)/final.odb $(FLOW_DIR)/gds.py,,$(BUILD)/final.odb))
 $(BUILD)/final.gds: $(STAMPS)/gds.sum

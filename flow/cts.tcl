@@ -126,13 +126,14 @@ foreach entry $sram_clocks {
       set best_error $miss
     }
   }
-  lassign $best net arrival
+  lassign $best net arrival tap_x tap_y
   puts $tap_report [format "%-45s launch %6.1f ps  tap %-32s %6.1f ps" [$macro_inst getName] $target [$net getName] $arrival]
 
-  # the buffer is made in the database, since insert_buffer refuses a netlist with estimated parasitics
+  # the buffer is made in the database, since insert_buffer refuses a netlist with estimated parasitics;
+  # it stands beside the tap's driver and drives the long wire to the macro itself, since run p7,
+  # with the buffer at the macro, read 0.44 ns of slew at its input at the end of that wire
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] clkbuf_sram_$number]
-  set side [expr {$x < ([[$macro_inst getBBox] xMin] + [[$macro_inst getBBox] xMax]) / 2 ? -3000 : 1000}]
-  $buffer setLocation [expr {$x + $side}] $y
+  $buffer setLocation [expr {$tap_x + 1000}] $tap_y
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block clknet_sram_$number]
   $sram_net setSigType CLOCK

@@ -19,7 +19,9 @@ global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 tee -file $reports/route_before_repair.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/route_before_repair.txt {report_worst_slack -min -digits 1}
-repair_design
+# the extracted wires of run p7 gave load pins up to 0.35 ns of slew where the drivers met 0.32 ns
+# on global-route parasitics, so the drivers are held 20% under the limit
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

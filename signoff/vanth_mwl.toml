@@ -41,8 +41,9 @@ reason = "scan_mode makes each reset synchronizer pass its port straight to the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_apb_regs.apb_down", "u_apb_regs.apb_echo", "u_apb_regs.ack", "u_apb_regs.core_down", "u_apb_regs.core_echo"]
-reason = "toggle request and acknowledge of the control handshake, and each domain's reset state for the other, through mwl_sync"
+from = ["u_apb_regs.request", "u_apb_regs.apb_down", "u_apb_regs.apb_echo", "u_apb_regs.ack", "u_apb_regs.core_down", "u_apb_regs.core_echo",
+        "u_apb_regs.snap_request", "u_apb_regs.snap_ack"]
+reason = "toggle request and acknowledge of the control handshake and of the snapshot handshake, and each domain's reset state for the other, through mwl_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -52,7 +53,7 @@ reason = "the control set is held from its send until the acknowledge, and the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snapshot_core"]
-reason = "the snapshot is held until the next request, and the APB domain copies it through a clock gate opened only on an acknowledge toggle out of u_sync_ack"
+reason = "the snapshot is held until the next request, and the APB domain copies it through a clock gate opened only on a snapshot acknowledge toggle out of u_sync_snap_ack"
 
 [[inserted]]
 hold = { scan_en = 0 }

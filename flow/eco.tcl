@@ -1,0 +1,116 @@
+# timing ECO on the routed database: repair with the parasitics extracted from its wires,
+# legalise only new and resized cells, reroute the nets they touch and the nets that the
+# detailed route left in violation, then fill; no extraction in this session, since
+# extract_parasitics drops the router's patches from the database in memory
+set input_db $::env(INPUT_DB)
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+foreach corner $::env(STA_CORNERS) {
+  read_spef -corner [string tolower $corner] $::env(SPEF)
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+proc signal_net { net } {
+  return [expr { $net != "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 }]
+}
+
+# every cell as it stands before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    continue
+  }
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the wires of every net on a new, resized or moved cell are routed again
+set nets [dict create]
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      continue
+    }
+  }
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [signal_net $net] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# and the nets that the detailed route left in violation
+set violations 0
+if { [file exists $::env(ROUTE_DRC)] } {
+  set handle [open $::env(ROUTE_DRC)]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^violation type:} $line] } {
+      incr violations
+    }
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {"\\" ""} $name]]
+      if { [signal_net $net] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $handle
+} else {
+  error "no detailed route report at $::env(ROUTE_DRC)"
+}
+foreach name [dict keys $nets] {
+  set wire [[dict get $nets $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set summary [open $reports/eco_changes.txt w]
+puts $summary "cells new, resized or moved: $touched"
+puts $summary "router violations before the ECO: $violations"
+puts $summary "nets routed again: [dict size $nets]"
+close $summary
+puts "eco: $touched cells new, resized or moved; $violations router violations; [dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+
+# repair swaps some cells to SLVT, and each flavour's rows need their own fillers
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# the database and DEF are written before any extraction
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+write_verilog [file rootname $::env(OUTPUT_DB)].v
