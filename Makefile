@@ -175,6 +175,11 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	  --lef $(abspath $(LIB_DIR)/tech.lef $(wildcard $(LIB_DIR)/lef/*.lef)) \
 	  --gds $(wildcard $(LIB_DIR)/gds/*.gds))
 
+# the macro origin table of the bank map, from the floorplan database (RUN names the run)
+.PHONY: bank-map
+bank-map: $(BUILD)/floorplan.odb
+	$(ODB_PYTHON) scripts/bank_map_origins.py $< doc/bank_map_origins.rst --run $(RUN)
+
 # continuous integration: the steps and their summary are in scripts/ci.sh
 CI_OUT := build/ci
 .PHONY: ci ci-tests ci-function ci-netlist ci-floorplan ci-early

@@ -3,8 +3,8 @@ Vanth-MWL bank map
 
 Every memory of the block is built from single-port macros behind the
 project's wrappers, and each wrapper instance below holds exactly one macro.
-Origins are the lower-left corners of the placed macros in core coordinates,
-in um, before the floorplan script snaps them to the 0.054 x 0.27 um site grid.
+The origins of the placed macros are in the generated table at the end of
+this document, taken from the floorplan database.
 ``MY`` macros face east and ``R0`` macros face west, so each pair has its pins
 on the channel between them.
 
@@ -21,48 +21,39 @@ the even bank and bits 255:128 from the odd bank.
 
 Even banks lie in column pair A and odd banks in column pair B, and banks 2k
 and 2k+1 share macro row k. The bank write registers and read multiplexers of
-a column pair sit in its 14 um channel (x 60.72 to 74.72 for A, 116.28 to
-130.28 for B).
+a column pair sit in its 14 um channel (x 66.72 to 80.73 for A, 114.19 to
+128.20 for B in run p8). Row 0 is the north row.
 
 .. list-table::
    :header-rows: 1
 
    * - bank b
      - row
-     - ``u_sram_lo`` (``MY``)
-     - ``u_sram_hi`` (``R0``)
+     - column pair
    * - 0
      - 0
-     - 44.00, 45.50
-     - 74.72, 45.50
+     - A
    * - 1
      - 0
-     - 99.56, 45.50
-     - 130.28, 45.50
+     - B
    * - 2
      - 1
-     - 44.00, 90.50
-     - 74.72, 90.50
+     - A
    * - 3
      - 1
-     - 99.56, 90.50
-     - 130.28, 90.50
+     - B
    * - 4
      - 2
-     - 44.00, 135.50
-     - 74.72, 135.50
+     - A
    * - 5
      - 2
-     - 99.56, 135.50
-     - 130.28, 135.50
+     - B
    * - 6
      - 3
-     - 44.00, 180.50
-     - 74.72, 180.50
+     - A
    * - 7
      - 3
-     - 99.56, 180.50
-     - 130.28, 180.50
+     - B
 
 Primitive ring
 --------------
@@ -70,27 +61,9 @@ Primitive ring
 Lane k is ``g_prim[k].u_bank.u_sram``, one ``fakeram7_256x32``. Primitive entry
 e (10 bits) lies in lane e[1:0] at row e[9:2], so a quad-row write to row r
 writes row r of all four lanes, entry 4r+k in lane k. The four macros stand as
-a facing pair in the north half of the east band, with their bank write
-registers in the 8 um channel between x 158.36 and 166.36.
-
-.. list-table::
-   :header-rows: 1
-
-   * - lane k
-     - origin
-     - orientation
-   * - 0
-     - 150.00, 180.50
-     - ``MY``
-   * - 1
-     - 166.36, 180.50
-     - ``R0``
-   * - 2
-     - 150.00, 135.50
-     - ``MY``
-   * - 3
-     - 166.36, 135.50
-     - ``R0``
+two facing pairs at the south-east corner of the east band, lanes 0 and 1 above
+lanes 2 and 3 with 2 um between the rows, and their bank write registers lie
+in the 14 um channel between x 170.14 and 184.19 (run p8).
 
 Task store
 ----------
@@ -100,19 +73,6 @@ The 512-entry task FIFO is two ``fakeram_256x64``. Task slot i lies in
 ``u_task_intake.u_store_odd`` when i is odd, at row i[8:1]. When a store write
 and a prefetch read fall on one macro in the same cycle, the read goes first.
 The pair faces a channel in the south strip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - origin
-     - orientation
-   * - ``u_task_intake.u_store_even``
-     - 50.00, 1.00
-     - ``MY``
-   * - ``u_task_intake.u_store_odd``
-     - 80.72, 1.00
-     - ``R0``
 
 Descriptor table
 ----------------
@@ -135,15 +95,7 @@ rebuilds them from the reservations of the workgroups retired before.
    * - 18:15
      - core
 
-.. list-table::
-   :header-rows: 1
+Macro origins
+-------------
 
-   * - instance
-     - origin
-     - orientation
-   * - ``u_desc_table.u_sram_even``
-     - 126.00, 4.00
-     - ``R0``
-   * - ``u_desc_table.u_sram_odd``
-     - 126.00, 14.00
-     - ``R0``
+.. include:: bank_map_origins.rst
