@@ -363,22 +363,26 @@ def check_routing(report, block):
                 break
         wire = net.getWire()
         if wire is not None:
-            for shape in wire_shapes(wire):
-                if shape.getTechLayer().getRoutingLevel() > TOP_SIGNAL_LAYER:
-                    high.append(f"{name_of(net)} wire on {shape.getTechLayer().getName()}")
-                    break
+            levels = wire_levels(wire)
+            if levels and max(levels) > TOP_SIGNAL_LAYER:
+                high.append(f"{name_of(net)} wire on M{max(levels)}")
     report.item("layers", not high, f"{len(high)} nets with wires, guides or straps on M8 or M9 {high[:3]}")
 
 
-def wire_shapes(wire):
+def wire_levels(wire):
+    """The routing levels of every segment and via end of a routed wire."""
     import odb
 
-    iterator = odb.dbWireShapeItr()
+    levels = set()
+    iterator = odb.dbWirePathItr()
     iterator.begin(wire)
-    shape = odb.dbShape()
-    while iterator.next(shape):
-        if not shape.isVia():
-            yield shape
+    path = odb.dbWirePath()
+    while iterator.getNextPath(path):
+        levels.add(path.layer.getRoutingLevel())
+        shape = odb.dbWirePathShape()
+        while iterator.getNextShape(shape):
+            levels.add(shape.layer.getRoutingLevel())
+    return levels
 
 
 def run_checks(arguments):
