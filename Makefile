@@ -89,11 +89,12 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
 	  INPUT_DB=$(BUILD)/floorplan_pins.odb OUTPUT_DB=$@ TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO=$(MACRO_HALO) \
 	    $(OPENROAD) $(FLOW_DIR)/taps.tcl)
 
-PDN_SETTINGS := $(PDN_M5_PITCH) $(PDN_M6_PITCH) $(PDN_M7_PITCH) $(MACRO_HALO)
+PDN_SETTINGS := $(PDN_M5_PITCH) $(PDN_M6_PITCH) $(PDN_M7_PITCH) $(PDN_MACRO_M5_PITCH) $(PDN_MACRO_M6_PITCH) $(MACRO_HALO)
 $(eval $(call stamp,pdn,$(BUILD)/floorplan.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/pdn.tcl,$(PDN_SETTINGS),$(BUILD)/floorplan.odb))
 $(BUILD)/pdn.odb: $(STAMPS)/pdn.sum
 	$(call run,pdn,INPUT_DB=$(BUILD)/floorplan.odb OUTPUT_DB=$@ MACRO_HALO=$(MACRO_HALO) \
 	  PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_M6_PITCH=$(PDN_M6_PITCH) PDN_M7_PITCH=$(PDN_M7_PITCH) \
+	  PDN_MACRO_M5_PITCH=$(PDN_MACRO_M5_PITCH) PDN_MACRO_M6_PITCH=$(PDN_MACRO_M6_PITCH) \
 	  $(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
 $(eval $(call stamp,scan,$(BUILD)/pdn.odb $(BUILD)/synchronizers.txt $(FLOW_DIR)/scan_common.py $(FLOW_DIR)/scan_swap.py,,$(BUILD)/pdn.odb))

@@ -140,9 +140,18 @@ table_even = find("fakeram7_64x28", r"u_desc_table\.u_sram_even\.u_macro")
 table_odd = find("fakeram7_64x28", r"u_desc_table\.u_sram_odd\.u_macro")
 table_height = size(table_even)[1]
 table_x = field_x0 + pair_width + vertex_width
-table_y = core_y0 + (south_height - 3 * table_height) / 2
-place(table_even, table_x, table_y, "R0")
-place(table_odd, table_x, table_y + 2 * table_height, "R0")
+# the chip's M8 straps cross the block every 20 um in y, centred in the core (integration
+# notes), and only one M7 strap of each net crosses a descriptor macro, so each is centred on a
+# crossing: run p7, with the odd macro 10 um from one, read 6.2% of static drop there
+CHIP_STRAP_PITCH = 20.0
+strap_count = int((core_y1 - core_y0) // CHIP_STRAP_PITCH)
+strap_first = core_y0 + (core_y1 - core_y0 - (strap_count - 1) * CHIP_STRAP_PITCH) / 2
+strap_rows = [strap_first + index * CHIP_STRAP_PITCH for index in range(strap_count)]
+table_centre = min(strap_rows, key=lambda row: abs(row - (core_y0 + south_height / 2 - table_height)))
+place(table_even, table_x, table_centre - table_height / 2, "R0")
+place(table_odd, table_x, table_centre + CHIP_STRAP_PITCH - table_height / 2, "R0")
+if table_odd.getBBox().yMax() / dbu + 2 * args.halo > core_y0 + south_height + row_gap:
+    raise SystemExit("the odd descriptor macro reaches the vertex field")
 
 # routing channels between macro rows stay free of cells
 rows = [[find("fakeram_256x64", rf"g_vertex\[{2 * row + column}\]\.u_bank\.u_sram_{half}\.u_macro").getBBox()
