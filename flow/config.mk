@@ -47,6 +47,10 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
 CTS_BUFFER_DISTANCE ?= 40
+# the tree builder merges the macro field and its channel blockages into one obstruction and moved
+# every buffer of the column channels out west of the field: 109 sinks above 60 ps of slew at TT
+# with placement parasitics, 10 without it
+CTS_TREE_ARGS := -no_obstruction_aware
 CTS_SRAM_BUFFER_PS := 45
 CTS_SRAM_LEAD_PS := 20
 HOLD_MARGIN_PS := 10

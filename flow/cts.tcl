@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+  -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  {*}$::env(CTS_TREE_ARGS)
 
 # port delays now count from the mean clock arrival, so the constraints are read again
 set ::clock_tree_built 1
@@ -114,11 +115,22 @@ foreach entry $sram_clocks {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
   # predicted arrival: tap, buffer and wire at about 0.5 ps per um
+  # only taps within the tree's buffer distance: a run that took the best arrival anywhere
+  # drew wires of up to 250 um from a tap to its SRAM
   set best ""
   set best_error 0
+  set nearest ""
+  set nearest_distance 0
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if { $nearest == "" || $distance < $nearest_distance } {
+      set nearest $tap
+      set nearest_distance $distance
+    }
+    if { $distance > $::env(CTS_BUFFER_DISTANCE) } {
+      continue
+    }
     set predicted [expr {$arrival + $::env(CTS_SRAM_BUFFER_PS) + 0.5 * $distance}]
     set miss [expr {abs($predicted - ($target - $::env(CTS_SRAM_LEAD_PS)))}]
     if { $best == "" || $miss < $best_error } {
@@ -126,14 +138,18 @@ foreach entry $sram_clocks {
       set best_error $miss
     }
   }
+  if { $best == "" } {
+    set best $nearest
+  }
   lassign $best net arrival tap_x tap_y
   puts $tap_report [format "%-45s launch %6.1f ps  tap %-32s %6.1f ps" [$macro_inst getName] $target [$net getName] $arrival]
 
   # the buffer is made in the database, since insert_buffer refuses a netlist with estimated parasitics;
-  # it stands beside the tap's driver and drives the long wire to the macro itself, since run p7,
-  # with the buffer at the macro, read 0.44 ns of slew at its input at the end of that wire
+  # it stands beside the macro's clock pin, outside the macro, so that its input wire is at most
+  # the tree's buffer distance long
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] clkbuf_sram_$number]
-  $buffer setLocation [expr {$tap_x + 1000}] $tap_y
+  set side [expr {$x < ([[$macro_inst getBBox] xMin] + [[$macro_inst getBBox] xMax]) / 2 ? -3000 : 1000}]
+  $buffer setLocation [expr {$x + $side}] $y
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block clknet_sram_$number]
   $sram_net setSigType CLOCK
