@@ -45,6 +45,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# a site free on each side of every new or resized cell, since a cell that abuts a routed
+# neighbour can leave one of the neighbour's pins without an access point (DRT-1231)
+set moved {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![$inst isFixed] } {
+    lappend moved $inst
+  }
+}
+if { [llength $moved] > 0 } {
+  set_placement_padding -instances $moved -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -102,15 +113,8 @@ close $summary
 puts "eco: $touched cells new, resized or moved; $violations router violations; [dict size $nets] nets routed again"
 
 global_route -end_incremental
+# the route of the changed nets; if it stops, the stage fails here and the Makefile writes the
+# routed database, filled, as the result, and says so in reports/eco_changes.txt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
-# repair swaps some cells to SLVT, and each flavour's rows need their own fillers
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-
-# the database and DEF are written before any extraction
-write_db $::env(OUTPUT_DB)
-write_def [file rootname $::env(OUTPUT_DB)].def
-write_verilog [file rootname $::env(OUTPUT_DB)].v
+source $::env(FLOW_DIR)/fill_write.tcl
