@@ -505,7 +505,13 @@ The clock tree is built at SS and FF together, with a buffer at least every
 left off the tree while it is built. Each is then tapped at the point of the
 ungated tree whose predicted arrival is 20 ps ahead of the earliest register
 that launches its inputs, because an SRAM input needs 50 ps of hold and a late
-macro clock would cost hold buffers on every pin.
+macro clock would cost hold buffers on every pin. Only taps within the 40 um
+buffer distance are taken, and the tap buffer stands beside the macro's clock
+pin. The tree is built without the builder's obstruction awareness: with it,
+the builder merged the vertex field and its channel blockages into one
+obstruction and placed every buffer of the column channels west of the field,
+up to 100 um from its flops, and the routed block of run p7 had 242 clock pins
+above the 60 ps slew limit at TT.
 
 Scan
 ----
@@ -618,11 +624,16 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails along the standard cell rows, M5 straps (0.12 um
-at a 5.4 um pitch) everywhere, M6 straps (0.288 um at a 5.4 um pitch) in the
-west and east bands and the south strip, and M6 straps at a 21.6 um pitch over
-the vertex field. M7 straps (0.544 um, one VDD and one VSS every 10.8 um) are the
-block's supply pins. M8 and M9 stay free for the chip's grid. The macros
-connect through their M4 supply pins to the M5 straps above them.
+at a 5.4 um pitch) and M6 straps (0.288 um at a 21.6 um pitch) over the whole
+core, and M7 straps (0.544 um, one VDD and one VSS every 10.8 um), which are the
+block's supply pins. M8 and M9 stay free for the chip's grid. Each macro has a
+grid of its own over its footprint and halo: M5 straps of 0.216 um at a
+2.16 um pitch on its M4 supply pins, and M6 straps at a 10.8 um pitch (2.7 um
+on the 6 um tall descriptor macros), joined to the M7 straps that cross it.
+With only the core's thin M5 straps, up to 11 um from an M6 strap, the routed
+block of run p7 read 14 to 39 mV of static drop at the macros against the
+15.75 mV limit (see IR budget). The two descriptor macros are centred on feed
+rows of the chip's M8 straps, since only one M7 strap of each net crosses them.
 
 M6 crossing budget
 ~~~~~~~~~~~~~~~~~~
@@ -665,7 +676,9 @@ the field.
      - about 290
 
 The worst column uses 42% of the raw tracks. The sparse field straps take
-about 96 tracks (12 per VDD and VSS pair), and the router's stock layer
+about 96 tracks (12 per VDD and VSS pair); the macros' own M6 straps at a
+10.8 um pitch add about 16 pairs per column, some 190 tracks, which the global
+route of each run counts (runs p8 on). Without them, the router's stock layer
 adjustment of 0.25 leaves (2,625 - 96) x 0.75 = 1,897 tracks, of which the worst
 column uses 59%. With the stock 5.4 um strap pitch over the field the figure
 would be 66%. A global route at the floorplan stage confirms the crossing
