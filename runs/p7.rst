@@ -94,5 +94,79 @@ On ``final.odb``, ``signoff run --only placement,routing`` passed the
 placement check (4 of 4 items, 62 s). The routing check had not ended when
 this record was written and is not counted.
 
-Not run on this database: the GDS, the hand-off views, extraction and the
-full sign-off run.
+Sign-off of the routed database
+-------------------------------
+
+Later, the GDS of ``final.def`` was streamed by ``flow/gds.py`` (46 s), and the
+whole ``signoff run`` with the configuration of commit e697b25 ran at
+``-j 5`` (about 45 minutes beside other runs). The verdict was ``SIGNOFF
+FAIL``: 23 checks passed, and crossings, routing, ir, slack, clocks,
+electrical and record failed. ``p7/signoff_summary.txt`` holds every check line
+and failed item. The failures, their causes and the changes made for run p8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+     - change
+   * - crossings
+     - 2 crossings with no entry
+     - the snapshot handshake's request and acknowledge (``snap_request``,
+       ``snap_ack``) were missing from the synchroniser entry
+     - listed, with the snapshot's qualified entry naming ``u_sync_snap_ack``
+   * - routing
+     - 2 M4 spacing markers
+     - the two rows of primitive banks abutted, and the lowest read data pin of
+       each upper bank lay at the lower bank's obstruction
+     - the rows stand 2 um apart
+   * - ir
+     - 6.2% on VDD and VSS (limit 2.5%), 39 mV at the even descriptor macro
+     - every macro was fed only through the core's 0.12 um M5 straps, up to
+       11 um from an M6 strap; the odd descriptor macro lay 10 um from a feed
+       row on the one M7 strap that crosses it
+     - each macro has its own M5 and M6 straps; the descriptor macros are
+       centred on feed rows
+   * - slack
+     - hold -17.4 ps at FF, 21 endpoints
+     - the gated ``head_clk`` branches of the write ports arrive up to 94 ps
+       after the free branch that launches ``entry_data``, and repair at global
+       route left RSZ-0064
+     - an ECO stage repairs hold with the routed wires' parasitics
+   * - clocks
+     - clock pin slew 228 ps at TT (limit 60), 242 pins; port register skew
+       88 ps at SS (limit 62.5)
+     - the tree builder merged the vertex field with its channel blockages
+       into one obstruction and put every buffer of the column channels west
+       of the field, up to 100 um from its flops
+     - the tree is built with ``-no_obstruction_aware``
+   * - electrical
+     - 99 pins over the 320 ps slew limit at SS, 0.44 ns at two SRAM clock
+       buffers
+     - load pins read up to 0.35 ns where their drivers met the limit with
+       global-route parasitics, and the SRAM tap buffers stood at the macros at
+       the end of tap wires of up to 200 um
+     - repair_design keeps drivers 20% under the limit; SRAM taps are taken
+       within the tree's 40 um buffer distance
+   * - record
+     - 13 figures not in ``runs/signoff.csv``
+     - the run was not made with ``--record``
+     - ``make signoff RECORD=--record``
+
+With the wires extracted by ``flow/eco_parasitics.tcl``, the database read
+-17.3 ps of setup slack (TNS -153.6 ps) and -17.4 ps of hold slack with the
+flow's constraints. The command's own timing of the ``func`` SDC met setup
+(+0.3 ps). ``scripts/clock_tree.tcl`` at SS (``p7/clock_tree_SS.txt``) gave
+378 ps of skew over 9,199 ``core_clk`` sinks and a port register spread of
+94 ps. ``scripts/check_floorplan.py`` stopped on this database with no
+attribute ``dbWireShapeItr``, and now reads wires through ``dbWirePathItr``.
+
+A first ECO was tried on this database with the script of commit b5ce4b5:
+repair with the extracted parasitics added 14 slew buffers, resized 4 cells for
+setup and added 67 hold buffers (hold -17.4 to +5.2 ps, estimated), then the
+detailed route of the 176 touched nets ran 40 minutes and stopped with
+``DRT-1231 Pin u_dispatcher.u_launch.entry[173]$_DFF_P_/SI does not have
+access point``, a pin that the ECO had not touched. New cells now keep a free
+site on each side, and the stage falls back to the routed database when its
+route stops.
