@@ -165,7 +165,7 @@ attribute ``dbWireShapeItr``, and now reads wires through ``dbWirePathItr``.
 A first ECO was tried on this database with the script of commit b5ce4b5:
 repair with the extracted parasitics added 14 slew buffers, resized 4 cells for
 setup and added 67 hold buffers (hold -17.4 to +5.2 ps, estimated), then the
-detailed route of the 176 touched nets ran 40 minutes and stopped with
+detailed route of the 176 touched nets ran 54 minutes at 6 threads, beside other runs, and stopped with
 ``DRT-1231 Pin u_dispatcher.u_launch.entry[173]$_DFF_P_/SI does not have
 access point``, a pin that the ECO had not touched. New cells now keep a free
 site on each side, and the stage falls back to the routed database when its
