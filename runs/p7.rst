@@ -160,7 +160,11 @@ flow's constraints. The command's own timing of the ``func`` SDC met setup
 (+0.3 ps). ``scripts/clock_tree.tcl`` at SS (``p7/clock_tree_SS.txt``) gave
 378 ps of skew over 9,199 ``core_clk`` sinks and a port register spread of
 94 ps. ``scripts/check_floorplan.py`` stopped on this database with no
-attribute ``dbWireShapeItr``, and now reads wires through ``dbWirePathItr``.
+attribute ``dbWireShapeItr``; it now reads wires through ``dbWirePathItr``,
+passes on this database, and fails its layers item on a copy in which one net
+was given an M8 segment. ``scripts/scan_shift_sim.py`` shifted a stream through
+all eight chains of the routed netlist with no wrong bit (4 min 19 s), and
+``scripts/slvt_share.py`` read 0.58% SLVT (336 of 58,307 cells).
 
 A first ECO was tried on this database with the script of commit b5ce4b5:
 repair with the extracted parasitics added 14 slew buffers, resized 4 cells for
