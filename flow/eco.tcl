@@ -22,6 +22,20 @@ proc signal_net { net } {
   return [expr { $net != "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 }]
 }
 
+# an instance or net by a name that a report prints with or without escaped brackets, or NULL;
+# the database keeps some names escaped (instances) and others plain (nets)
+proc find_named { kind name } {
+  set block [ord::get_db_block]
+  set plain [string map {"\\" ""} $name]
+  foreach candidate [list $name $plain [string map {"[" "\\[" "]" "\\]"} $plain]] {
+    set found [$block find$kind $candidate]
+    if { $found != "NULL" } {
+      return $found
+    }
+  }
+  return NULL
+}
+
 # every cell as it stands before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -89,7 +103,7 @@ if { [file exists $::env(ROUTE_DRC)] } {
       incr violations
     }
     foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {"\\" ""} $name]]
+      set net [find_named Net $name]
       if { [signal_net $net] } {
         dict set nets [$net getName] $net
       }
@@ -113,8 +127,43 @@ close $summary
 puts "eco: $touched cells new, resized or moved; $violations router violations; [dict size $nets] nets routed again"
 
 global_route -end_incremental
-# the route of the changed nets; if it stops, the stage fails here and the Makefile writes the
-# routed database, filled, as the result, and says so in reports/eco_changes.txt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+
+# the cell of the pin that a stopped route names as having no access point (DRT-1231), or NULL
+proc stop_inst { message } {
+  if { ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
+    return NULL
+  }
+  return [find_named Inst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+}
+
+# the route of the changed nets; a route that stops on a pin without access point is run once
+# more after the wires of every net on that pin's cell are destroyed too, as the pin access of
+# a routed neighbour can be spoilt by the ECO's wires; if it stops again, the stage fails here
+# and the Makefile writes the routed database, filled, as the result, and says so in
+# reports/eco_changes.txt
+set attempt 1
+while { [catch { detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) \
+                   -verbose 1 } message] } {
+  set inst [stop_inst $message]
+  set summary [open $reports/eco_changes.txt a]
+  puts $summary "route attempt $attempt stopped: $message"
+  close $summary
+  if { $attempt >= 2 || $inst == "NULL" } {
+    error "eco: route attempt $attempt stopped: $message"
+  }
+  set again 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [signal_net $net] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  set summary [open $reports/eco_changes.txt a]
+  puts $summary "route attempt [expr { $attempt + 1 }]: wires of $again more nets, on [$inst getName], destroyed"
+  close $summary
+  puts "eco: route attempt $attempt stopped at [$inst getName]; $again more nets routed again"
+  incr attempt
+}
 
 source $::env(FLOW_DIR)/fill_write.tcl
