@@ -67,8 +67,9 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-if { [llength $moved] > 0 } {
-  set_placement_padding -instances $moved -left 1 -right 1
+# (set_placement_padding -instances takes timing instances, so the placer's own call is used)
+foreach inst $moved {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
