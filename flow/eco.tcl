@@ -5,7 +5,6 @@
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(PLACE_DONT_USE)
@@ -13,9 +12,17 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
-foreach corner $::env(STA_CORNERS) {
-  read_spef -corner [string tolower $corner] $::env(SPEF)
+# the SDC is read once the wires are annotated, so that the port budgets count from the mean
+# clock arrival of the routed tree, as sign-off takes it; the SPEF is read again after the SDC,
+# since a load that the SDC sets later is timed wrongly until then
+proc read_wires {} {
+  foreach corner $::env(STA_CORNERS) {
+    read_spef -corner [string tolower $corner] $::env(SPEF)
+  }
 }
+read_wires
+read_constraints $::env(SDC)
+read_wires
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 proc signal_net { net } {

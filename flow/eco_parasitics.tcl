@@ -4,16 +4,23 @@
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF)
 # each corner reads the same wires, named for it, so that no corner falls back on another's
-foreach corner $::env(STA_CORNERS) {
-  read_spef -corner [string tolower $corner] $::env(SPEF)
+proc read_wires {} {
+  foreach corner $::env(STA_CORNERS) {
+    read_spef -corner [string tolower $corner] $::env(SPEF)
+  }
 }
+# the SDC is read once the wires are annotated, so that the port budgets count from the mean
+# clock arrival of the routed tree, as sign-off takes it; the SPEF is read again after the SDC,
+# since a load that the SDC sets later is timed wrongly until then
+read_wires
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+read_wires
 
 set report $::env(REPORT)
 tee -file $report {report_worst_slack -max -digits 1}
