@@ -90,7 +90,7 @@ check, or a flow step.
        separate column pairs.
      - global route of the placed design, congestion maps kept under
        ``runs/`` (run p3: no overflow, 74% of the M6 tracks over the busiest
-       column)
+       column; run p8, with the macros' own M6 straps: no overflow, 75%)
    * - D9
      - With one buffer entry and a registered ``wr_ready``, a port takes a
        write every other cycle, so a workgroup's 160 writes take 320 cycles.
@@ -105,6 +105,9 @@ check, or a flow step.
        pins, fed where the chip's M8 straps cross them. The chip grid is
        budgeted at chip level, as the integration notes state.
      - sign-off IR check with the feed points of the integration notes
+       (run p7: 6.2% at a descriptor macro, failed; run p8, with a grid of
+       its own over each macro and the descriptor macros on feed rows:
+       passed on both rails)
    * - D11
      - Port 0's buffer is full after bank conflicts, so ``wr_ready[0]`` is low
        while the free holding register keeps ``cpl_ready[0]`` high. The core

@@ -75,12 +75,29 @@ utilization of cells and macros over the core.
      - 22,968 um2, 53% after the tree; 23,118 um2 after repair
    * - :doc:`p7`
      - 79ff9de RTL, 01e2ffb flow
-     - detailed route, routed database written at the second attempt
+     - detailed route, routed database written at the second attempt; its
+       ``signoff run``: SIGNOFF FAIL, 7 checks failed
      - +3.4 placed, -2.0 after the tree, -15.3 after repair at global route
      - 0 placed, -3.1 after the tree, -50.9 after repair at global route
      - +12.4 placed, +8.9 after the tree, -9.1 after repair at global route
      - 0
      - 2 router violations after 64 iterations, in both attempts
      - 22,012 um2, 51% placed; 22,990 um2, 53% after repair at global route
+   * - :doc:`p8`
+     - 79ff9de RTL, 1259bd1 flow, 9d06de1 ECO stage
+     - ``make signoff`` from a clean clone: SIGNOFF FAIL (slack, clocks,
+       electrical); the ECO stage fell back to the routed database
+     - +2.2 placed, +1.9 after the tree, -4.7 after repair at global route,
+       -36.1 in sign-off
+     - 0 placed, -13.8 after repair at global route, -253.7 on the routed
+       wires (flow SDC)
+     - +12.3 placed, +3.5 after the tree, +0.7 after repair at global route,
+       -38.2 in sign-off (FF, ``shift``)
+     - 0
+     - 0 router violations after 6 iterations; sign-off DRC and routing
+       passed
+     - 21,998 um2, 51% placed; 23,081 um2, 53% after repair at global route;
+       22,853 um2 (8,633 of cells), 52.5% in the final database by the
+       floorplan check, which counts cells differently
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

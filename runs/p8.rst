@@ -3,8 +3,10 @@ p8: clean build to a sign-off verdict
 
 The RTL of commit 79ff9de (frozen) was taken through every stage by
 ``make signoff RECORD=--record NUM_THREADS=14`` in a fresh clone of commit
-1259bd1, on a newly booted machine, from an empty build folder. No stage was
-carried over from another build. An earlier attempt of the same commit's flow,
+1259bd1, on a newly booted machine, from an empty build folder. During the
+global route the clone was moved to commit 9d06de1, which changed only the
+ECO stage, so that the ECO ran with that stage's retry. No stage was carried
+over from another build. An earlier attempt of the same commit's flow,
 whose machine was shut down during its detailed route, gave the same
 placement figures and is not counted. The changes against run p7 answer the
 sign-off run of run p7's database (``p7.rst``, last section).
@@ -101,4 +103,133 @@ Global routing had no overflow on any layer. With global-route parasitics the
 slack was -119.3 ps for setup and -120.7 ps for hold; repair, with drivers held
 20% under the slew limit (344 buffers on 178 nets), left -4.7 ps of setup
 (TNS -13.8 ps) and +0.7 ps of hold, with ``RSZ-0064`` again, in 23,081 um2
-(53%) and 59,266 cells. The stage took 2,143 s at 10 threads.
+(53%) and 59,266 cells. The stage took 2,418 s at 14 threads.
+
+Detailed route
+--------------
+
+The detailed route (``make route``, 14 threads) came down from 21,916
+violations after the first iteration to 3,791, 2,794, 114, 1 and 0, and wrote
+the routed database after six iterations, in 5,858 s of stage time (the router
+itself 1 h 32 min, 29.3 GB at its peak). This machine's cores ran the first
+iteration in 24 minutes, where the earlier attempt's had taken 13.
+
+With the wires extracted (``flow/eco_parasitics.tcl``,
+``p8/eco_before.txt``), the routed database read -36.1 ps of setup slack (TNS
+-253.7 ps) and +3.5 ps of hold slack with the flow's constraints, with 175
+slew and 2 capacitance violations, the worst 1,027 ps at ``_59135_/C1``
+against 320 ps.
+
+ECO
+---
+
+The ECO stage (``make eco``) stopped before its route: the padding of new
+cells passed database instances to ``set_placement_padding``, which takes
+timing instances (``STA-0126`` at ``flow/eco.tcl`` line 72, after repair had
+added 129 slew buffers, resized 34 cells for slew and 8 for setup, and added 2
+hold buffers). The stage's fallback then filled the routed database unchanged
+and wrote it as ``final.odb`` (``p8/eco_changes.txt``). So the database that
+went to sign-off is the detailed route with fill, without any repair on
+extracted wires. The padding call is mended (commit 97fc59f) and was tried on a
+placed database; run p9 runs the mended stage on this routed database.
+
+Sign-off
+--------
+
+``make signoff`` then streamed the GDS, built the views beside ``signoff run``
+with every check at SS, TT and FF in ``func`` and ``shift`` (2,908 s at 14
+jobs), and ran the project's own scripts. The verdict is **SIGNOFF FAIL**: 26
+checks passed, ``slack``, ``clocks`` and ``electrical`` failed, and
+``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` had nothing to
+judge (``record`` wrote 17 figures to ``runs/signoff.csv``). The command's
+lines are in ``p8/signoff_summary.txt``. Against run p7's database, the
+crossings, routing and IR failures are gone: IR passed (both rails), the
+router's two M4 spacing markers are gone, and the snapshot handshake is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack, setup
+     - -36.1 ps at SS in ``func``, 30 of 20,359 endpoints, ``head_desc[1]``
+       to ``u_apb_regs.error_flags[2]``
+     - the routed wires are slower than the global route's estimate, and the
+       ECO repair did not run
+   * - slack, hold
+     - -27.3 ps at FF in ``func`` (974 endpoints, ``wr_data`` into the
+       write-port tail registers), -38.2 ps at FF in ``shift``; also at TT,
+       and at SS in ``shift``
+     - the port budgets count from the register at the mean clock arrival.
+       The flow read its SDC before any wire was annotated, so it chose
+       another reference register than sign-off does, and read hold as met
+       (+3.5 ps). With the SDC read after the wires, the flow reads -39.4 ps
+       on this database, close to sign-off.
+   * - electrical
+     - 123 pins over the 320 ps slew limit at SS (worst 1.027 ns at the 8
+       sinks of ``net8616``, a BUFx5 net of 81 fF routed in a 28 x 64 um box),
+       and 4 hold buffers over 23.04 fF
+     - repair at global route held drivers 20% under the limits on estimated
+       wires; the routed nets are longer, and the ECO repair did not run
+   * - clocks, port skew
+     - port registers up to 81.4 ps from the mean at SS (limit 62.5 ps; 1,148
+       of 5,077 over), 72.1 ps at TT and 66.4 ps at FF
+     - the latest port registers are write-port registers behind clock
+       gates; on the worst hold path at FF the capture clock passes the
+       tree's ``delaybuf_2_core_clk`` (148 ps). The tree has not yet been
+       traced further.
+   * - clocks, slew
+     - 102.6 ps clock pin slew at TT (limit 60 ps), 16 of 9,385 pins, at
+       ``u_write_xbar.g_lane[0].source[2]``
+     - leaf nets of the tree that are still too long after routing
+
+Every miss stands in ``signoff/pending`` with its figure and cause.
+
+The project's own scripts all passed on this database: no
+``fakeram_256x128`` in 67 files; the four-state reset simulation of the
+final netlist with no unknown control output in 848 samples; shift through all
+eight chains of the routed netlist (``scripts/scan_shift_sim.py``, 0 wrong
+bits); 0.73% SLVT (435 of 59,266 cells); the floorplan and scan check, with
+52.5% utilization of the core. The project's clock measurement
+(``scripts/clock_tree.tcl``, ``p8/clock_tree_SS.txt`` and ``_FF.txt``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - insertion delay, min / mean / max (ps)
+     - skew (ps)
+     - port register spread (ps)
+   * - SS
+     - ``core_clk``
+     - 9,199
+     - 194.2 / 431.4 / 571.7
+     - 377.5
+     - 87.3
+   * - SS
+     - ``apb_clk``
+     - 210
+     - 154.0 / 163.5 / 169.7
+     - 15.7
+     - 9.5
+   * - FF
+     - ``core_clk``
+     - 9,199
+     - 111.5 / 271.2 / 391.4
+     - 279.9
+     - 71.1
+   * - FF
+     - ``apb_clk``
+     - 210
+     - 88.1 / 94.4 / 98.2
+     - 10.1
+     - 6.3
+
+The project's port register spread is the largest distance from the mean over
+all port registers, and reads a few ps wider than the command's (87.3 against
+81.4 ps at SS), since the command's mean and its set of port registers differ
+from the script's. The layout picture of the final database is
+``p8/final_layout.png``.

@@ -11,48 +11,58 @@ logical 256x128 bank is two of them side by side), two 256x64 for the task
 store, four 256x32 for the primitive ring and two 64x28 for the descriptor
 table. The withdrawn 256x128 macro is in no library or netlist of the project.
 
-![Placed layout of run p7](runs/p7/layout.png)
+![Routed layout of run p8](runs/p8/final_layout.png)
 
 ## Targets and results
 
-The figures come from run p7 (`runs/p7.rst`) on the RTL of commit 79ff9de,
-with the flow of commit 01e2ffb up to global routing and repair and the
-detailed-route stage of commit 6e75565, and from the bench on that RTL. The
-run table is `runs/index.rst`; pictures and the M6 crossing excerpt are in
-`runs/p7/`. Slacks are at
-the slow corner (SS, 0.63 V, 100 C) with the specification's derates and
-uncertainty. No routed database has reached sign-off yet, so no figure below
-is from extracted parasitics.
+The figures come from run p8 (`runs/p8.rst`): `make signoff
+RECORD=--record NUM_THREADS=14` from a fresh clone of commit 1259bd1 (RTL of
+commit 79ff9de, the ECO stage of commit 9d06de1), with `signoff run` on its
+final database, and from the bench on that RTL. The run table is
+`runs/index.rst`; pictures and report excerpts are in `runs/p8/`, and the
+sign-off figures in `runs/signoff.csv`. Slacks are at the slow corner (SS,
+0.63 V, 100 C) with the specification's derates and uncertainty, unless a
+corner is named.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, placed (ideal clocks) | 1.25 ns, WNS >= 0 | +3.4 ps, TNS 0 | p7 placement |
-| setup and hold after the clock tree, SS and FF | >= 0 | -2.0 ps (TNS -3.1 ps) setup, +8.9 ps hold, placement parasitics | p7 clock tree (open) |
-| setup and hold after repair at global route | >= 0 | -15.3 ps (TNS -50.9 ps) setup, -9.1 ps hold | p7 global route (open) |
-| global-route overflow | 0 | 0 | p7 |
-| M6 crossing of a macro column (D8) | within the plan's 80% | 72% in the busiest column | p7 |
-| detailed-route violations | 0 | 2 | p7 (open) |
-| size | about 48,000 cells | 49,858 synthesized | p7 |
-| macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28, no 256x128 | p7, `scripts/check_no_256x128.py` |
-| starting utilization | 48% | 48% at floorplan, 51% placed | p7 |
-| outline | about 1.2 times as tall as wide | core 190.4 x 228.7 um (1.20) | p7 |
-| SLVT share | at most 28% of cells | 0.00% placed, 0.58% after repair at global route | p7, `scripts/slvt_share.py` |
+| core clock at SS, placed (ideal clocks) | 1.25 ns, WNS >= 0 | +2.2 ps | p8 placement |
+| setup and hold after the clock tree, SS and FF | >= 0 | +1.9 ps setup, +3.5 ps hold, placement parasitics | p8 clock tree |
+| setup and hold after repair at global route | >= 0 | -4.7 ps (TNS -13.8 ps) setup, +0.7 ps hold | p8 global route (open) |
+| global-route overflow | 0 | 0 | p8 |
+| M6 crossing of a macro column (D8) | within the plan's 80% | 75% in the busiest column | p8, `make groute` |
+| detailed-route violations | 0 | 0 after 6 iterations | p8 |
+| setup at SS, both modes, routed | no violation | -36.1 ps in `func`, 30 endpoints | p8 sign-off (open) |
+| hold at SS, TT and FF, both modes, routed | no violation | -27.3 ps at FF in `func` (974 endpoints), -38.2 ps at FF in `shift` | p8 sign-off (open) |
+| slew and capacitance | Liberty's and the SDC's limits | 123 pins over 320 ps at SS (worst 1.027 ns), 4 over 23.04 fF | p8 sign-off (open) |
+| clock pin slew at TT | at most 60 ps | 102.6 ps, 16 of 9,385 pins | p8 sign-off (open) |
+| port registers from the mean clock arrival | at most 62.5 ps | 81.4 ps at SS, 66.4 ps at FF | p8 sign-off (open) |
+| static IR drop | at most 2.5% per rail | passed on VDD and VSS | p8 sign-off |
+| DRC, LVS (metal traced to the cells' pins), routing rules | clean | passed | p8 sign-off |
+| size | about 48,000 cells | 49,834 synthesized (sign-off's count) | p8 |
+| macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28, no 256x128 | p8, `scripts/check_no_256x128.py` |
+| starting utilization | 48% | 48% at floorplan, 51% placed, 52.5% final | p8 |
+| outline | about 1.2 times as tall as wide | core 190.4 x 228.7 um (1.20) | p8 |
+| SLVT share | at most 28% of cells | 0.73% (435 of 59,266) | p8, `scripts/slvt_share.py` |
+| power | | 135.9 mW | p8 sign-off |
+| clock insertion delay and skew, `core_clk` | | 194 to 572 ps, skew 377.5 ps at SS; 112 to 391 ps, skew 279.9 ps at FF | p8, `scripts/clock_tree.tcl` |
 | drain of 64 vertices and 126 primitives | 126 cycles | 126 | bench, test=workload |
 | retirement latency, also with the last write in the completion's cycle | 5 cycles | 5 | bench, test=latency |
 | vertex capacity | 32,768 bytes | 32,768 | bench, test=capacity |
 | launch bubbles, also with retirements inside the burst | 0 | 0 | bench, test=burst |
-| static IR drop | at most 2.5% per rail | not run | open |
-| setup and hold at SS and FF in both modes, routed | no violation | not run | open |
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 79ff9de, which
-took the last changes that a review of the plan asked for (D11 to D15 in
-`doc/design_review.rst`). Later RTL changes need a reason from a report, a
-review or a failing test. At 48% starting utilization this RTL gives a die of
-194.724 x 233.010 um (45,372.6 um2) with a core of 190.404 x 228.690 um.
-No level other than `vanth_mwl` exists, so flat timing across levels does not
-apply.
+The block is **not signed off**. `make signoff` from a clean clone reached a
+verdict (run p8): **SIGNOFF FAIL**, with 26 checks passed and `slack`,
+`clocks` and `electrical` failed. Each miss stands in `signoff/pending` with
+its figure and cause.
+The RTL is frozen at commit 79ff9de, which took the last changes that a review
+of the plan asked for (D11 to D15 in `doc/design_review.rst`). Later RTL
+changes need a reason from a report, a review or a failing test. At 48%
+starting utilization this RTL gives a die of 194.724 x 233.010 um
+(45,372.6 um2) with a core of 190.404 x 228.690 um. No level other than
+`vanth_mwl` exists, so flat timing across levels does not apply.
 
 Closed:
 
@@ -69,37 +79,43 @@ Closed:
     write;
   - survivor 108 drops the reset term from the clock gate of a data-only write
     buffer entry, which has no reset value.
-- Four-state reset simulation (no control output unknown after reset) on the
-  synthesized netlist, and the SLVT, withdrawn-macro, floorplan and scan checks.
 - Constraints for the `func` and `shift` modes, and the early sign-off check
   on the stitched database.
-- Flow stages from synthesis to detailed routing and GDS, with the clock tree
-  of run p6: SRAM clock pins tapped ahead of their launching registers, scan
-  chains kept within one clock net, clocks on M4 to M7. The tree needs 1,206
-  hold buffers, where run p4 needed 5,690.
+- Flow stages from synthesis to GDS under make, each with a content stamp: a
+  grid of its own over each macro, descriptor macros on the chip's feed rows,
+  eight scan chains stitched by placement, the clock tree with SRAM taps,
+  global route and repair, detailed route to 0 violations, an ECO stage on the
+  routed database, fill, GDS, and the hand-off views (`make views`: GDS, LEF,
+  netlist, SPEF and Liberty at SS, TT and FF, and both SDCs).
+- In `signoff run` of run p8: lock, size, structure, design, bench, coverage,
+  crossings, equiv, mutants, placement, gatesim, rtl, grid, macros, lvs,
+  power, parasitics, corners, drc, routing, ir, exceptions, constrained, sdc,
+  goals and faults passed.
+- The project's own scripts in `make signoff`, all passed on run p8's final
+  database: no `fakeram_256x128` in any netlist or library, the four-state
+  reset simulation of the final netlist (no control output unknown after
+  reset), shift through all eight chains of the routed netlist, the SLVT
+  share, the floorplan and scan check with utilization, and insertion delay
+  and skew at SS and FF.
 - `make ci` from a clean clone with an empty HOME passed all six steps in
-  598 s on commit e697b25, beside a detailed route on 14 threads.
+  760 s on commit 1259bd1, on this machine beside the first stages of run p8.
 
 Open:
 
-- **Routed database.** The first detailed route of the final RTL (run p7) came
-  down to 2 violations, but the stage stopped at filler placement (DPL-0050:
-  no fillers for the SLVT cells that repair had swapped in) before it wrote
-  any database. The stage now saves the routed database before filling and
-  fills every flavour's rows. Run again from the saved global route at 14
-  threads, the detailed route took 65 minutes and left 2 router
-  violations; with global-route parasitics after routing, setup reads
-  -15.3 ps and hold -9.1 ps. The `gds` target that followed found its global-route stamp changed by the Makefile fix of commit e697b25 and began to rebuild the global route, so it was stopped; no GDS was written.
-- **Sign-off.** GDS, the hand-off views and a full `signoff run` in both modes
-  have not run on a routed database, and `make signoff` has not reached a
-  verdict. `runs/signoff.csv` holds only the four bench figures, recorded by
-  `signoff run --only lock,design,bench,coverage --record` on commit d4540d0.
-- **Timing.** After repair at global route, setup misses by 15.3 ps and hold
-  by 9.1 ps. About 100 ps of skew remains between the gated and free branches
-  of the register tree, and the port-register skew limit (5% of the period or
-  30 ps of the mean) has not yet been judged.
-- Gate-level simulation of the final netlist, equivalence, crossings and
-  structure on the routed database, power and IR drop, DRC and LVS.
+- **Timing and electrical (run p8).** The ECO stage, which repairs with the
+  extracted wires, stopped on a fault of its own script (STA-0126), and its
+  fallback sent the routed database, filled, to sign-off unrepaired. Setup
+  misses by 36.1 ps, hold by up to 38.2 ps at FF, and 123 pins break the slew
+  limit. The flow also read its SDC before the wires, so it counted the port
+  budgets from another register than sign-off, and read hold as met. Both
+  faults are mended in the ECO stage (commits 97fc59f and a10c38c); the
+  mended stage has not yet given a sign-off verdict.
+- **Clock tree.** Port registers spread up to 81.4 ps from the mean at SS
+  (limit 62.5 ps), and 16 clock pins have more than 60 ps of slew at TT
+  (102.6 ps).
+- The ECO stage falls back to the routed database, filled, when it stops,
+  and says so in `reports/eco_changes.txt`; a run whose ECO fell back is not
+  a clean result, and the run record must say so.
 
 ## Tools
 
@@ -115,11 +131,13 @@ library under `build/` and copies nothing into the repository.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: pytest on the reference model and the own checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, the withdrawn-macro and four-state reset checks on the netlist, the floorplan and scan check, and `signoff run --early` on the stitched database |
-| `make place`, `make cts`, `make route`, `make gds` | the flow up to placement repair, the clock tree, the routed database (`build/vanth_mwl/final.odb` and `final.def`) and the GDS |
+| `make place`, `make cts`, `make grt` | the flow up to placement repair, the clock tree, and global route with repair |
+| `make route`, `make eco`, `make gds` | the detailed route (`build/vanth_mwl/routed.odb`), the ECO stage that repairs with the extracted wires and fills (`final.odb`, `final.def`, `final.v`), and the GDS |
 | `make groute` | global route of the placed design, with timing, congestion and layout pictures |
 | `make views` | the hand-off views in `build/vanth_mwl/views/`: GDS, abstract LEF, netlist, SPEF and Liberty for SS, TT and FF, and the `func` and `shift` SDC |
 | `make signoff` | the views, then `signoff run` with every check, then the project's own scripts: withdrawn macro, four-state reset simulation, scan shift through every chain, SLVT share, floorplan and scan, and insertion delay and skew at SS and FF (`RECORD=--record` also writes `runs/signoff.csv`) |
 | `make model` | the Murphi models (about five minutes, outside CI) |
+| `make bank-map RUN=name` | the macro origin table of the bank map, from the floorplan database |
 
 A stage runs again only when the content of its inputs or settings changes.
 `build/` may be a link to a cache folder; CI starts from an empty one.
