@@ -98,7 +98,7 @@ Closed:
   share, the floorplan and scan check with utilization, and insertion delay
   and skew at SS and FF.
 - `make ci` from a clean clone with an empty HOME passed all six steps in
-  760 s on commit 1259bd1, on this machine beside the first stages of run p8.
+  852 s on commit 40b2f08, beside an ECO route on 10 threads.
 
 Open:
 
