@@ -149,10 +149,20 @@ proc stop_inst { message } {
 # a routed neighbour can be spoilt by the ECO's wires; if it stops again, the stage fails here
 # and the Makefile writes the routed database, filled, as the result, and says so in
 # reports/eco_changes.txt
+# (the error that the route raises carries only the message's number, so the route's output is
+# kept by tee, which still prints it, and the pin is read from there)
 set attempt 1
-while { [catch { detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) \
-                   -verbose 1 } message] } {
-  set inst [stop_inst $message]
+set route [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
+while { [catch { tee -variable route_log $route } message] } {
+  if { ![info exists route_log] } {
+    set route_log ""
+  }
+  set inst [stop_inst $route_log]
+  set lines [regexp -all -inline -line {^.*Pin \S+ does not have access point.*$} $route_log]
+  if { [llength $lines] > 0 } {
+    set message "$message: [lindex $lines 0]"
+  }
+  unset route_log
   set summary [open $reports/eco_changes.txt a]
   puts $summary "route attempt $attempt stopped: $message"
   close $summary
