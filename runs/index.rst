@@ -99,5 +99,15 @@ utilization of cells and macros over the core.
      - 21,998 um2, 51% placed; 23,081 um2, 53% after repair at global route;
        22,853 um2 (8,633 of cells), 52.5% in the final database by the
        floorplan check, which counts cells differently
+   * - :doc:`p9`
+     - a10c38c ECO stage on run p8's routed database
+     - ECO repair, then its route stopped (DRT-1231); fell back, not sent to
+       sign-off
+     - -36.1 on the routed wires, +0.9 estimated after repair
+     - -253.7 on the routed wires (flow SDC)
+     - -39.4 on the routed wires, +5.0 estimated after 611 hold buffers
+     - not reported
+     - 680 after the second ECO iteration, when the route stopped
+     - not measured
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

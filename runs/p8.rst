@@ -131,7 +131,8 @@ hold buffers). The stage's fallback then filled the routed database unchanged
 and wrote it as ``final.odb`` (``p8/eco_changes.txt``). So the database that
 went to sign-off is the detailed route with fill, without any repair on
 extracted wires. The padding call is mended (commit 97fc59f) and was tried on a
-placed database; run p9 runs the mended stage on this routed database.
+placed database. Run p9 ran the mended stage on this routed database; its
+repair worked, and its route stopped (``p9.rst``).
 
 Sign-off
 --------

@@ -108,8 +108,16 @@ Open:
   misses by 36.1 ps, hold by up to 38.2 ps at FF, and 123 pins break the slew
   limit. The flow also read its SDC before the wires, so it counted the port
   budgets from another register than sign-off, and read hold as met. Both
-  faults are mended in the ECO stage (commits 97fc59f and a10c38c); the
-  mended stage has not yet given a sign-off verdict.
+  faults are mended (commits 97fc59f and a10c38c). Run p9 ran the mended
+  stage on run p8's routed database: the flow then read -39.4 ps of hold,
+  as sign-off does, and repair reached +0.9 ps setup and +5.0 ps hold
+  (estimated) with 611 hold buffers and 129 slew buffers; but the route of
+  the changed nets stopped in its third iteration with DRT-1231 on an
+  unchanged register's scan input, and the stage fell back. Its retry on
+  that error did not start, as the raised error carries only the message's
+  number; the retry now reads the pin from the route's output (commit
+  7d21af6), tried with a stand-in for the route, not on a real one. No
+  repaired database has reached sign-off.
 - **Clock tree.** Port registers spread up to 81.4 ps from the mean at SS
   (limit 62.5 ps), and 16 clock pins have more than 60 ps of slew at TT
   (102.6 ps).
