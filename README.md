@@ -18,7 +18,9 @@ table. The withdrawn 256x128 macro is in no library or netlist of the project.
 The figures come from run p8 (`runs/p8.rst`): `make signoff
 RECORD=--record NUM_THREADS=14` from a fresh clone of commit 1259bd1 (RTL of
 commit 79ff9de, the ECO stage of commit 9d06de1), with `signoff run` on its
-final database, and from the bench on that RTL. The run table is
+final database, and from the bench on that RTL. The ECO stage of that run
+stopped and fell back, so the final database is the detailed route with fill
+and no repair on extracted wires. The run table is
 `runs/index.rst`; pictures and report excerpts are in `runs/p8/`, and the
 sign-off figures in `runs/signoff.csv`. Slacks are at the slow corner (SS,
 0.63 V, 100 C) with the specification's derates and uncertainty, unless a
@@ -32,7 +34,7 @@ corner is named.
 | global-route overflow | 0 | 0 | p8 |
 | M6 crossing of a macro column (D8) | within the plan's 80% | 75% in the busiest column | p8, `make groute` |
 | detailed-route violations | 0 | 0 after 6 iterations | p8 |
-| setup at SS, both modes, routed | no violation | -36.1 ps in `func`, 30 endpoints | p8 sign-off (open) |
+| setup at SS, TT and FF, both modes, routed | no violation | -36.1 ps at SS in `func`, 30 endpoints | p8 sign-off (open) |
 | hold at SS, TT and FF, both modes, routed | no violation | -27.3 ps at FF in `func` (974 endpoints), -38.2 ps at FF in `shift` | p8 sign-off (open) |
 | slew and capacitance | Liberty's and the SDC's limits | 123 pins over 320 ps at SS (worst 1.027 ns), 4 over 23.04 fF | p8 sign-off (open) |
 | clock pin slew at TT | at most 60 ps | 102.6 ps, 16 of 9,385 pins | p8 sign-off (open) |
@@ -44,7 +46,7 @@ corner is named.
 | starting utilization | 48% | 48% at floorplan, 51% placed, 52.5% final | p8 |
 | outline | about 1.2 times as tall as wide | core 190.4 x 228.7 um (1.20) | p8 |
 | SLVT share | at most 28% of cells | 0.73% (435 of 59,266) | p8, `scripts/slvt_share.py` |
-| power | | 135.9 mW | p8 sign-off |
+| power | | 135.9 mW, the command's figure | p8 sign-off |
 | clock insertion delay and skew, `core_clk` | | 194 to 572 ps, skew 377.5 ps at SS; 112 to 391 ps, skew 279.9 ps at FF | p8, `scripts/clock_tree.tcl` |
 | drain of 64 vertices and 126 primitives | 126 cycles | 126 | bench, test=workload |
 | retirement latency, also with the last write in the completion's cycle | 5 cycles | 5 | bench, test=latency |
