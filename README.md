@@ -100,7 +100,8 @@ Closed:
   share, the floorplan and scan check with utilization, and insertion delay
   and skew at SS and FF.
 - `make ci` from a clean clone with an empty HOME passed all six steps in
-  852 s on commit 40b2f08, beside an ECO route on 10 threads.
+  647 s on commit 565cc84, with nothing else running (852 s on commit
+  40b2f08, beside an ECO route on 10 threads).
 
 Open:
 
