@@ -97,3 +97,8 @@ min = 32768
 [[goal]]
 figure = "bench_launch_bubbles"
 max = 0
+
+# outline fixed at RTL freeze: die 194.724 x 233.010 um at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45373
