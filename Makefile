@@ -215,10 +215,14 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 	  STA_CORNERS=$$corner INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp constraints/shift.sdc $(VIEWS)/vanth_mwl_shift.sdc
+	for mode in func shift; do \
+	  STA_CORNERS=SS VIEWS_MODE=$$mode INPUT_DB=$(BUILD)/final.odb SDC=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS) \
+	    $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || exit 1; \
+	done
 	cp $(BUILD)/final.gds $(VIEWS)/vanth_mwl.gds
 	INPUT_DB=$(BUILD)/final.odb IMAGE=$(REPORTS)/final_layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui $(FLOW_DIR)/final_picture.tcl > $(LOGS)/final_picture.log 2>&1
+	python3 scripts/check_views.py $(VIEWS) --odb $(BUILD)/final.odb
 
 # the whole sign-off from a clean checkout: the command, then the project's own scripts;
 # RECORD=--record writes the run's figures to runs/signoff.csv; the views are built beside the command

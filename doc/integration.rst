@@ -4,10 +4,75 @@ Vanth-MWL integration notes
 Vanth-MWL is delivered as one hard block, ``vanth_mwl``, for each of the twelve
 shader clusters. It sits between the cluster's sixteen shader cores on its west
 edge and the raster setup unit on its east edge, and it is programmed over APB3
-from the north. These notes list what the chip must provide around it. The
-ports, registers and protocol rules are in the Vanth-MWL interface
-specification, and the floorplan and budgets behind these figures are in the
-Vanth-MWL design specification.
+from the north. These notes give what the chip must provide around it and what
+the block's views show. The ports, registers and protocol rules are in the
+Vanth-MWL interface specification, and the floorplan and budgets behind the
+figures are in the Vanth-MWL design specification.
+
+Measured figures come from run p8, whose final database is the detailed route
+with fill and no repair on extracted wires. That database is not signed off,
+so every figure from it is marked with the run, and the release run replaces
+it. Figures that only the release run can give are marked as such.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - die
+     - 194.724 x 233.010 um, origin at the lower left corner
+     - LEF ``SIZE``, equal to the database's die (run p8)
+   * - core
+     - 190.404 x 228.690 um
+     - run p8
+   * - signal pins
+     - 1,907, all 0.2 um long from the die edge
+     - LEF (run p8)
+   * - supply pins
+     - ``VDD`` and ``VSS``, 18 M7 straps each, 0.544 um wide, from y 2.151 to
+       230.859 um, one of each net every 10.8 um
+     - LEF (run p8)
+   * - obstructions
+     - M1 to M7 over the whole outline from y 0.133 um, M8 and M9 free
+     - LEF (run p8)
+
+The chip may route over the block on M8 and M9 only. The abstract LEF blocks
+M1 to M7 over the whole outline, so no chip wire may enter the block below M8
+except at the signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups, from north to south or from west to east
+     - pins
+     - layers
+   * - west
+     - write and completion port 0 (y 208.6 to 230.8 um), then ports 1 to 7
+       in order, each port's write and completion pins together, then the
+       launch port (y 12.4 to 27.4 um) and the task port (y 2.2 to 12.3 um)
+     - 1,484
+     - 742 on M4, 742 on M6
+   * - east
+     - raster vertex stream (y 76.5 to 156.9 um), raster primitive stream
+       beside the primitive banks (y 37.8 to 52.8 um)
+     - 320
+     - 161 on M4, 159 on M6
+   * - north
+     - APB3 (x 4.0 to 28.0 um), ``pclk`` and ``presetn`` (x 29.3 and 30.3 um),
+       ``clk`` and ``rst_n`` (x 97.4 and 98.4 um), ``scan_en``,
+       ``scan_mode``, ``scan_in`` and ``scan_out`` (x 101.3 to 118.4 um)
+     - 103
+     - M5
+
+The west pins alternate between M4 and M6 at a pitch of 0.154 um, and the east
+pins do the same at 0.3 um. Write port p and completion port p serve shader
+cores 2p and 2p+1, so the chip routes each pair of cores to one group of west
+pins. The exact pin coordinates are in the LEF view.
 
 Clocks
 ------
@@ -16,25 +81,250 @@ Clocks
    :header-rows: 1
 
    * - port
-     - frequency
+     - SDC name
+     - functional period
+     - scan shift period
      - relation
-     - requirement
    * - ``clk``
-     - 800 MHz functional, 100 MHz in scan shift
-     - core clock of the cluster
-     - must also clock the shader cores' write, completion and launch logic and
-       the raster setup unit's input stage
+     - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - core clock of the cluster, also clocks the shader cores' write,
+       completion and launch logic and the raster setup unit's input stage
    * - ``pclk``
-     - 100 MHz
-     - asynchronous to ``clk``
-     - no phase relation is assumed, and every crossing is inside the block
+     - ``apb_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to ``clk``, every crossing is inside the block
 
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty on both
-clocks. The external delays that the chip must meet at each interface are the
-ones in the port budget table of the design specification, with minimum delays
-of 0. Every port is registered inside the block or close to it, so the chip
-can place its own registers at the cores and at raster without a pipeline
-stage in between as long as the wire delay fits the external budget.
+clocks.
+
+The table below gives the insertion delay from each clock pin to the block's
+register and macro clock pins, with the clocks propagated over the extracted
+wires of the final database. The port budgets count from the mean clock
+arrival at the block's registers (the reference column), so the chip's tree
+must deliver ``clk`` to the block pin early by that amount relative to the
+clock at the cores and at raster. Clock gates are nodes of the tree and are
+not counted as sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - reference (ps)
+   * - SS
+     - ``core_clk``
+     - 9,199
+     - 194.2
+     - 431.4
+     - 571.7
+     - 404.0
+   * - SS
+     - ``apb_clk``
+     - 210
+     - 154.0
+     - 163.5
+     - 169.7
+     - 151.3
+   * - TT
+     - ``core_clk``
+     - 9,199
+     - 140.1
+     - 328.2
+     - 455.6
+     - 307.6
+   * - TT
+     - ``apb_clk``
+     - 210
+     - 111.7
+     - 119.3
+     - 124.0
+     - 110.7
+   * - FF
+     - ``core_clk``
+     - 9,199
+     - 111.5
+     - 271.2
+     - 391.4
+     - 254.5
+   * - FF
+     - ``apb_clk``
+     - 210
+     - 88.1
+     - 94.4
+     - 98.2
+     - 87.9
+
+All figures in this table are from run p8, measured by
+``scripts/interface_timing.tcl`` on its final database with the views' SPEF.
+The reference column equals the sign-off command's mean clock arrival of run
+p8 to within 0.1 ps at every corner. Run p8 failed the port register spread
+(81.4 ps from the mean at SS against 62.5 ps), so the release run must give
+this table again.
+
+The Liberty views state the clock tree paths as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. The Liberty of run p8
+was written before the extracted wires were annotated, and its figures
+(``clk`` 60.3 to 276.3 ps at SS) must not be used. The views step, corrected
+and run again on the final database of run p8 at SS, gave ``clk`` 125.8 to
+522.4 ps and ``pclk`` 115.6 to 150.0 ps. The release run gives all three
+corners.
+
+Interface timing
+----------------
+
+Each interface's external delay applies to its ports in both directions, with
+minimum delays of 0. What is left of the period, after the external delay and
+the setup uncertainty, is the budget inside the block, counted from the
+reference clock arrival above. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and
+outputs load 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - external delay (ps)
+     - budget inside (ps)
+   * - write and completion
+     - ``wr_*``, ``cpl_*``
+     - 600
+     - 620
+   * - task
+     - ``task_*``
+     - 500
+     - 720
+   * - launch
+     - ``launch_*``
+     - 560
+     - 660
+   * - raster
+     - ``ras_*``
+     - 440
+     - 780
+   * - APB
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``
+     - 4,000
+     - 5,970
+
+The slacks below are the worst of each group at the block boundary, against
+these budgets, with the derates of the functional constraints. A setup slack
+is what is left of the budget, and a hold slack below 0 means that the path
+from the pin is shorter than the capturing register's clock insertion over the
+reference, plus its hold time and 10 ps. Each corner was timed in a session of its own, with the
+SPEF read before the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - dir
+     - setup SS (ps)
+     - setup TT (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold TT (ps)
+     - hold FF (ps)
+   * - write and completion
+     - in
+     - 70.5
+     - 221.1
+     - 299.4
+     - 3.4
+     - -14.2
+     - -27.3
+   * - write and completion
+     - out
+     - 211.0
+     - 327.2
+     - 393.2
+     - 164.1
+     - 99.7
+     - 64.2
+   * - task
+     - in
+     - 158.6
+     - 320.6
+     - 393.2
+     - 50.3
+     - 40.9
+     - 30.7
+   * - task
+     - out
+     - 347.1
+     - 443.7
+     - 500.1
+     - 206.0
+     - 131.8
+     - 91.0
+   * - launch
+     - in
+     - 111.5
+     - 262.0
+     - 336.7
+     - 118.8
+     - 88.9
+     - 67.2
+   * - launch
+     - out
+     - 290.5
+     - 386.4
+     - 442.4
+     - 166.1
+     - 105.4
+     - 68.3
+   * - raster
+     - in
+     - 131.0
+     - 311.1
+     - 407.3
+     - 60.6
+     - 29.7
+     - 8.0
+   * - raster
+     - out
+     - 271.8
+     - 400.7
+     - 477.0
+     - 121.5
+     - 91.2
+     - 63.8
+   * - APB
+     - in
+     - 5,315.3
+     - 5,503.9
+     - 5,613.7
+     - 24.5
+     - 15.1
+     - 7.0
+   * - APB
+     - out
+     - 5,719.5
+     - 5,797.2
+     - 5,840.6
+     - 82.3
+     - 55.5
+     - 39.1
+
+All figures in this table are from run p8 (``scripts/interface_timing.tcl``
+on its final database with the views' SPEF and the functional constraints).
+Every group meets its setup budget at every corner. The write and completion
+inputs miss hold at TT and FF, from ``wr_data`` into the write-port tail
+registers, which is the open hold item of run p8, and the same figures as
+sign-off's. The worst output of every core group is a valid or ready that is
+gated by the core reset after its flop, as the design specification requires.
+The release run must give this table again.
+
+The scan ports and the resets are bounded by ``set_max_delay`` instead of a
+budget. In run p8 the worst of them at SS left 16.6 ps of the 1.25 ns bound
+from ``scan_in`` and 92.6 ps from ``rst_n``.
 
 Resets
 ------
@@ -55,60 +345,41 @@ released.
 
 ``presetn`` may be asserted alone. The block then keeps its work in flight,
 returns its registers to their reset values, and resumes launching once the
-control set has been sent again.
+control set has been sent again. After either reset ends, ``task_ready`` stays
+low until the whole control set has crossed from the APB domain, which the
+bench bounds to 16 cycles of each clock.
 
 Scan
 ----
 
-The block has 8 scan chains with full scan and clock gating.
+The block has eight scan chains with full scan and clock gating. Each chain
+holds the flops of one clock, so no chain crosses a domain.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - clock
-     - length
-   * - 0 to 6
+     - flops (run p8)
+   * - 0 to 5
      - ``clk``
-     - about 1,015 flops each (estimate until synthesis)
+     - 1,310 each
+   * - 6
+     - ``clk``
+     - 1,309
    * - 7
      - ``pclk``
-     - about 220 flops (estimate until synthesis)
+     - 204
 
 In shift mode ``scan_en`` and ``scan_mode`` are both 1 and both clocks run at
 100 MHz. In scan mode the reset synchronizers pass ``rst_n`` and ``presetn``
 straight through, so the tester controls both resets directly. Every scan
 flop has only an inverted output, so each chain inverts at every stage, and
 the pattern generator must take the chain's inversion parity from the scan
-definition that the flow writes. In functional operation ``scan_en`` and
-``scan_mode`` must be tied or driven to 0.
-
-Pins
-----
-
-All signal pins are on M4 and M6 on the west and east edges and on M5 on the
-north edge. Supply pins are M7 straps over the whole block. M8 and M9 are
-free for the chip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - from north to south, or from west to east on the north edge
-   * - west
-     - write and completion port 0, then ports 1 to 7, each port's write and
-       completion pins together, then the task port and the launch port at the
-       south end
-   * - east
-     - raster primitive stream beside the primitive banks in the north half,
-       raster vertex stream centered on the edge
-   * - north
-     - APB3, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``,
-       ``scan_mode``, ``scan_in`` and ``scan_out``
-
-Write port p and completion port p serve shader cores 2p and 2p+1, so the
-chip routes each pair of cores to one group of west pins. The exact pin
-coordinates are in the LEF view that the build writes.
+definition that the flow writes. The routed netlist of run p8 shifted through
+all eight chains without a wrong bit. Hold in shift mode missed in run p8 by
+up to 38.2 ps at FF from ``scan_in`` and is open. In functional operation
+``scan_en`` and ``scan_mode`` must be tied or driven to 0.
 
 Power
 -----
@@ -116,20 +387,100 @@ Power
 The block's static IR drop limit of 2.5% per rail (15.75 mV at 0.63 V) covers
 only the drop inside the block, from its M7 supply pins down to the cells and
 macros. The chip grid above the M7 pins has its own budget at chip level, and
-the two drops add. The block analysis feeds each supply net at the points
-where the chip's M8 straps cross the block's M7 pins. It assumes M8 straps of
-each net every 20 um in y over the whole block, which with the M7 pins every
-10.8 um gives 187 feed points per net. The chip grid must cross the block with
-M8 straps of each net at a pitch of 20 um or less and connect to every M7 pin
-it crosses. The block draws about 108 mA from the macros alone at the slow
-corner (68 mW), plus the standard cells' power at the workload activity.
+the two drops add.
 
-Hand-off
---------
+The block analysis feeds each supply net where the chip's M8 straps cross the
+block's M7 pins. It assumes one M8 strap of each net at every row below, over
+the whole width of the block, and a via to every M7 pin of that net that the
+strap crosses. With 18 M7 pins per net this gives 198 feed points per net.
 
-The build writes the block's GDS, LEF, Liberty, netlist, SPEF and SDC views.
-The Liberty and every timing figure through an SRAM macro rest on a
-typical-only macro model with a 10% derate, so they are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - M8 strap rows of each net, in block coordinates
+     - y = 16.505 + 20 k um, for k = 0 to 10 (16.505 to 216.505 um)
+   * - M7 pins of ``VDD``
+     - x = 4.832 + 10.8 k um, for k = 0 to 17
+   * - M7 pins of ``VSS``
+     - x = 4.160 + 10.8 k um, for k = 0 to 17
+   * - worst static drop inside the block (run p8)
+     - 12.1 mV (1.93%) against 15.75 mV
+
+The two descriptor macros are centred on the rows at y 16.505 and 36.505 um,
+since only one M7 strap of each net crosses them. A chip grid with a finer M8
+pitch must still place a strap of each net on these two rows. A coarser pitch
+or other rows void the block's IR result.
+
+The block drew 135.9 mW at SS in run p8, from the sign-off command's power
+check on the final netlist with the activity of the bench's workload run
+(``test=workload``, 4,461 ns with ``clk`` at 1.25 ns). Of this, 123.0 mW are
+the macros, which includes 68 mW that sign-off adds to the macros' own Liberty
+power as the plan's estimate, 4.1 mW the clock tree, 4.3 mW the sequential
+cells and 4.5 mW the combinational cells. The release run gives the figure of
+the signed-off database.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/vanth_mwl/views/`` and reads them back with ``scripts/check_views.py``,
+which fails the target on any finding below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read back
+   * - ``vanth_mwl.gds``
+     - layout with fill
+     - top cell ``vanth_mwl``, 151 cells, no ``fakeram_256x128``
+   * - ``vanth_mwl.lef``
+     - abstract, ``CLASS BLOCK``
+     - size equal to the die, pins on the edges of the pin table, M1 to M7
+       obstructed, nothing on M8 or M9
+   * - ``vanth_mwl.v``
+     - netlist without physical-only cells
+     - 1,907 ports (1,433 inputs, 474 outputs)
+   * - ``vanth_mwl_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models, one session per corner, without input drivers
+     - every netlist port with its direction, pin capacitance not below the
+       port's wire capacitance
+   * - ``vanth_mwl_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics (the kit has one extraction corner, so the three
+       files hold the same wires)
+     - 61,009 nets
+   * - ``vanth_mwl_func.sdc``, ``vanth_mwl_shift.sdc``
+     - the ``func`` and ``shift`` constraints as sign-off reads them, with
+       drivers, written flat with the reference register of the port
+       budgets as chosen at SS
+     - both clocks, port delays, no sourced file
+
+The Liberty views list ``VDD`` and ``VSS`` as inputs without arcs, and the
+chip's timing must leave them unconnected. The port budgets in the SDC views
+name one reference register each for ``core_clk`` and ``apb_clk``, chosen at
+SS. Sign-off chooses it again at each corner, so a session at TT or FF with
+these files can differ from the tables above by the distance of that register
+from the corner's mean.
+
+The read-back of the views of run p8 found the LEF as in the tables above and
+no ``fakeram_256x128`` in any view, and failed on three points. All three
+Liberty views were written without wires (their pin capacitance of ``clk`` is
+2.3 to 2.8 fF against 18.4 fF of wire, and 435 to 606 inputs are below their
+wire), the ``shift`` SDC sourced a script of the sign-off installation, and
+the ``func`` SDC lacked the input drivers and took its reference register with
+no wires annotated. The views step now reads the extracted wires before the
+constraints and into the timer, and writes both SDC views in sessions of
+their own. Its SS session and both SDC sessions, run again on the final
+database of run p8, passed every item of the read-back that they cover. The views of the release run are
+the ones to integrate.
+
+Every timing figure through an SRAM macro rests on a typical-only macro model
+with a 10% derate on its arcs at every corner. The Liberty views, the insertion
+delays and the interface slacks above are therefore estimates wherever a path
+passes through a macro, and so is the macro share of the power.
 
 What the chip team must do
 --------------------------
@@ -138,13 +489,15 @@ What the chip team must do
    work is dropped in the same reset.
 2. Keep ``clk`` and ``pclk`` running during their resets and for three cycles
    after.
-3. Meet the external delays at each interface, with ``clk`` delivered to the
-   cores and raster from the same tree as the block.
+3. Deliver ``clk`` to the block early by the reference insertion delay, from
+   the same tree as the cores and raster, and meet the external delays of each
+   interface.
 4. Route write and completion port p to cores 2p and 2p+1.
-5. Run M8 straps of each supply net across the block at 20 um or closer,
-   connected to every M7 pin they cross, and budget the chip grid's own drop
-   at chip level.
-6. Drive ``scan_en`` and ``scan_mode`` to 0 in functional operation, and take
+5. Run M8 straps of each supply net across the block on the rows given under
+   Power, connected to every M7 pin they cross, and budget the chip grid's own
+   drop at chip level.
+6. Keep chip wiring over the block on M8 and M9.
+7. Drive ``scan_en`` and ``scan_mode`` to 0 in functional operation, and take
    each chain's inversion into account in test patterns.
 
 No register set-up is needed before use, because the block comes out of reset
