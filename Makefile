@@ -131,12 +131,12 @@ $(BUILD)/groute.odb: $(STAMPS)/groute.sum
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
 	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
 
-CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_TREE_ARGS) $(CTS_SRAM_BUFFER) $(CTS_SRAM_BUFFER_PS) $(CTS_SRAM_LEAD_PS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_TREE_ARGS) $(CTS_MAX_WIRE_LENGTH) $(CTS_SRAM_BUFFER) $(CTS_SRAM_BUFFER_PS) $(CTS_SRAM_LEAD_PS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
 $(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
 $(BUILD)/cts.odb: $(STAMPS)/cts.sum
 	$(call run,cts,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  PLACE_DONT_USE="$(PLACE_DONT_USE)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_SRAM_BUFFER_PS=$(CTS_SRAM_BUFFER_PS) CTS_SRAM_LEAD_PS=$(CTS_SRAM_LEAD_PS) \
+	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" CTS_MAX_WIRE_LENGTH=$(CTS_MAX_WIRE_LENGTH) CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_SRAM_BUFFER_PS=$(CTS_SRAM_BUFFER_PS) CTS_SRAM_LEAD_PS=$(CTS_SRAM_LEAD_PS) \
 	  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
@@ -236,6 +236,7 @@ signoff: $(BUILD)/final.gds
 	python3 scripts/scan_shift_sim.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
 	python3 scripts/slvt_share.py $(BUILD)/final.odb || failed=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
+	python3 scripts/check_eco.py $(REPORTS)/eco_changes.txt || failed=1; \
 	for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc \

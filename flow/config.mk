@@ -38,11 +38,12 @@ PLACE_DENSITY := 0.60
 PLACE_ROUTABILITY := 0
 CELL_PAD := 0
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
-SETUP_MARGIN_PS := 0
+# run p8 lost 31 ps of setup from global route to the extracted wires at its worst endpoint
+SETUP_MARGIN_PS := 30
 SCAN_CORE_CHAINS := 7
 
 # clock tree
-CTS_CORNERS := SS FF
+CTS_CORNERS := SS TT FF
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
@@ -51,6 +52,8 @@ CTS_BUFFER_DISTANCE ?= 40
 # every buffer of the column channels out west of the field: 109 sinks above 60 ps of slew at TT
 # with placement parasitics, 10 without it
 CTS_TREE_ARGS := -no_obstruction_aware
+# run p8 routed a 409 um branch net of the gated tree to 347 ps of slew and 100 ps of lateness
+CTS_MAX_WIRE_LENGTH := 50
 CTS_SRAM_BUFFER_PS := 45
 CTS_SRAM_LEAD_PS := 20
 HOLD_MARGIN_PS := 10

@@ -26,6 +26,13 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   {*}$::env(CTS_TREE_ARGS)
 
+# the builder leaves the nets from a branch point to its leaf buffers unbuffered; routed, such a net
+# of run p8 (409 um, eight sinks) reached 347 ps of slew where the estimate gave 125 ps, and put its
+# branch 100 ps behind the rest, so long clock nets are cut before the tree is measured
+if { $::env(CTS_MAX_WIRE_LENGTH) > 0 } {
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+}
+
 # port delays now count from the mean clock arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -30,9 +30,26 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+# the nets that the repairs above made or moved are rerouted last, around the vertex macro
+# columns, at up to 8 times their span (run p8: 123 pins over 320 ps after the detailed
+# route, which kept to the guides), so slew and capacitance are repaired on the final guides
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# the hold buffers that repair_design sizes up to BUFx2 lose delay at FF
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_final.rpt
 
 estimate_parasitics -global_routing
+tee -file $reports/route_electrical.txt {report_check_types -max_slew -max_capacitance -violators}
 tee -file $reports/route_groute_summary.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/route_groute_summary.txt {report_tns -max -digits 1}
 tee -append -file $reports/route_groute_summary.txt {report_worst_slack -min -digits 1}

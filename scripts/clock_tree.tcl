@@ -4,13 +4,20 @@ set corner [string tolower $::env(STA_CORNERS)]
 set spef $::env(SPEF)
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/common.tcl
-if { ![file exists $spef] } {
+
+# SPEF=placement measures the tree stage on the flow's own wire estimate
+if { $spef == "placement" } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} elseif { [file exists $spef] } {
+  read_spef $spef
+} else {
   error "no parasitics at $spef"
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # registers that a data port reaches or that drive one
 set data_inputs {}
@@ -37,11 +44,13 @@ if { [dict size $port_registers] == 0 } {
 }
 
 set report [open $::env(REPORT) w]
-puts $report [format "%-8s %-8s %7s %9s %9s %9s %9s %12s" corner clock sinks "min ps" "mean ps" "max ps" "skew ps" "port dev ps"]
+puts $report [format "%-8s %-8s %7s %9s %9s %9s %9s %12s %11s" corner clock sinks "min ps" "mean ps" "max ps" "skew ps" "port dev ps" "slew ps"]
 set failed 0
 foreach clock [all_clocks] {
   set arrivals {}
   set port_arrivals {}
+  set register_arrivals {}
+  set worst_slew 0
   foreach pin [get_pins -hierarchical */CLK] {
     # clock gates are nodes of the tree, not its sinks
     if { [get_property $pin is_register_clock] == 0
@@ -52,8 +61,11 @@ foreach clock [all_clocks] {
     if { [llength $clocks] == 0 || [get_name [lindex $clocks 0]] != [get_name $clock] } {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
+    # midway between early and late, as the port skew limit reads
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     lappend arrivals $arrival
+    lappend register_arrivals $arrival
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
     if { [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] } {
       lappend port_arrivals $arrival
     }
@@ -61,7 +73,7 @@ foreach clock [all_clocks] {
   foreach pin [get_pins -hierarchical */clk] {
     set clocks [get_property $pin clocks]
     if { [llength $clocks] > 0 && [get_name [lindex $clocks 0]] == [get_name $clock] } {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     }
   }
   if { [llength $arrivals] == 0 } {
@@ -72,11 +84,13 @@ foreach clock [all_clocks] {
   set sorted [lsort -real $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set deviation 0
+  # port registers against the mean of the registers alone, as the port skew limit reads
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
   foreach arrival $port_arrivals {
-    set deviation [expr {max($deviation, abs($arrival - $mean))}]
+    set deviation [expr {max($deviation, abs($arrival - $register_mean))}]
   }
-  puts $report [format "%-8s %-8s %7d %9.1f %9.1f %9.1f %9.1f %12.1f" $corner [get_name $clock] [llength $arrivals] \
-    [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}] $deviation]
+  puts $report [format "%-8s %-8s %7d %9.1f %9.1f %9.1f %9.1f %12.1f %11.1f" $corner [get_name $clock] [llength $arrivals] \
+    [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}] $deviation $worst_slew]
 }
 close $report
 if { $failed } {
