@@ -54,6 +54,8 @@ CTS_BUFFER_DISTANCE ?= 40
 CTS_TREE_ARGS := -no_obstruction_aware
 # run p8 routed a 409 um branch net of the gated tree to 347 ps of slew and 100 ps of lateness
 CTS_MAX_WIRE_LENGTH := 50
+CTS_PORT_EARLY_PS := 15
+CTS_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CTS_SRAM_BUFFER_PS := 45
 CTS_SRAM_LEAD_PS := 20
 HOLD_MARGIN_PS := 10

@@ -38,6 +38,100 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
+# registers on a path from or to a data port, which the port skew limit holds to the register mean
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if { ![regexp {^(clk|pclk|rst_n|presetn|scan_)} [get_name $port]] } {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [get_ports -filter "direction == output"] {
+  if { ![regexp {^scan_} [get_name $port]] } {
+    lappend data_outputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+
+# the clock gate nearest above a register, or NULL
+proc clock_gate { inst } {
+  set iterm [$inst findITerm CLK]
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set parent [$driver getInst]
+    if { [string match "ICG*" [[$parent getMaster] getName]] } {
+      return $parent
+    }
+    set iterm [$parent findITerm A]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# the builder balances gated branches coarsely, and the write-port gates of run p8 came 30 to
+# 42 ps ahead of the register mean at the tree stage; a gate whose port registers come more than
+# CTS_PORT_EARLY_PS early gets a buffer ahead of its clock pin, once a pass, for up to four passes
+set core_clock [get_clocks core_clk]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set total 0
+  set count 0
+  set gate_arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $pin is_register_clock] == 0 || [string match "ICG*" [get_property $cell ref_name]]
+         || [lsearch -exact [get_property $pin clocks] $core_clock] < 0 } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr { $total + $arrival }]
+    incr count
+    if { [dict exists $port_registers [get_full_name $cell]] } {
+      set gate [clock_gate [sta::sta_to_db_inst $cell]]
+      if { $gate != "NULL" } {
+        dict lappend gate_arrivals [$gate getName] $arrival
+      }
+    }
+  }
+  set register_mean [expr { $total / $count }]
+  set early {}
+  dict for {name arrivals} $gate_arrivals {
+    set gate_mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    if { $gate_mean < $register_mean - $::env(CTS_PORT_EARLY_PS) } {
+      lappend early $name
+    }
+  }
+  puts [format "port balance pass %d: register mean %.1f ps, %d clock gates early" $pass $register_mean [llength $early]]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach name $early {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)] "clkbuf_port_${pass}_[llength [$block getInsts]]"]
+    lassign [$gate getLocation] x y
+    $buffer setLocation [expr { $x - 1000 }] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_port_[$buffer getName]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 # each SRAM is clocked slightly ahead of the registers that drive its inputs, because its
 # inputs need 50 ps of hold and a late macro clock costs several hold buffers per pin
 proc launch_arrival { iterm } {
@@ -85,6 +179,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set net_name [[$output getNet] getName]
+  # a tap's load comes late to the registers on its net, so no net that clocks a port register is a tap
+  set clocks_port_register 0
+  foreach sink [[$output getNet] getITerms] {
+    if { [dict exists $port_registers [string map {"\\" ""} [[$sink getInst] getName]]] } {
+      set clocks_port_register 1
+      break
+    }
+  }
+  if { $clocks_port_register } {
+    continue
+  }
   if { [regexp {^(clknet|delaynet)_[0-9_]*(leaf_[0-9_]*)?(core_clk|clk|clk_regs)$} $net_name] } {
     lassign [$inst getLocation] tap_x tap_y
     lappend taps [list [$output getNet] [get_property [get_pins [$inst getName]/Y] arrival_min_rise] $tap_x $tap_y]
