@@ -500,18 +500,76 @@ configuration.
 Clock gates sit on the write buffer entries, the bank write registers, the east
 output registers and the APB registers, with ``scan_en`` as test enable.
 
-The clock tree is built at SS and FF together, with a buffer at least every
-40 um of wire, and clock nets are routed on M4 to M7. The SRAM clock pins are
-left off the tree while it is built. Each is then tapped at the point of the
-ungated tree whose predicted arrival is 20 ps ahead of the earliest register
-that launches its inputs, because an SRAM input needs 50 ps of hold and a late
-macro clock would cost hold buffers on every pin. Only taps within the 40 um
-buffer distance are taken, and the tap buffer stands beside the macro's clock
-pin. The tree is built without the builder's obstruction awareness: with it,
-the builder merged the vertex field and its channel blockages into one
-obstruction and placed every buffer of the column channels west of the field,
-up to 100 um from its flops, and the routed block of run p7 had 242 clock pins
-above the 60 ps slew limit at TT.
+The clock tree is described under Clock tree below.
+
+Clock tree
+----------
+
+The targets come from the port skew and clock slew limits of the sign-off
+configuration. After routing, every register on a port path must be clocked
+within 62.5 ps (5% of the period) of the mean register arrival at SS, TT and
+FF, and no register clock pin may see more than 60 ps of slew at TT. The
+registers' spread among themselves has no limit, but each picosecond of it costs
+hold buffers, so the tree keeps it below that of run p8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at SS
+     - tree stage target
+     - after routing
+     - reason for the margin
+   * - port register deviation from the register mean
+     - 45 ps
+     - 62.5 ps
+     - branches with no net over 50 um moved by 14 to 31 ps between the tree
+       stage and the routed database of run p8, a spread of 17 ps
+   * - clock pin slew
+     - 45 ps
+     - 60 ps at TT
+     - the worst routed pin of run p8 read 28% above the tree stage's worst
+   * - register spread
+     - 300 ps
+     - none
+     - run p8 read 308 ps at the tree stage and needed 4,121 hold buffers
+   * - mean insertion delay
+     - 400 ps
+     - none
+     - the chip's tree balances against the block's mean arrival
+
+The tree is built at SS, TT and FF together, with a buffer at least every
+40 um of wire, and clock nets are routed on M4 to M7. The builder is run
+without its obstruction awareness, because with it the builder merged the
+vertex field and its channel blockages into one obstruction and placed every
+buffer of the column channels west of the field, and the routed block of run
+p7 had 242 clock pins above the slew limit.
+
+The builder leaves the nets from a branch point of the gated tree to its leaf
+buffers unbuffered. In run p8 one such net ran 409 um to eight leaf buffers
+over the west band. The wire estimate gave it 125 ps of slew and the routed
+wires 347 ps, so the leaf buffers behind it came 36 to 104 ps late and took the
+write ports of ports 3 and 4 and the bank write registers with them. Every
+clock net longer than 50 um is therefore cut by buffers once the tree is built,
+before anything is measured on it.
+
+The builder balances gated branches against the free tree only coarsely. Once
+the tree is built, each clock gate whose port registers come more than 15 ps
+ahead of the register mean gets a ``BUFx4`` ahead of its clock pin, and the
+check is repeated up to four times. On run p8's placement the write-port gates
+of ports 3 and 4 were the early ones.
+
+The SRAM clock pins are left off the tree while it is built. Each is then
+tapped at the point of the free tree whose predicted arrival is 20 ps ahead of
+the earliest register that launches its inputs, because an SRAM input needs
+50 ps of hold and a late macro clock would cost hold buffers on every pin. Only
+taps within the 40 um buffer distance are taken, and the tap buffer stands
+beside the macro's clock pin. A net that clocks a port register is never a tap,
+because the tap's load makes that net's registers late.
+
+The tree is measured by ``scripts/clock_tree.tcl`` on the flow's wire estimate
+after the tree stage and on the extracted wires of the routed block, with
+arrivals taken midway between early and late as the port skew limit reads
+them. The figures of each run are in its run record.
 
 Scan
 ----
