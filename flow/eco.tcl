@@ -145,7 +145,7 @@ proc stop_inst { message } {
 }
 
 # the route of the changed nets; a route that stops on a pin without access point is run once
-# more after the wires of every net on that pin's cell are destroyed too, as the pin access of
+# more, up to twice, after the wires of every net on that pin's cell are destroyed too, as the pin access of
 # a routed neighbour can be spoilt by the ECO's wires; if it stops again, the stage fails here
 # and the Makefile writes the routed database, filled, as the result, and says so in
 # reports/eco_changes.txt
@@ -166,7 +166,7 @@ while { [catch { tee -variable route_log $route } message] } {
   set summary [open $reports/eco_changes.txt a]
   puts $summary "route attempt $attempt stopped: $message"
   close $summary
-  if { $attempt >= 2 || $inst == "NULL" } {
+  if { $attempt >= 3 || $inst == "NULL" } {
     error "eco: route attempt $attempt stopped: $message"
   }
   set again 0
