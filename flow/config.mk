@@ -38,8 +38,8 @@ PLACE_DENSITY := 0.60
 PLACE_ROUTABILITY := 0
 CELL_PAD := 0
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
-# run p8 lost 31 ps of setup from global route to the extracted wires at its worst endpoint
-SETUP_MARGIN_PS := 30
+# run p8 lost 31.4 ps of setup from global route to the extracted wires at its worst endpoint
+SETUP_MARGIN_PS := 35
 SCAN_CORE_CHAINS := 7
 
 # clock tree
@@ -58,7 +58,7 @@ CTS_PORT_EARLY_PS := 15
 CTS_PORT_BUFFER := BUFx4_ASAP7_75t_L
 CTS_SRAM_BUFFER_PS := 45
 CTS_SRAM_LEAD_PS := 20
-HOLD_MARGIN_PS := 10
+HOLD_MARGIN_PS := 15
 
 # routing
 SIGNAL_LAYERS := M2-M7
@@ -69,4 +69,6 @@ ROUTE_ADJUSTMENT_M3 := 0.4
 ROUTE_END_ITER := 16
 
 # ECO on the routed database
+# the extracted wires are what sign-off reads, so the ECO keeps only a small margin
+ECO_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5

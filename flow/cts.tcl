@@ -33,8 +33,10 @@ if { $::env(CTS_MAX_WIRE_LENGTH) > 0 } {
   repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 }
 
-# port delays now count from the mean clock arrival, so the constraints are read again
+# port delays now count from the mean clock arrival, so the constraints are read again, once
+# the wires are estimated, since the reference register is chosen from the arrivals at that time
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
@@ -274,6 +276,9 @@ close $tap_report
 global_connect
 detailed_placement
 
+# the reference register again, on the finished tree
+estimate_parasitics -placement
+read_constraints $::env(SDC)
 estimate_parasitics -placement
 tee -file $reports/cts_skew_before_repair.txt {report_clock_skew -setup}
 

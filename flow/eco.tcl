@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
 # only new and resized cells move in legalisation

@@ -15,7 +15,9 @@ set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 
-# repair with global-route parasitics
+# repair with global-route parasitics, and the port budgets' reference register chosen on them
+estimate_parasitics -global_routing
+read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 tee -file $reports/route_before_repair.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/route_before_repair.txt {report_worst_slack -min -digits 1}
