@@ -109,5 +109,14 @@ utilization of cells and macros over the core.
      - not reported
      - 680 after the second ECO iteration, when the route stopped
      - not measured
+   * - :doc:`p10`
+     - 8eb282a and 9f20438 tree stage on run p8's placement, three variants
+     - clock tree only, at 4 threads
+     - 0.0 after the tree (E1, E2), +1.9 (E0)
+     - 0
+     - +6.9 (E1, E2), +3.5 (E0)
+     - not routed
+     - not routed
+     - 22,789 um2, 52% after the tree (E2)
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
