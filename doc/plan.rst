@@ -837,6 +837,53 @@ must be longer than the capturing flop's clock insertion delay plus 10 ps, and
 the flow meets this with hold buffering at the port registers. Inputs are
 driven by ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
 
+Flow margins
+------------
+
+The flow repairs each stage on its own estimate of the wires, so it keeps
+margins that the extracted wires of a routed run used up. Sign-off itself has
+no margin beyond the specification's derates and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - placement
+     - tree stage
+     - global route
+     - ECO on extracted wires
+     - derived from
+   * - setup
+     - 35 ps
+     - 35 ps
+     - 35 ps
+     - 5 ps
+     - run p8's worst endpoint lost 31.4 ps from global route to the
+       extracted wires (-4.7 to -36.1 ps)
+   * - hold
+     -
+     - 15 ps
+     - 15 ps
+     - 5 ps
+     - run p8's hold misses came from one late branch of the clock tree,
+       which the tree's own targets now cover; the 15 ps are a judgement, not
+       a measured correlation
+   * - slew and capacitance
+     - 10%
+     -
+     - 20%, and again on the final guides
+     - 20%
+     - run p7's drivers met 320 ps on estimates where their loads reached
+       350 ps routed; run p8's last incremental routes detoured nets after
+       the repair
+
+No per-endpoint correlation of the global-route estimate exists yet, because
+a fresh global route of run p8's database read clock arrivals about 110 ps
+later than the extracted wires and so did not reproduce the stage's own
+estimate. The hold margin and the setup margin at global route are therefore
+to be measured again on the next routed run. The figures behind each margin
+are in the run records of runs p7, p8 and p10.
+
 Model checking
 --------------
 
