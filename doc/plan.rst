@@ -862,12 +862,13 @@ no margin beyond the specification's derates and uncertainty.
        extracted wires (-4.7 to -36.1 ps)
    * - hold
      -
-     - 15 ps
-     - 15 ps
+     - 10 ps
+     - 10 ps
      - 5 ps
      - run p8's hold misses came from one late branch of the clock tree,
-       which the tree's own targets now cover; the 15 ps are a judgement, not
-       a measured correlation
+       which the tree's own targets now cover; at 15 ps the tree stage
+       inserted 8,268 hold buffers, against 3,805 at 10 ps, mostly on scan
+       hops that met hold in run p8's sign-off
    * - slew and capacitance
      - 10%
      -
