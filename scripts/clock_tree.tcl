@@ -5,11 +5,12 @@ set spef $::env(SPEF)
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/common.tcl
 
-# SPEF=placement measures the tree stage on the flow's own wire estimate
-if { $spef == "placement" } {
+# SPEF=placement or SPEF=global_routing measures a stage on the flow's own wire estimate,
+# the second from the guides that the database keeps
+if { $spef == "placement" || $spef == "global_routing" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  estimate_parasitics -$spef
 } elseif { [file exists $spef] } {
   read_spef $spef
 } else {
