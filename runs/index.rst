@@ -118,5 +118,19 @@ utilization of cells and macros over the core.
      - not routed
      - not routed
      - 22,789 um2, 52% after the tree (E2)
+   * - :doc:`p11`
+     - a4e5cc1
+     - ``make signoff`` from a clean clone: detailed route to 0 violations,
+       ECO route stopped twice on DRT-1231 and did not finish; partial
+       sign-off (slack, clocks, electrical) of the routed database
+     - +35.7 placed, +29.9 after the tree, +3.3 after repair at global
+       route, met in sign-off (no ECO)
+     - 0 placed, after the tree and at global route
+     - +12.3 placed, +8.5 after the tree, +10.0 at global route, -5.6 in
+       sign-off (FF, 2 endpoints, no ECO)
+     - 0
+     - 0 router violations after 7 iterations
+     - 22,748 um2, 52% after the tree; 22,852 um2, 52% after repair at
+       global route
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
