@@ -10,7 +10,8 @@ and FF), measured by ``scripts/clock_tree.tcl`` on the flow's wire estimate.
 The measurement now takes arrivals midway between early and late and holds
 port registers to the mean of the registers, as the limit reads them; on run
 p8's routed database it gives 81.4 ps at SS and 66.4 ps at FF, equal to the
-sign-off lines.
+sign-off lines. (The density map of run p8, ``p8/density.txt``, took late
+arrivals and so read 6.9% high; it scaled the limit by the same factor.)
 
 Cause
 -----
