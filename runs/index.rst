@@ -121,8 +121,9 @@ utilization of cells and macros over the core.
    * - :doc:`p11`
      - a4e5cc1
      - ``make signoff`` from a clean clone: detailed route to 0 violations,
-       ECO route stopped twice on DRT-1231 and did not finish; partial
-       sign-off (slack, clocks, electrical) of the routed database
+       ECO route stopped on DRT-1231 in all three attempts and fell back;
+       partial sign-off (slack, clocks, electrical) of the routed database:
+       failed slack (hold) and clocks (slew), electrical open
      - +35.7 placed, +29.9 after the tree, +3.3 after repair at global
        route, met in sign-off (no ECO)
      - 0 placed, after the tree and at global route

@@ -119,13 +119,17 @@ not at the start:
    route attempt 2: wires of 5 more nets, on g_port\[7\].u_write_port.g_tail.entry_data\[248\]$_DFF_P_, destroyed
    route attempt 2 stopped: DRT-1231: [ERROR DRT-1231] Pin g_port\[5\].u_write_port.head_data\[10\]$_DFF_P_/D does not have access point
    route attempt 3: wires of 5 more nets, on g_port\[5\].u_write_port.head_data\[10\]$_DFF_P_, destroyed
+   route attempt 3 stopped: DRT-1231: [ERROR DRT-1231] Pin g_port\[0\].u_write_port.g_tail.entry_data\[13\]$_DFF_P_/D does not have access point
 
-The retry now starts on a real route, as it did not in run p9, and the second
-attempt passed the pin that stopped the first. Each attempt routes again from
-the start, about 20 minutes an iteration on this machine, and the third
-attempt had not finished when the run was stopped so that the session's
-work could land. No repaired database was written, so no GDS and no full
-sign-off of this run exist. The next step is to write the database after the
+The retry now starts on a real route, as it did not in run p9, and each
+attempt passed the pin that had stopped the one before, but each stopped on
+another unchanged register, in the first or second iteration. Each attempt
+routes again from the start, about 20 minutes an iteration on this machine.
+After the third stop the stage fell back to the routed database, filled, and
+said so in its record, and ``make signoff`` went on to sign-off with that
+database; that sign-off had not finished when the run was stopped so that
+the session's work could land. No repaired database was written, so no GDS of
+a repaired database and no full sign-off of this run exist. The next step is to write the database after the
 ECO's placement and route it in a session of its own, so that the router
 computes every pin's access afresh, and to look at the cells placed beside
 the two registers.
@@ -161,12 +165,13 @@ result.
      - none
    * - port deviation SS / TT / FF
      - 81.4 / 72.1 / 66.4 ps
-     - 42.9 / 36.1 / 33.3 ps (project's measurement below)
+     - met at every corner (42.9 / 36.1 / 33.3 ps by the project's measurement below)
    * - clock pin slew at TT
      - 102.6 ps, 16 pins
-     - 62.8 ps, the ten pins of one net (project's measurement below)
+     - 62.751 ps, 5 of 9,385 pins, all on one net
 
-The project's measurement of the same database (``scripts/clock_tree.tcl`` on
+Sign-off's ``clocks`` check took 3,766 s at 2 jobs. The project's measurement
+of the same database (``scripts/clock_tree.tcl`` on
 sign-off's SPEF files, ``p11/clock_tree_routed.txt``):
 
 .. code-block:: text

@@ -35,8 +35,8 @@ sign-off recorded.
 | setup, routed, every mode and corner | no violation | met | p11 sign-off, no ECO |
 | hold, routed | no violation | -5.6 ps at FF, 2 endpoints (open) | p11 sign-off, no ECO |
 | slew and capacitance | Liberty's and the SDC's limits | 2 pins over 320 ps at SS, worst 341.2 ps (open); capacitance met | p11 sign-off, no ECO |
-| port registers from the mean clock arrival | at most 62.5 ps | 42.9, 36.1 and 33.3 ps at SS, TT and FF | p11, `scripts/clock_tree.tcl` |
-| clock pin slew at TT | at most 60 ps | 62.8 ps on one leaf net (open) | p11, `scripts/clock_tree.tcl` |
+| port registers from the mean clock arrival | at most 62.5 ps | met; 42.9, 36.1 and 33.3 ps at SS, TT and FF | p11 sign-off, no ECO; figures by `scripts/clock_tree.tcl` |
+| clock pin slew at TT | at most 60 ps | 62.8 ps, 5 of 9,385 pins, all on one leaf net (open) | p11 sign-off, no ECO |
 | clock insertion, `core_clk` | | mean 364.6 ps, spread 289.8 ps at SS | p11, `scripts/clock_tree.tcl` |
 | static IR drop | at most 2.5% per rail | passed | p8 sign-off |
 | DRC, LVS, routing rules | clean | passed | p8 sign-off |
@@ -87,12 +87,13 @@ Closed:
 Open:
 
 - **ECO route.** The ECO stage of run p11 changed 109 cells and 206 nets, but
-  its route stopped on a pin without access point (DRT-1231) on unchanged
-  registers, twice, and the third attempt had not finished when the run was
-  stopped. No repaired database, GDS or full sign-off of run p11 exists.
+  its route stopped on a pin without access point (DRT-1231) on a different
+  unchanged register in each of its three attempts, and the stage fell back.
+  No repaired database and no full sign-off of run p11 exists.
 - **Hold** (-5.6 ps at FF, 2 endpoints) and **slew** (2 pins, worst
   341.2 ps at SS) on run p11's routed database, which the ECO repairs.
-- **Clock pin slew at TT**: 62.8 ps on one leaf net of bank 6's gated clock.
+- **Clock pin slew at TT**: 62.8 ps on 5 pins of one leaf net of bank 6's
+  gated clock.
 - **Release 1.0** (views and integration notes from the release run, and
   `signoff run --release`) has not been run; the integration notes carry run
   p8's figures.
