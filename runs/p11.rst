@@ -140,7 +140,9 @@ Sign-off on the routed database
 To judge the tree and the repairs before the ECO, the routed database was
 filled by ``flow/eco_fallback.tcl`` in a copy of the build folder and judged
 by ``signoff run signoff/vanth_mwl.toml --only slack,clocks,electrical -j 2``
-with its own output folder (excerpt in ``p11/signoff_routed.txt``). This is a
+with its own output folder (excerpt in ``p11/signoff_routed.txt``, worst
+hold and setup paths in ``p11/worst_paths.txt``, layout in
+``p11/final_layout.png``). This is a
 partial sign-off of a database without the ECO's repair, not a release
 result.
 
