@@ -109,9 +109,9 @@ Repair on the extracted wires found 81 slew violations at the stage's 20%
 margin, no setup violation at 5 ps and 19 hold endpoints at 5 ps. It inserted
 89 buffers on 80 nets, resized one cell and inserted 19 hold buffers: 109
 cells new, resized or moved, and 206 nets to route again, against 780 and
-1,547 in run p9. The route of those nets then stopped twice on a pin without
-access point, each time on an unchanged register and in a later iteration,
-not at the start:
+1,547 in run p9. The route of those nets then stopped on a pin without access
+point in each of its three attempts, each time on an unchanged register and
+in an iteration after the first pass, not at the start:
 
 .. code-block:: text
 
@@ -129,10 +129,10 @@ After the third stop the stage fell back to the routed database, filled, and
 said so in its record, and ``make signoff`` went on to sign-off with that
 database; that sign-off had not finished when the run was stopped so that
 the session's work could land. No repaired database was written, so no GDS of
-a repaired database and no full sign-off of this run exist. The next step is to write the database after the
-ECO's placement and route it in a session of its own, so that the router
-computes every pin's access afresh, and to look at the cells placed beside
-the two registers.
+a repaired database and no full sign-off of this run exist. The next step is
+to write the database after the ECO's placement and route it in a session of
+its own, so that the router computes every pin's access afresh, and to look
+at the cells placed beside the three registers.
 
 Sign-off on the routed database
 -------------------------------
@@ -142,9 +142,8 @@ filled by ``flow/eco_fallback.tcl`` in a copy of the build folder and judged
 by ``signoff run signoff/vanth_mwl.toml --only slack,clocks,electrical -j 2``
 with its own output folder (excerpt in ``p11/signoff_routed.txt``, worst
 hold and setup paths in ``p11/worst_paths.txt``, layout in
-``p11/final_layout.png``). This is a
-partial sign-off of a database without the ECO's repair, not a release
-result.
+``p11/final_layout.png``). This is a partial sign-off of a database without
+the ECO's repair, not a release result.
 
 .. list-table::
    :header-rows: 1
