@@ -48,6 +48,9 @@ Before the detailed route
        358 and 7 slew buffers; 22,852 um2, 52%
      - 1,492 s
 
+The global route's congestion report and slack summary are in
+``p11/congestion.txt``.
+
 The tree, measured by ``scripts/clock_tree.tcl`` on each stage's estimate
 (``p11/clock_tree_stages.txt``):
 
