@@ -155,15 +155,18 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sum
 	  ROUTE_END_ITER=$(ROUTE_END_ITER) INPUT_DB=$(BUILD)/grt.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 # timing ECO on the routed database: extraction in a session of its own, then repair,
-# incremental route and fill, then the slack of the result from its own extraction
-ECO_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER) $(PLACE_DONT_USE) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
-$(eval $(call stamp,eco,$(BUILD)/routed.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl eco_parasitics.tcl eco.tcl eco_fallback.tcl fill_write.tcl),$(ECO_SETTINGS),$(BUILD)/routed.odb))
+# a new detailed route of every net from its guides, and fill, then the slack of the result from
+# its own extraction
+ECO_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER) $(PLACE_DONT_USE) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) \
+  $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER)
+$(eval $(call stamp,eco,$(BUILD)/routed.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl eco_parasitics.tcl eco.tcl eco_clock_slew.tcl eco_fallback.tcl fill_write.tcl),$(ECO_SETTINGS),$(BUILD)/routed.odb))
 $(BUILD)/final.odb: $(STAMPS)/eco.sum
 	$(call run,eco,export STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) && \
 	  INPUT_DB=$(BUILD)/routed.odb SPEF=$(BUILD)/routed.spef REPORT=$(REPORTS)/eco_before.txt \
 	    $(OPENROAD) $(FLOW_DIR)/eco_parasitics.tcl && \
 	  { SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	    PLACE_DONT_USE="$(PLACE_DONT_USE)" ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	    ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 	    ROUTE_DRC=$(REPORTS)/route_drc.rpt SPEF=$(BUILD)/routed.spef INPUT_DB=$(BUILD)/routed.odb OUTPUT_DB=$@ \
 	    $(OPENROAD) $(FLOW_DIR)/eco.tcl || \
 	  INPUT_DB=$(BUILD)/routed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/eco_fallback.tcl; } && \

@@ -857,14 +857,16 @@ no margin beyond the specification's derates and uncertainty.
      - 35 ps
      - 35 ps
      - 35 ps
-     - 5 ps
+     - 10 ps
      - run p8's worst endpoint lost 31.4 ps from global route to the
-       extracted wires (-4.7 to -36.1 ps)
+       extracted wires (-4.7 to -36.1 ps); the ECO routes every net again,
+       which the sign-off tool's notes on closing (asap7, at 20,000 cells
+       and more) give as moving slack by up to 7 ps
    * - hold
      -
      - 10 ps
      - 10 ps
-     - 5 ps
+     - 10 ps
      - run p8's hold misses came from one late branch of the clock tree,
        which the tree's own targets now cover; at 15 ps the tree stage
        inserted 8,268 hold buffers, against 3,805 at 10 ps, mostly on scan
@@ -877,6 +879,21 @@ no margin beyond the specification's derates and uncertainty.
      - run p7's drivers met 320 ps on estimates where their loads reached
        350 ps routed; run p8's last incremental routes detoured nets after
        the repair
+   * - clock pin slew
+     -
+     - 
+     -
+     - 50 ps at TT
+     - the specification's 60 ps at TT; run p11's routed tree had 5 register
+       clock pins at 62.751 ps, 45 um from their leaf buffer, where the tree
+       stage's estimate had stayed under 45 ps
+
+The ECO stage repairs on the extracted wires of the routed database and then
+routes every signal and clock net again from its guides, with new guides only
+for the nets that it changed. In run p11 an incremental detailed route of the
+changed nets alone stopped on a pin without access point (DRT-1231) on
+unchanged registers in each of three attempts, and each of its iterations took
+as long as a full route's.
 
 No per-endpoint correlation of the global-route estimate exists yet, because
 a fresh global route of run p8's database read clock arrivals about 110 ps

@@ -69,6 +69,12 @@ ROUTE_ADJUSTMENT_M3 := 0.4
 ROUTE_END_ITER := 16
 
 # ECO on the routed database
-# the extracted wires are what sign-off reads, so the ECO keeps only a small margin
-ECO_SETUP_MARGIN_PS := 5
-ECO_HOLD_MARGIN_PS := 5
+# the ECO repairs on the extracted wires and then routes every net again from its guides; the
+# sign-off tool's notes on closing (asap7, at 20,000 cells and more) give up to 7 ps of slack
+# change for such a route, so the margins are 10 ps
+ECO_SETUP_MARGIN_PS := 10
+ECO_HOLD_MARGIN_PS := 10
+# register and macro clock pins over this slew at TT on the extracted wires get a buffer of their
+# own (the design specification's clock pin slew limit is 60 ps at TT)
+ECO_CLOCK_SLEW_PS := 50
+ECO_CLOCK_BUFFER := BUFx12_ASAP7_75t_L

@@ -1,7 +1,10 @@
 # timing ECO on the routed database: repair with the parasitics extracted from its wires,
-# legalise only new and resized cells, reroute the nets they touch and the nets that the
-# detailed route left in violation, then fill; no extraction in this session, since
-# extract_parasitics drops the router's patches from the database in memory
+# legalise only new and resized cells, update the global route of the nets they touch, then
+# route every net again in detail from its guides, and fill; no extraction in this session,
+# since extract_parasitics drops the router's patches from the database in memory.
+# Every wire is routed again, not only the changed nets: an incremental detailed route on the
+# routed database stopped on a pin without access point (DRT-1231) on unchanged registers in
+# each of three attempts (run p11), and its iterations took as long as a full route's
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -50,6 +53,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# clock pins over the clock slew target first, since their new buffers move arrivals that the
+# repairs below then see
+source $::env(FLOW_DIR)/eco_clock_slew.tcl
+clock_slew_repair $reports/eco_clock_slew.txt
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -121,67 +128,57 @@ if { [file exists $::env(ROUTE_DRC)] } {
 } else {
   error "no detailed route report at $::env(ROUTE_DRC)"
 }
-foreach name [dict keys $nets] {
-  set wire [[dict get $nets $name] getWire]
+# every signal and clock net is routed again from its guides; the changed nets above get new
+# guides from the incremental global route, the others keep the guides of the route stage
+set routed_again 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+    continue
+  }
+  set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr routed_again
   }
 }
 set summary [open $reports/eco_changes.txt w]
 puts $summary "cells new, resized or moved: $touched"
 puts $summary "router violations before the ECO: $violations"
-puts $summary "nets routed again: [dict size $nets]"
+puts $summary "nets changed or in violation: [dict size $nets]"
+puts $summary "nets routed again: $routed_again"
 close $summary
-puts "eco: $touched cells new, resized or moved; $violations router violations; [dict size $nets] nets routed again"
+puts "eco: $touched cells new, resized or moved; $violations router violations; [dict size $nets] nets changed or in violation; $routed_again nets routed again"
 
 global_route -end_incremental
 
-# the cell of the pin that a stopped route names as having no access point (DRT-1231), or NULL
-proc stop_inst { message } {
-  if { ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
-    return NULL
-  }
-  return [find_named Inst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-}
-
-# the route of the changed nets; a route that stops on a pin without access point is run once
-# more, up to twice, after the wires of every net on that pin's cell are destroyed too, as the pin access of
-# a routed neighbour can be spoilt by the ECO's wires; if it stops again, the stage fails here
-# and the Makefile writes the routed database, filled, as the result, and says so in
-# reports/eco_changes.txt
-# (the error that the route raises carries only the message's number, so the route's output is
-# kept by tee, which still prints it, and the pin is read from there)
-set attempt 1
+# the detailed route; if it stops, the stage fails here and the Makefile writes the routed
+# database, filled, as the result, and says so in reports/eco_changes.txt (the error that the
+# route raises carries only the message's number, so the route's output is kept by tee, which
+# still prints it, and the stop's line is read from there)
 set route [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]
-while { [catch { tee -variable route_log $route } message] } {
-  if { ![info exists route_log] } {
-    set route_log ""
-  }
-  set inst [stop_inst $route_log]
-  set lines [regexp -all -inline -line {^.*Pin \S+ does not have access point.*$} $route_log]
-  if { [llength $lines] > 0 } {
-    set message "$message: [lindex $lines 0]"
-  }
-  unset route_log
-  set summary [open $reports/eco_changes.txt a]
-  puts $summary "route attempt $attempt stopped: $message"
-  close $summary
-  if { $attempt >= 3 || $inst == "NULL" } {
-    error "eco: route attempt $attempt stopped: $message"
-  }
-  set again 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { [signal_net $net] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr again
+if { [catch { tee -variable route_log $route } message] } {
+  if { [info exists route_log] } {
+    set lines [regexp -all -inline -line {^\[ERROR .*$} $route_log]
+    if { [llength $lines] > 0 } {
+      set message "$message: [lindex $lines 0]"
     }
   }
   set summary [open $reports/eco_changes.txt a]
-  puts $summary "route attempt [expr { $attempt + 1 }]: wires of $again more nets, on [$inst getName], destroyed"
+  puts $summary "route stopped: $message"
   close $summary
-  puts "eco: route attempt $attempt stopped at [$inst getName]; $again more nets routed again"
-  incr attempt
+  error "eco: route stopped: $message"
 }
+# the route's own count of what it left
+set remaining 0
+set handle [open $reports/eco_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+  if { [regexp {^violation type:} $line] } {
+    incr remaining
+  }
+}
+close $handle
+set summary [open $reports/eco_changes.txt a]
+puts $summary "router violations after the ECO: $remaining"
+close $summary
 
 source $::env(FLOW_DIR)/fill_write.tcl
