@@ -57,3 +57,42 @@ def test_slvt_share_above_limit_fails():
 def test_slvt_share_below_limit_passes():
     code, output = run("slvt_share.py", CASES / "slvt_heavy.v", "--max-percent", "50")
     assert code == 0, output
+
+
+ECO_RECORD = ("cells new, resized or moved: 112\n"
+              "router violations before the ECO: 0\n"
+              "nets changed or in violation: 210\n"
+              "nets routed again: 66000\n"
+              "router violations after the ECO: {after}\n")
+
+
+def test_eco_record_passes(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(ECO_RECORD.format(after=0))
+    code, output = run("check_eco.py", record)
+    assert code == 0, output
+    assert "FIGURE eco_nets_changed 210" in output
+
+
+def test_eco_route_violations_fail(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(ECO_RECORD.format(after=3))
+    code, output = run("check_eco.py", record)
+    assert code == 1
+    assert "left 3 violations" in output
+
+
+def test_eco_fallback_fails(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(ECO_RECORD.format(after=0) + "route stopped: DRT-1231\nECO stage stopped before it wrote a "
+                      "database (logs/eco.log tells where); the final database is the routed database, filled, "
+                      "without the ECO's changes\n")
+    code, output = run("check_eco.py", record)
+    assert code == 1
+    assert "without the ECO's repair" in output
+
+
+def test_eco_record_missing_fails(tmp_path):
+    code, output = run("check_eco.py", tmp_path / "missing.txt")
+    assert code == 1
+    assert "no ECO record" in output
