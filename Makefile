@@ -240,10 +240,13 @@ signoff: $(BUILD)/final.gds
 	python3 scripts/slvt_share.py $(BUILD)/final.odb || failed=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
 	python3 scripts/check_eco.py $(REPORTS)/eco_changes.txt || failed=1; \
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc \
 	    REPORT=$(REPORTS)/clock_tree_$$corner.txt $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/clock_tree_$$corner.log 2>&1 \
 	    && cat $(REPORTS)/clock_tree_$$corner.txt || { echo "clock tree report at $$corner failed, see $(LOGS)/clock_tree_$$corner.log"; failed=1; }; \
+	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc \
+	    REPORT=$(REPORTS)/interface_timing_$$corner.txt $(OPENROAD) scripts/interface_timing.tcl > $(LOGS)/interface_timing_$$corner.log 2>&1 \
+	    && cat $(REPORTS)/interface_timing_$$corner.txt || { echo "interface timing at $$corner failed, see $(LOGS)/interface_timing_$$corner.log"; failed=1; }; \
 	done; \
 	exit $$failed

@@ -113,9 +113,9 @@ library under `build/` and copies nothing into the repository.
 |---|---|
 | `make ci` | the test command: pytest on the reference model and the own checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, the withdrawn-macro and four-state reset checks on the netlist, the floorplan and scan check, and `signoff run --early` on the stitched database |
 | `make place`, `make cts`, `make grt` | the flow up to placement repair, the clock tree, and global route with repair |
-| `make route`, `make eco`, `make gds` | the detailed route, the ECO stage that repairs with the extracted wires, routes the changed nets and fills, and the GDS |
+| `make route`, `make eco`, `make gds` | the detailed route, the ECO stage that buffers slow clock pins, repairs with the extracted wires, routes every net again from its guides and fills, and the GDS |
 | `make views` | the hand-off views in `build/vanth_mwl/views/` (GDS, abstract LEF, netlist, SPEF and Liberty for SS, TT and FF, and the `func` and `shift` SDC), each read back by `scripts/check_views.py` |
-| `make signoff` | the views, then `signoff run` with every check, then the project's own scripts: withdrawn macro, four-state reset simulation, scan shift through every chain, SLVT share, floorplan and scan, the ECO record, and the clock tree at SS and FF (`RECORD=--record` also writes `runs/signoff.csv`) |
+| `make signoff` | the views, then `signoff run` with every check, then the project's own scripts: withdrawn macro, four-state reset simulation, scan shift through every chain, SLVT share, floorplan and scan, the ECO record, and the clock tree and the interface timing per port group at SS, TT and FF (`RECORD=--record` also writes `runs/signoff.csv`) |
 | `make groute` | global route of the placed design, with congestion pictures and the M6 crossing of the macro columns |
 | `make model` | the Murphi models (about five minutes, outside CI) |
 | `make bank-map RUN=name` | the macro origin table of the bank map, from the floorplan database |
