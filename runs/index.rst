@@ -133,5 +133,16 @@ utilization of cells and macros over the core.
      - 0 router violations after 7 iterations
      - 22,748 um2, 52% after the tree; 22,852 um2, 52% after repair at
        global route
+   * - :doc:`p12`
+     - de8186f (stages to the detailed route from run p11, a4e5cc1)
+     - ``make signoff``: ECO with one clock buffer, 89 slew and 335 hold
+       buffers and a new detailed route of every net (0 violations after 8
+       iterations); SIGNOFF PASS, and every own script passed
+     - +14.8 in sign-off (func, SS)
+     - 0
+     - +7.1 in sign-off (FF, func and shift)
+     - 0
+     - 0 (sign-off ``drc``), 0 router violations
+     - 22,666 um2 (cells 8,446, macros 14,220), 52.6% in sign-off
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
