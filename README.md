@@ -11,41 +11,40 @@ that form each logical 256x128 bank, and the task store), four 256x32 for the
 primitive ring and two 64x28 for the descriptor table. The withdrawn 256x128
 macro is in no library, netlist or view of the project.
 
-<img src="runs/p11/final_layout_small.png" alt="Routed layout of run p11" width="320">
+<img src="runs/p12/final_layout_small.png" alt="Routed layout of run p12" width="320">
 
 ## Targets and results
 
-The figures come from run p11 (`runs/p11.rst`): a fresh clone of commit
-a4e5cc1 (RTL of commit 79ff9de) taken from an empty build folder through the
-detailed route by `make grt` and `make signoff RECORD=--record
-NUM_THREADS=12`. Its ECO stage did not finish (see Status), so its routed
-database was filled and judged by `signoff run --only slack,clocks,electrical`
-on its own output folder. The checks that this partial run did not make come
-from run p8 (`runs/p8.rst`), the last full `make signoff` (commit 1259bd1).
-Slacks are at the slow corner (SS) unless a corner is named. The run table is
-`runs/index.rst`, and `runs/signoff.csv` holds the figures that run p8's
-sign-off recorded.
+The figures come from run p12 (`runs/p12.rst`), whose `make signoff
+RECORD=--record NUM_THREADS=12` gave **SIGNOFF PASS**. Run p12 is the ECO and
+sign-off of commit de8186f on the build folder of run p11 (`runs/p11.rst`), a
+fresh clone of commit a4e5cc1 taken from an empty build folder through the
+detailed route; no input of the stages up to the detailed route differs
+between the two commits, so their content stamps held. The RTL is that of
+commit 79ff9de. Slacks are at the slow corner (SS) unless a corner is named.
+The run table is `runs/index.rst`, and `runs/signoff.csv` holds the figures
+that run p12's sign-off recorded.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | setup after placement, the tree and global route | >= 0, with the flow's 35 ps margin | +35.7, +29.9 and +3.3 ps | p11 |
 | hold after the tree and global route, SS, TT and FF | >= 0, with the flow's 10 ps margin | +8.5 and +10.0 ps | p11 |
 | global-route overflow | 0 | 0 | p11 |
-| detailed-route violations | 0 | 0 after 7 iterations | p11 |
-| setup, routed, every mode and corner | no violation | met | p11 sign-off, no ECO |
-| hold, routed | no violation | -5.6 ps at FF, 2 endpoints (open) | p11 sign-off, no ECO |
-| slew and capacitance | Liberty's and the SDC's limits | 2 pins over 320 ps at SS, worst 341.2 ps (open); capacitance met | p11 sign-off, no ECO |
-| port registers from the mean clock arrival | at most 62.5 ps | met; 42.9, 36.1 and 33.3 ps at SS, TT and FF | p11 sign-off, no ECO; figures by `scripts/clock_tree.tcl` |
-| clock pin slew at TT | at most 60 ps | 62.8 ps, 5 of 9,385 pins, all on one leaf net (open) | p11 sign-off, no ECO |
-| clock insertion, `core_clk` | | mean 364.6 ps, spread 289.8 ps at SS | p11, `scripts/clock_tree.tcl` |
-| static IR drop | at most 2.5% per rail | passed | p8 sign-off |
-| DRC, LVS, routing rules | clean | passed | p8 sign-off |
-| size | about 48,000 cells | 49,834 synthesized (sign-off's count) | p8 |
-| macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28 | p8, `scripts/check_no_256x128.py` |
-| outline | die at most 45,373 um2 | 194.724 x 233.010 um (45,372.6 um2) | RTL freeze |
-| starting utilization | 48% | 48% at floorplan, 52% after global route | p11 |
-| SLVT share | at most 28% of cells | 0.73% | p8, `scripts/slvt_share.py` |
-| power | | 135.9 mW, the command's figure | p8 sign-off |
+| detailed-route violations | 0 | 0 after 7 iterations; 0 after the ECO's route (8 iterations) | p11, p12 |
+| setup, routed, every mode and corner | no violation | +14.8 ps (func, SS) | p12 sign-off |
+| hold, routed, every mode and corner | no violation | +7.1 ps (FF, func and shift) | p12 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | met | p12 sign-off |
+| port registers from the mean clock arrival | at most 62.5 ps | 43.2 ps at SS | p12 sign-off |
+| clock pin slew at TT | at most 60 ps | 44.956 ps | p12 sign-off |
+| clock insertion, `core_clk` | | mean 364.3 ps, spread 289.8 ps at SS | p12, `scripts/clock_tree.tcl` |
+| static IR drop | at most 2.5% per rail | 1.93% (12.1 mV) | p12 sign-off |
+| DRC, LVS, routing rules | clean | passed, 0 DRC violations | p12 sign-off |
+| size | about 48,000 cells | 49,834 synthesized (sign-off's count), 57,456 placed | p12 sign-off |
+| macros | 24, no 256x128 | 18 x 256x64, 4 x 256x32, 2 x 64x28 | p12, `scripts/check_no_256x128.py` |
+| outline | die at most 45,373 um2 | 194.724 x 233.010 um (45,372.6 um2) | p12 sign-off |
+| utilization | 48% at the start | 48% at floorplan, 52.6% routed | p11, p12 sign-off |
+| SLVT share | at most 28% of cells | 0.68% | p12, `scripts/slvt_share.py` |
+| power | | 135.8 mW, the command's figure | p12 sign-off |
 | drain of 64 vertices and 126 primitives | 126 cycles | 126 | bench, test=workload |
 | retirement latency | 5 cycles | 5 | bench, test=latency |
 | vertex capacity | 32,768 bytes | 32,768 | bench, test=capacity |
@@ -53,13 +52,12 @@ sign-off recorded.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The last
-full `make signoff` (run p8) gave **SIGNOFF FAIL** with `slack`, `clocks` and
-`electrical` failed. Run p11 rebuilt the clock tree and the repair margins and
-reached a routed database on which the partial sign-off found setup and port
-skew met, and left two hold endpoints, two slew pins and one clock net's slew.
-Each open item stands in `signoff/pending` with its figure and cause. The RTL
-is frozen at commit 79ff9de.
+The block is **signed off** by run p12: SIGNOFF PASS, 29 checks passed and 5
+had nothing to judge (`frozen`, `antenna`, `rebuilt`, `levels`, `record`), and
+every own script of `make signoff` passed. `signoff/pending` is empty. Release
+1.0 has not been made: its run must start from an empty build folder, and the
+whole flow now takes about five hours at 12 threads. The RTL is frozen at
+commit 79ff9de.
 
 Closed:
 
@@ -75,28 +73,26 @@ Closed:
   no reset value.
 - Constraints for the `func` and `shift` modes, and the early sign-off check.
 - Flow stages from synthesis to GDS under make, with content stamps, and the
-  hand-off views, each read back by `scripts/check_views.py`.
-- Setup and port skew on run p11's routed database, and in run p8's full
-  sign-off: lock, size, structure, design, bench, coverage, crossings, equiv,
-  mutants, placement, gatesim, rtl, grid, macros, lvs, power, parasitics,
-  corners, drc, routing, ir, exceptions, constrained, sdc, goals and faults.
+  hand-off views, each read back by `scripts/check_views.py` (passed on run
+  p12's views).
+- Sign-off of run p12's final database: every check of the command, and the
+  project's own scripts (withdrawn macro, four-state reset simulation, scan
+  shift through all eight chains, SLVT share, floorplan and scan, ECO record,
+  clock tree at SS and FF).
 - `make ci` from a clean clone with an empty HOME passed all six steps on
-  commit a4e5cc1 (733 s, at 4 threads beside a global route; the full-thread
-  run of commit 565cc84 took 647 s).
+  commit 590ae5d (700 s, at 8 threads beside the ECO stage of run p12).
 
 Open:
 
-- **ECO route.** The ECO stage of run p11 changed 109 cells and 206 nets, but
-  its route stopped on a pin without access point (DRT-1231) on a different
-  unchanged register in each of its three attempts, and the stage fell back.
-  No repaired database and no full sign-off of run p11 exists.
-- **Hold** (-5.6 ps at FF, 2 endpoints) and **slew** (2 pins, worst
-  341.2 ps at SS) on run p11's routed database, which the ECO repairs.
-- **Clock pin slew at TT**: 62.8 ps on 5 pins of one leaf net of bank 6's
-  gated clock.
-- **Release 1.0** (views and integration notes from the release run, and
-  `signoff run --release`) has not been run; the integration notes carry run
-  p8's figures.
+- **Release 1.0**: the release run from an empty build folder, `signoff run
+  --release`, the integration notes' figures from that run, and the tag.
+- **Tree-stage clock slew**: the tree stage has no slew check of its own. Run
+  p11's tree left 5 register clock pins at 62.751 ps at TT on a leaf net whose
+  far sinks lay 45 um from its buffer; the ECO's clock step now buffers such
+  pins on the extracted wires (one buffer in run p12).
+- **Run time**: the ECO routes every net again, which took 88 minutes in run
+  p12, since an incremental route of the changed nets stopped on DRT-1231 in
+  run p11.
 
 ## Tools
 
