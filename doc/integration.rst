@@ -9,10 +9,11 @@ the block's views show. The ports, registers and protocol rules are in the
 Vanth-MWL interface specification, and the floorplan and budgets behind the
 figures are in the Vanth-MWL design specification.
 
-Measured figures come from run p8, whose final database is the detailed route
-with fill and no repair on extracted wires. That database is not signed off,
-so every figure from it is marked with the run, and the release run replaces
-it. Figures that only the release run can give are marked as such.
+Measured figures come from run p12, whose final database passed the sign-off
+command (SIGNOFF PASS) and every check of the project's own. Run p12 is not
+the release run, since its build folder was not empty at the start, so every
+figure is marked with the run that made it and the release run gives them
+again. A few figures not yet measured on run p12 still name run p8.
 
 Outline and pins
 ----------------
@@ -25,20 +26,20 @@ Outline and pins
      - from
    * - die
      - 194.724 x 233.010 um, origin at the lower left corner
-     - LEF ``SIZE``, equal to the database's die (run p8)
+     - LEF ``SIZE``, equal to the database's die (run p12)
    * - core
      - 190.404 x 228.690 um
-     - run p8
+     - run p12, sign-off's figure
    * - signal pins
      - 1,907, all 0.2 um long from the die edge
-     - LEF (run p8)
+     - LEF (count in run p12, length in run p8)
    * - supply pins
      - ``VDD`` and ``VSS``, 18 M7 straps each, 0.544 um wide, from y 2.151 to
        230.859 um, one of each net every 10.8 um
-     - LEF (run p8)
+     - LEF (18 shapes of each net on M7 in run p12, extent and pitch in run p8)
    * - obstructions
      - M1 to M7 over the whole outline from y 0.133 um, M8 and M9 free
-     - LEF (run p8)
+     - LEF (layers and cover in run p12, lower edge in run p8)
 
 The chip may route over the block on M8 and M9 only. The abstract LEF blocks
 M1 to M7 over the whole outline, so no chip wire may enter the block below M8
@@ -121,60 +122,63 @@ not counted as sinks.
    * - SS
      - ``core_clk``
      - 9,199
-     - 194.2
-     - 431.4
-     - 571.7
-     - 404.0
+     - 155.4
+     - 389.7
+     - 464.7
+     - 364.5
    * - SS
      - ``apb_clk``
      - 210
-     - 154.0
-     - 163.5
-     - 169.7
-     - 151.3
+     - 152.4
+     - 162.0
+     - 167.5
+     - 149.9
    * - TT
      - ``core_clk``
      - 9,199
-     - 140.1
-     - 328.2
-     - 455.6
-     - 307.6
+     - 115.1
+     - 291.4
+     - 348.8
+     - 272.9
    * - TT
      - ``apb_clk``
      - 210
-     - 111.7
-     - 119.3
-     - 124.0
-     - 110.7
+     - 110.8
+     - 118.4
+     - 122.3
+     - 109.8
    * - FF
      - ``core_clk``
      - 9,199
-     - 111.5
-     - 271.2
-     - 391.4
-     - 254.5
+     - 91.6
+     - 236.0
+     - 284.6
+     - 221.2
    * - FF
      - ``apb_clk``
      - 210
-     - 88.1
-     - 94.4
-     - 98.2
-     - 87.9
+     - 87.5
+     - 93.8
+     - 96.8
+     - 87.2
 
-All figures in this table are from run p8, measured by
-``scripts/interface_timing.tcl`` on its final database with the views' SPEF.
-The reference column equals the sign-off command's mean clock arrival of run
-p8 to within 0.1 ps at every corner. Run p8 failed the port register spread
-(81.4 ps from the mean at SS against 62.5 ps), so the release run must give
-this table again.
+All figures in this table are from run p12, measured by
+``scripts/interface_timing.tcl`` on its final database with the views' SPEF
+(``runs/p12/interface_timing_SS.txt`` and its TT and FF companions). The
+reference column equals the sign-off command's mean clock arrival of run p12
+(364.5, 272.9 and 221.2 ps) to within 0.1 ps at every corner, and the port
+registers lie at most 43.2 ps from it at SS, within the specification's
+62.5 ps. The min, mean and max columns count the SRAM clock pins and each
+register's worse edge, so they differ from ``scripts/clock_tree.tcl``'s
+register figures (mean 364.3 ps at SS in ``runs/p12/clock_tree_SS.txt``).
+The release run must give this table again.
 
 The Liberty views state the clock tree paths as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. The Liberty of run p8
-was written before the extracted wires were annotated, and its figures
-(``clk`` 60.3 to 276.3 ps at SS) must not be used. The views step, corrected
-and run again on the final database of run p8 at SS, gave ``clk`` 125.8 to
-522.4 ps and ``pclk`` 115.6 to 150.0 ps. The release run gives all three
-corners.
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. Run p12's Liberty,
+written one corner a session after the extracted wires were read, gives
+``clk`` 120.1 to 450.5 ps and ``pclk`` 115.5 to 150.0 ps at SS, 91.8 to 334.9
+and 86.3 to 106.3 ps at TT, and 75.4 to 276.4 and 69.7 to 83.3 ps at FF
+(``runs/p12/views_readback.txt``).
 
 Interface timing
 ----------------
@@ -234,97 +238,99 @@ SPEF read before the constraints.
      - hold FF (ps)
    * - write and completion
      - in
-     - 70.5
-     - 221.1
-     - 299.4
-     - 3.4
-     - -14.2
-     - -27.3
+     - 45.4
+     - 218.6
+     - 308.7
+     - 30.1
+     - 20.2
+     - 9.8
    * - write and completion
      - out
-     - 211.0
-     - 327.2
-     - 393.2
-     - 164.1
-     - 99.7
-     - 64.2
+     - 192.2
+     - 302.3
+     - 360.1
+     - 138.4
+     - 94.9
+     - 67.5
    * - task
      - in
-     - 158.6
-     - 320.6
-     - 393.2
-     - 50.3
+     - 122.7
+     - 296.8
+     - 394.8
+     - 56.1
+     - 31.5
+     - 18.9
+   * - task
+     - out
+     - 316.7
+     - 409.3
+     - 463.1
+     - 220.7
+     - 151.3
+     - 110.0
+   * - launch
+     - in
+     - 160.6
+     - 301.7
+     - 374.2
+     - 114.3
+     - 76.7
+     - 53.0
+   * - launch
+     - out
+     - 259.6
+     - 351.6
+     - 405.1
+     - 88.7
+     - 59.6
      - 40.9
-     - 30.7
-   * - task
-     - out
-     - 347.1
-     - 443.7
-     - 500.1
-     - 206.0
-     - 131.8
-     - 91.0
-   * - launch
+   * - raster
      - in
-     - 111.5
-     - 262.0
-     - 336.7
-     - 118.8
-     - 88.9
+     - 101.6
+     - 283.2
+     - 383.6
      - 67.2
-   * - launch
-     - out
-     - 290.5
-     - 386.4
-     - 442.4
-     - 166.1
-     - 105.4
-     - 68.3
-   * - raster
-     - in
-     - 131.0
-     - 311.1
-     - 407.3
-     - 60.6
-     - 29.7
-     - 8.0
+     - 40.5
+     - 24.1
    * - raster
      - out
-     - 271.8
-     - 400.7
-     - 477.0
-     - 121.5
-     - 91.2
-     - 63.8
+     - 249.4
+     - 374.0
+     - 447.4
+     - 80.6
+     - 54.6
+     - 37.9
    * - APB
      - in
-     - 5,315.3
-     - 5,503.9
-     - 5,613.7
-     - 24.5
-     - 15.1
-     - 7.0
+     - 5,318.2
+     - 5,505.8
+     - 5,614.8
+     - 29.0
+     - 19.0
+     - 10.0
    * - APB
      - out
-     - 5,719.5
-     - 5,797.2
-     - 5,840.6
-     - 82.3
-     - 55.5
-     - 39.1
+     - 5,720.2
+     - 5,796.8
+     - 5,839.8
+     - 82.9
+     - 55.8
+     - 39.4
 
-All figures in this table are from run p8 (``scripts/interface_timing.tcl``
-on its final database with the views' SPEF and the functional constraints).
-Every group meets its setup budget at every corner. The write and completion
-inputs miss hold at TT and FF, from ``wr_data`` into the write-port tail
-registers, which is the open hold item of run p8, and the same figures as
-sign-off's. The worst output of every core group is a valid or ready that is
+All figures in this table are from run p12 (``scripts/interface_timing.tcl``
+on its final database with the views' SPEF and the functional constraints,
+``runs/p12/interface_timing_SS.txt`` and its TT and FF companions). Every
+group meets its setup budget and hold at every corner; the least hold margin
+is 9.8 ps at FF on the write and completion inputs, into the completion
+arbiter. The worst output of every core group is a valid or ready that is
 gated by the core reset after its flop, as the design specification requires.
-The release run must give this table again.
+Run p12 is signed off but is not the release run, which must give this table
+again.
 
 The scan ports and the resets are bounded by ``set_max_delay`` instead of a
-budget. In run p8 the worst of them at SS left 16.6 ps of the 1.25 ns bound
-from ``scan_in`` and 92.6 ps from ``rst_n``.
+budget. In run p12 at SS the longest path from ``scan_in`` used 20.5 ps of its
+1.25 ns bound, from ``rst_n`` 104.5 ps of 1.25 ns, and from ``presetn`` 31.1 ps of
+10 ns, so each met its bound with more than 1.1 ns to spare.
 
 Resets
 ------
@@ -360,7 +366,7 @@ holds the flops of one clock, so no chain crosses a domain.
 
    * - chain
      - clock
-     - flops (run p8)
+     - flops (run p12)
    * - 0 to 5
      - ``clk``
      - 1,310 each
@@ -376,9 +382,10 @@ In shift mode ``scan_en`` and ``scan_mode`` are both 1 and both clocks run at
 straight through, so the tester controls both resets directly. Every scan
 flop has only an inverted output, so each chain inverts at every stage, and
 the pattern generator must take the chain's inversion parity from the scan
-definition that the flow writes. The routed netlist of run p8 shifted through
-all eight chains without a wrong bit. Hold in shift mode missed in run p8 by
-up to 38.2 ps at FF from ``scan_in`` and is open. In functional operation
+definition that the flow writes. The routed database of run p12 shifted
+through all eight chains without a wrong bit (``scripts/scan_shift_sim.py``),
+and hold in shift mode met at every corner in its sign-off (worst +7.1 ps at
+FF). In functional operation
 ``scan_en`` and ``scan_mode`` must be tied or driven to 0.
 
 Power
@@ -405,7 +412,7 @@ strap crosses. With 18 M7 pins per net this gives 198 feed points per net.
      - x = 4.832 + 10.8 k um, for k = 0 to 17
    * - M7 pins of ``VSS``
      - x = 4.160 + 10.8 k um, for k = 0 to 17
-   * - worst static drop inside the block (run p8)
+   * - worst static drop inside the block (run p12)
      - 12.1 mV (1.93%) against 15.75 mV
 
 The two descriptor macros are centred on the rows at y 16.505 and 36.505 um,
@@ -413,13 +420,12 @@ since only one M7 strap of each net crosses them. A chip grid with a finer M8
 pitch must still place a strap of each net on these two rows. A coarser pitch
 or other rows void the block's IR result.
 
-The block drew 135.9 mW at SS in run p8, from the sign-off command's power
+The block drew 135.8 mW at SS in run p12, from the sign-off command's power
 check on the final netlist with the activity of the bench's workload run
-(``test=workload``, 4,461 ns with ``clk`` at 1.25 ns). Of this, 123.0 mW are
-the macros, which includes 68 mW that sign-off adds to the macros' own Liberty
-power as the plan's estimate, 4.1 mW the clock tree, 4.3 mW the sequential
-cells and 4.5 mW the combinational cells. The release run gives the figure of
-the signed-off database.
+(``test=workload``, 4,461 ns with ``clk`` at 1.25 ns); 4.2 mW of it is the
+clock tree and 4.0 mW leakage. In run p8 (135.9 mW) 123.0 mW were the macros,
+which includes 68 mW that sign-off adds to the macros' own Liberty power as
+the plan's estimate; run p12's split by cell class was not read.
 
 Hand-off views
 --------------
@@ -436,7 +442,7 @@ which fails the target on any finding below.
      - read back
    * - ``vanth_mwl.gds``
      - layout with fill
-     - top cell ``vanth_mwl``, 151 cells, no ``fakeram_256x128``
+     - top cell ``vanth_mwl``, 157 cells in run p12, no ``fakeram_256x128``
    * - ``vanth_mwl.lef``
      - abstract, ``CLASS BLOCK``
      - size equal to the die, pins on the edges of the pin table, M1 to M7
@@ -451,7 +457,7 @@ which fails the target on any finding below.
    * - ``vanth_mwl_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - extracted parasitics (the kit has one extraction corner, so the three
        files hold the same wires)
-     - 61,009 nets
+     - 59,197 nets in run p12
    * - ``vanth_mwl_func.sdc``, ``vanth_mwl_shift.sdc``
      - the ``func`` and ``shift`` constraints as sign-off reads them, with
        drivers, written flat with the reference register of the port
@@ -465,17 +471,16 @@ SS. Sign-off chooses it again at each corner, so a session at TT or FF with
 these files can differ from the tables above by the distance of that register
 from the corner's mean.
 
-The read-back of the views of run p8 found the LEF as in the tables above and
-no ``fakeram_256x128`` in any view, and failed on three points. All three
-Liberty views were written without wires (their pin capacitance of ``clk`` is
-2.3 to 2.8 fF against 18.4 fF of wire, and 435 to 606 inputs are below their
-wire), the ``shift`` SDC sourced a script of the sign-off installation, and
-the ``func`` SDC lacked the input drivers and took its reference register with
-no wires annotated. The views step now reads the extracted wires before the
-constraints and into the timer, and writes both SDC views in sessions of
-their own. Its SS session and both SDC sessions, run again on the final
-database of run p8, passed every item of the read-back that they cover. The views of the release run are
-the ones to integrate.
+The read-back of the views of run p12 passed every item
+(``runs/p12/views_readback.txt``): LEF size equal to the die, pins on the west
+(1,484: 742 on M4, 742 on M6), east (320: 161 on M4, 159 on M6) and north (103
+on M5), obstructions on M1 to M7 over the whole die with M8 and M9 free, every
+one of the 1,907 ports in each Liberty view with its direction, both SDC views
+without a sourced file, and no ``fakeram_256x128`` in any view. The read-back
+of run p8's views had failed on Liberty views written without wires, a
+``shift`` SDC that sourced a script of the sign-off installation, and a
+``func`` SDC without input drivers; the views step was corrected before run
+p12. The views of the release run are the ones to integrate.
 
 Every timing figure through an SRAM macro rests on a typical-only macro model
 with a 10% derate on its arcs at every corner. The Liberty views, the insertion

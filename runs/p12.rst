@@ -1,5 +1,5 @@
 p12: the ECO of commit de8186f on run p11's routed database, and make signoff
-============================================================================
+=============================================================================
 
 Run p11's build folder (a fresh clone of commit a4e5cc1 taken from an empty
 build folder through the detailed route) was brought to commit de8186f, and
