@@ -1,8 +1,5 @@
-# sourced by the ECO: register and macro clock pins whose slew at the typical corner, on the
-# extracted wires, is over ECO_CLOCK_SLEW_PS get a buffer of their own, ECO_CLOCK_BUFFER at the
-# centre of the slow pins of each net, which they then hang on; the clock pin slew limit of the
-# design specification is judged at the typical corner, and the target leaves a margin under it
-# for the route that follows. Writes reports/eco_clock_slew.txt.
+# the clock pin slew limit is judged at TT, so the pins are read there; ECO_CLOCK_SLEW_PS sits
+# under the limit to leave room for the route that follows
 
 # a pin's worst slew at one corner, read from report_slews, or an error if none is printed
 proc corner_slew { pin corner } {
