@@ -141,3 +141,14 @@ What this run does not show
 - The tree stage still has no slew check of its own: the 5 slow clock pins of
   run p11 came from a leaf net whose far sinks lay 45 um from its buffer, and
   the ECO's clock step, not the tree stage, mends such pins.
+
+Release bars, as a trial
+------------------------
+
+After ``make signoff``, ``signoff run signoff/vanth_mwl.toml --release -j 8``
+was run in the same clone and build folder with an output folder of its own
+(``p12/release_bars_trial.txt``). It gave **SIGNOFF PASS** with the release
+bars: 30 checks passed, ``record`` among them (19 figures within their bounds
+of ``runs/signoff.csv``), and ``frozen``, ``antenna``, ``rebuilt`` and
+``levels`` had nothing to judge. The run took 42 minutes. It is a trial only:
+release 1.0 needs the release run from an empty build folder.
