@@ -144,5 +144,15 @@ utilization of cells and macros over the core.
      - 0
      - 0 (sign-off ``drc``), 0 router violations
      - 22,666 um2 (cells 8,446, macros 14,220), 52.6% in sign-off
+   * - :doc:`p13`
+     - a0c9633
+     - ``make grt NUM_THREADS=10`` from an empty build folder: every stage
+       output from synthesis to global route identical to run p11's
+     - as run p11
+     - as run p11
+     - as run p11
+     - 0
+     - not routed
+     - as run p11
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
