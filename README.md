@@ -79,8 +79,9 @@ Closed:
   project's own scripts (withdrawn macro, four-state reset simulation, scan
   shift through all eight chains, SLVT share, floorplan and scan, ECO record,
   clock tree at SS and FF).
-- `make ci` from a clean clone with an empty HOME passed all six steps on
-  commit 590ae5d (700 s, at 8 threads beside the ECO stage of run p12).
+- `make ci` from a clean clone with an empty HOME and environment passed all
+  six steps on commit 3c1eee4 in 677 s at 8 threads. The later commits change
+  only run records and the README.
 
 Open:
 
@@ -93,6 +94,19 @@ Open:
 - **Run time**: the ECO routes every net again, which took 88 minutes in run
   p12, since an incremental route of the changed nets stopped on DRT-1231 in
   run p11.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs `make signoff RECORD=--record` from a
+clean checkout of the release commit on an empty build folder, then `signoff
+run signoff/vanth_mwl.toml --release` with an output folder of its own, and
+the tag `v1.0`. The flow takes about 4.7 hours for this at 12 threads on the
+build machine (synthesis to global route 43 minutes, detailed route 83, ECO
+109, sign-off and the own scripts about 46). Run p13 repeated run p11's
+stages from an empty build folder byte for byte through global route at 10
+threads (`runs/p13.rst`), and the release bars, tried on run p12's build, gave
+SIGNOFF PASS with 30 checks passed (`runs/p12/release_bars_trial.txt`), and
+`signoff/pending` is empty.
 
 ## Tools
 
