@@ -94,6 +94,10 @@ Open:
 - **Run time**: the ECO routes every net again, which took 88 minutes in run
   p12, since an incremental route of the changed nets stopped on DRT-1231 in
   run p11.
+- **ECO size**: run p12's ECO changed 426 cells, above the aim of 200. Of
+  these, 335 hold buffers and most of the 89 slew buffers come from its 10 ps
+  and 20% margins, since run p11 missed on only 2 hold endpoints, 2 slew pins
+  and 5 clock pins.
 
 ## Release 1.0
 
