@@ -96,3 +96,67 @@ def test_eco_record_missing_fails(tmp_path):
     code, output = run("check_eco.py", tmp_path / "missing.txt")
     assert code == 1
     assert "no ECO record" in output
+
+
+SMALL_LEF = """VERSION 5.8 ;
+MACRO blk
+  SIZE 10 BY 20 ;
+  PIN a
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 1 0.2 1.024 ;
+    END
+  END a
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M7 ;
+        RECT  1 2 1.544 18 ;
+        RECT  6 2 6.544 18 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M7 ;
+        RECT  3 2 3.544 18 ;
+    END
+  END VSS
+  OBS
+    LAYER M1 ;
+     RECT  0 0.043 10 20 ;
+  END
+END blk
+"""
+
+
+def test_lef_readout_reads_small_lef(tmp_path):
+    lef = tmp_path / "blk.lef"
+    lef.write_text(SMALL_LEF)
+    code, output = run("lef_readout.py", lef)
+    assert code == 0, output
+    assert "size 10.000 x 20.000 um" in output
+    assert "signal pins 1" in output
+    assert "pin lengths um 0.2 (1)" in output
+    assert "VDD M7: 2 straps, width [0.544] um" in output
+    assert "pitch [5.0] um" in output
+    assert "OBS M1: 1 shapes, 0 0.043 10 20" in output
+
+
+@pytest.mark.parametrize("section", ["OBS", "PIN VSS", "SIZE"])
+def test_lef_readout_fails_without_a_section(tmp_path, section):
+    text = SMALL_LEF
+    if section == "OBS":
+        text = text.replace("  OBS\n    LAYER M1 ;\n     RECT  0 0.043 10 20 ;\n  END\n", "")
+    elif section == "PIN VSS":
+        text = text.replace("PIN VSS", "PIN VSSX").replace("END VSS", "END VSSX").replace("USE GROUND", "USE SIGNAL")
+    else:
+        text = text.replace("  SIZE 10 BY 20 ;\n", "")
+    lef = tmp_path / "blk.lef"
+    lef.write_text(text)
+    code, output = run("lef_readout.py", lef)
+    assert code != 0, output
