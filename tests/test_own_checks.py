@@ -160,3 +160,52 @@ def test_lef_readout_fails_without_a_section(tmp_path, section):
     lef.write_text(text)
     code, output = run("lef_readout.py", lef)
     assert code != 0, output
+
+
+PATH_REPORT = """Startpoint: a_reg
+            (rising edge-triggered flip-flop clocked by core_clk)
+Endpoint: b_reg
+Path Group: core_clk
+Path Type: max
+
+                                        0.1000   slack (MET)
+
+
+Startpoint: c_reg
+            (rising edge-triggered flip-flop clocked by core_clk)
+Endpoint: d_reg
+Path Group: core_clk
+Path Type: max
+
+                                       -0.0200   slack (VIOLATED)
+"""
+
+
+def write_timing(root, text):
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            folder = root / mode / corner
+            folder.mkdir(parents=True)
+            for kind in ("setup", "hold"):
+                (folder / f"{kind}.rpt").write_text(text)
+
+
+def test_worst_paths_sorts_worst_first(tmp_path):
+    write_timing(tmp_path, PATH_REPORT)
+    code, output = run("worst_paths.py", tmp_path)
+    assert code == 0, output
+    first = output.splitlines()[1]
+    assert first.startswith("-0.0200 core_clk") and first.endswith("c_reg -> d_reg")
+
+
+def test_worst_paths_fails_on_missing_report(tmp_path):
+    write_timing(tmp_path, PATH_REPORT)
+    (tmp_path / "shift" / "FF" / "hold.rpt").unlink()
+    code, output = run("worst_paths.py", tmp_path)
+    assert code != 0 and "missing report" in output
+
+
+def test_worst_paths_fails_on_unparsed_path(tmp_path):
+    write_timing(tmp_path, PATH_REPORT.replace("slack (MET)", "slack (?)"))
+    code, output = run("worst_paths.py", tmp_path)
+    assert code != 0 and "unparsed path" in output
