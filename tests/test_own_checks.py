@@ -209,3 +209,34 @@ def test_worst_paths_fails_on_unparsed_path(tmp_path):
     write_timing(tmp_path, PATH_REPORT.replace("slack (MET)", "slack (?)"))
     code, output = run("worst_paths.py", tmp_path)
     assert code != 0 and "unparsed path" in output
+
+
+def gds(year, x):
+    """A tiny GDS stream: library and cell dates from year, one boundary at x."""
+    import struct
+
+    def record(kind, payload=b""):
+        return struct.pack(">HH", 4 + len(payload), kind) + payload
+
+    date = struct.pack(">12H", year, 1, 1, 0, 0, 0, year, 1, 1, 0, 0, 0)
+    points = struct.pack(">10i", x, 0, x + 10, 0, x + 10, 10, x, 10, x, 0)
+    return b"".join([
+        record(0x0002, struct.pack(">H", 600)), record(0x0102, date), record(0x0206, b"LIB\0"),
+        record(0x0502, date), record(0x0606, b"TOP\0"), record(0x0800), record(0x0D02, b"\0\1"),
+        record(0x0E02, b"\0\0"), record(0x1003, points), record(0x1100), record(0x0700), record(0x0400),
+    ])
+
+
+def test_compare_gds_allows_only_dates(tmp_path):
+    (tmp_path / "a.gds").write_bytes(gds(2026, 0))
+    (tmp_path / "b.gds").write_bytes(gds(2025, 0))
+    code, output = run("compare_gds.py", tmp_path / "a.gds", tmp_path / "b.gds")
+    assert code == 0, output
+    assert "0 of them outside" in output
+
+
+def test_compare_gds_fails_on_moved_shape(tmp_path):
+    (tmp_path / "a.gds").write_bytes(gds(2026, 0))
+    (tmp_path / "b.gds").write_bytes(gds(2026, 5))
+    code, output = run("compare_gds.py", tmp_path / "a.gds", tmp_path / "b.gds")
+    assert code == 1 and "FAIL compare_gds" in output
