@@ -154,5 +154,17 @@ utilization of cells and macros over the core.
      - 0
      - not routed
      - as run p11
+   * - :doc:`p14`
+     - c2fec87 (release 1.0, tag ``v1.0``)
+     - release run from an empty build folder: ``make grt NUM_THREADS=10``,
+       then ``make signoff RECORD=--record NUM_THREADS=12``, SIGNOFF PASS and
+       every own script passed; ``signoff run --release`` SIGNOFF PASS;
+       routed and final databases identical to run p12's
+     - +14.8 in sign-off (func, SS)
+     - 0
+     - +7.1 in sign-off (FF, func and shift)
+     - 0
+     - 0 (sign-off ``drc``), 0 router violations
+     - 22,666 um2 (cells 8,446, macros 14,220), 52.6% in sign-off
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
