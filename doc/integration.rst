@@ -9,11 +9,11 @@ the block's views show. The ports, registers and protocol rules are in the
 Vanth-MWL interface specification, and the floorplan and budgets behind the
 figures are in the Vanth-MWL design specification.
 
-Measured figures come from run p12, whose final database passed the sign-off
-command (SIGNOFF PASS) and every check of the project's own. Run p12 is not
-the release run, since its build folder was not empty at the start, so every
-figure is marked with the run that made it and the release run gives them
-again. A few figures not yet measured on run p12 still name run p8.
+Measured figures come from run p14, the release run of release 1.0: a clean
+checkout of the release commit (tag ``v1.0``) built from an empty build
+folder, whose ``make signoff RECORD=--record`` and ``signoff run --release``
+both gave SIGNOFF PASS, and whose own scripts all passed. Each figure names
+the run that made it.
 
 Outline and pins
 ----------------
@@ -26,24 +26,27 @@ Outline and pins
      - from
    * - die
      - 194.724 x 233.010 um, origin at the lower left corner
-     - LEF ``SIZE``, equal to the database's die (run p12)
+     - LEF ``SIZE``, equal to the database's die (run p14)
    * - core
      - 190.404 x 228.690 um
-     - run p12, sign-off's figure
+     - run p14, sign-off's figure
    * - signal pins
      - 1,907, all 0.2 um long from the die edge
-     - LEF (count in run p12, length in run p8)
+     - LEF of run p14 (``runs/p14/lef_readout.txt``)
    * - supply pins
      - ``VDD`` and ``VSS``, 18 M7 straps each, 0.544 um wide, from y 2.151 to
        230.859 um, one of each net every 10.8 um
-     - LEF (18 shapes of each net on M7 in run p12, extent and pitch in run p8)
+     - LEF of run p14 (``runs/p14/lef_readout.txt``)
    * - obstructions
-     - M1 to M7 over the whole outline from y 0.133 um, M8 and M9 free
-     - LEF (layers and cover in run p12, lower edge in run p8)
+     - M1 to M7 over the whole width, from y 0.043 to 233.010 um, M8 and M9
+       free
+     - LEF of run p14 (``runs/p14/lef_readout.txt``)
 
 The chip may route over the block on M8 and M9 only. The abstract LEF blocks
-M1 to M7 over the whole outline, so no chip wire may enter the block below M8
-except at the signal pins.
+M1 to M7 over the whole outline but a 0.043 um strip along the south edge,
+which has no pins, so no chip wire may enter the block below M8 except at the
+signal pins, and the chip should keep its M1 to M7 wiring out of that strip
+as well.
 
 .. list-table::
    :header-rows: 1
@@ -162,23 +165,22 @@ not counted as sinks.
      - 96.8
      - 87.2
 
-All figures in this table are from run p12, measured by
+All figures in this table are from run p14, measured by
 ``scripts/interface_timing.tcl`` on its final database with the views' SPEF
-(``runs/p12/interface_timing_SS.txt`` and its TT and FF companions). The
-reference column equals the sign-off command's mean clock arrival of run p12
+(``runs/p14/interface_timing_SS.txt`` and its TT and FF companions). The
+reference column equals the sign-off command's mean clock arrival of run p14
 (364.5, 272.9 and 221.2 ps) to within 0.1 ps at every corner, and the port
 registers lie at most 43.2 ps from it at SS, within the specification's
 62.5 ps. The min, mean and max columns count the SRAM clock pins and each
 register's worse edge, so they differ from ``scripts/clock_tree.tcl``'s
-register figures (mean 364.3 ps at SS in ``runs/p12/clock_tree_SS.txt``).
-The release run must give this table again.
+register figures (mean 364.3 ps at SS in ``runs/p14/clock_tree_SS.txt``).
 
 The Liberty views state the clock tree paths as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. Run p12's Liberty,
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``. Run p14's Liberty,
 written one corner a session after the extracted wires were read, gives
 ``clk`` 120.1 to 450.5 ps and ``pclk`` 115.5 to 150.0 ps at SS, 91.8 to 334.9
 and 86.3 to 106.3 ps at TT, and 75.4 to 276.4 and 69.7 to 83.3 ps at FF
-(``runs/p12/views_readback.txt``).
+(``runs/p14/views_readback.txt``).
 
 Interface timing
 ----------------
@@ -317,18 +319,16 @@ SPEF read before the constraints.
      - 55.8
      - 39.4
 
-All figures in this table are from run p12 (``scripts/interface_timing.tcl``
+All figures in this table are from run p14 (``scripts/interface_timing.tcl``
 on its final database with the views' SPEF and the functional constraints,
-``runs/p12/interface_timing_SS.txt`` and its TT and FF companions). Every
+``runs/p14/interface_timing_SS.txt`` and its TT and FF companions). Every
 group meets its setup budget and hold at every corner; the least hold margin
 is 9.8 ps at FF on the write and completion inputs, into the completion
 arbiter. The worst output of every core group is a valid or ready that is
 gated by the core reset after its flop, as the design specification requires.
-Run p12 is signed off but is not the release run, which must give this table
-again.
 
 The scan ports and the resets are bounded by ``set_max_delay`` instead of a
-budget. In run p12 at SS the longest path from ``scan_in`` used 20.5 ps of its
+budget. In run p14 at SS the longest path from ``scan_in`` used 20.5 ps of its
 1.25 ns bound, from ``rst_n`` 104.5 ps of 1.25 ns, and from ``presetn`` 31.1 ps of
 10 ns, so each met its bound with more than 1.1 ns to spare.
 
@@ -366,7 +366,7 @@ holds the flops of one clock, so no chain crosses a domain.
 
    * - chain
      - clock
-     - flops (run p12)
+     - flops (run p14)
    * - 0 to 5
      - ``clk``
      - 1,310 each
@@ -382,7 +382,7 @@ In shift mode ``scan_en`` and ``scan_mode`` are both 1 and both clocks run at
 straight through, so the tester controls both resets directly. Every scan
 flop has only an inverted output, so each chain inverts at every stage, and
 the pattern generator must take the chain's inversion parity from the scan
-definition that the flow writes. The routed database of run p12 shifted
+definition that the flow writes. The routed database of run p14 shifted
 through all eight chains without a wrong bit (``scripts/scan_shift_sim.py``),
 and hold in shift mode met at every corner in its sign-off (worst +7.1 ps at
 FF). In functional operation
@@ -412,7 +412,7 @@ strap crosses. With 18 M7 pins per net this gives 198 feed points per net.
      - x = 4.832 + 10.8 k um, for k = 0 to 17
    * - M7 pins of ``VSS``
      - x = 4.160 + 10.8 k um, for k = 0 to 17
-   * - worst static drop inside the block (run p12)
+   * - worst static drop inside the block (run p14)
      - 12.1 mV (1.93%) against 15.75 mV
 
 The two descriptor macros are centred on the rows at y 16.505 and 36.505 um,
@@ -420,12 +420,15 @@ since only one M7 strap of each net crosses them. A chip grid with a finer M8
 pitch must still place a strap of each net on these two rows. A coarser pitch
 or other rows void the block's IR result.
 
-The block drew 135.8 mW at SS in run p12, from the sign-off command's power
+The block drew 135.8 mW at SS in run p14, from the sign-off command's power
 check on the final netlist with the activity of the bench's workload run
-(``test=workload``, 4,461 ns with ``clk`` at 1.25 ns); 4.2 mW of it is the
-clock tree and 4.0 mW leakage. In run p8 (135.9 mW) 123.0 mW were the macros,
-which includes 68 mW that sign-off adds to the macros' own Liberty power as
-the plan's estimate; run p12's split by cell class was not read.
+(``test=workload``, 4,461 ns with ``clk`` at 1.25 ns). The command splits it
+into 123.0 mW in the macros, 4.3 mW in combinational cells, 4.3 mW in
+registers and 4.2 mW in the clock tree, and 4.0 mW of the total is leakage
+(``runs/p14/figures.txt``). The macro share includes about 68 mW that the
+power check adds to the macros' own Liberty power as the plan's estimate: the
+per-instance Liberty power in the check's power folder of run p14 sums to
+67.8 mW, against the total of 135.8 mW.
 
 Hand-off views
 --------------
@@ -442,7 +445,7 @@ which fails the target on any finding below.
      - read back
    * - ``vanth_mwl.gds``
      - layout with fill
-     - top cell ``vanth_mwl``, 157 cells in run p12, no ``fakeram_256x128``
+     - top cell ``vanth_mwl``, 157 cells in run p14, no ``fakeram_256x128``
    * - ``vanth_mwl.lef``
      - abstract, ``CLASS BLOCK``
      - size equal to the die, pins on the edges of the pin table, M1 to M7
@@ -457,7 +460,7 @@ which fails the target on any finding below.
    * - ``vanth_mwl_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - extracted parasitics (the kit has one extraction corner, so the three
        files hold the same wires)
-     - 59,197 nets in run p12
+     - 59,197 nets in run p14
    * - ``vanth_mwl_func.sdc``, ``vanth_mwl_shift.sdc``
      - the ``func`` and ``shift`` constraints as sign-off reads them, with
        drivers, written flat with the reference register of the port
@@ -471,8 +474,8 @@ SS. Sign-off chooses it again at each corner, so a session at TT or FF with
 these files can differ from the tables above by the distance of that register
 from the corner's mean.
 
-The read-back of the views of run p12 passed every item
-(``runs/p12/views_readback.txt``): LEF size equal to the die, pins on the west
+The read-back of the views of run p14 passed every item
+(``runs/p14/views_readback.txt``): LEF size equal to the die, pins on the west
 (1,484: 742 on M4, 742 on M6), east (320: 161 on M4, 159 on M6) and north (103
 on M5), obstructions on M1 to M7 over the whole die with M8 and M9 free, every
 one of the 1,907 ports in each Liberty view with its direction, both SDC views
@@ -480,7 +483,8 @@ without a sourced file, and no ``fakeram_256x128`` in any view. The read-back
 of run p8's views had failed on Liberty views written without wires, a
 ``shift`` SDC that sourced a script of the sign-off installation, and a
 ``func`` SDC without input drivers; the views step was corrected before run
-p12. The views of the release run are the ones to integrate.
+p12. The views to integrate are those of release 1.0: ``make views`` at tag
+``v1.0`` builds them again from committed files.
 
 Every timing figure through an SRAM macro rests on a typical-only macro model
 with a 10% derate on its arcs at every corner. The Liberty views, the insertion
