@@ -571,16 +571,18 @@ The tree stage has no slew check of its own. In run p11 one net behind bank
 estimate kept under 45 ps and the routed wires took to 62.751 ps at TT. The
 ECO stage therefore reads every register and macro clock pin on the extracted
 wires and gives the pins over 50 ps at TT a ``BUFx12`` of their own at their
-centre (``flow/eco_clock_slew.tcl``); in run p12 it inserted one buffer for
-those five pins, and the routed tree's worst clock pin read 44.956 ps at TT.
+centre (``flow/eco_clock_slew.tcl``); in runs p12 and p14 (release 1.0) it
+inserted one buffer for those five pins, and the routed tree's worst clock pin
+read 44.956 ps at TT.
 
 The tree is measured by ``scripts/clock_tree.tcl`` on the flow's wire estimate
 after the tree stage and on the extracted wires of the routed block, with
 arrivals taken midway between early and late as the port skew limit reads
-them. The figures of each run are in its run record. In run p12, the
-signed-off database, ``core_clk`` reached its 9,199 register clock pins with
-a mean of 364.3 ps and a spread of 289.8 ps at SS, and the port registers lay
-at most 43.2 ps from the mean at SS and 32.7 ps at FF.
+them. The figures of each run are in its run record. In run p14, the
+release run, whose final database is identical to run p12's, ``core_clk``
+reached its 9,199 register clock pins with a mean of 364.3 ps and a spread of
+289.8 ps at SS, and the port registers lay at most 43.2 ps from the mean at SS
+and 32.7 ps at FF.
 
 Scan
 ----
@@ -599,7 +601,7 @@ buffers, 1,296 in bank write registers, 1,408 of per-descriptor state, 948 in
 the east output registers and about 1,100 elsewhere. Split evenly, chains 0 to
 6 hold about 1,015 flops each, which takes about 10 us to shift at 100 MHz.
 Chain 7 holds about 220 ``pclk`` flops. These counts were the plan's estimate
-before the first synthesis. As built (run p12), the block has 9,373 scan flops:
+before the first synthesis. As built (runs p12 and p14), the block has 9,373 scan flops:
 chains 0 to 5 hold 1,310 each, chain 6 holds 1,309 and chain 7 holds 204
 ``pclk`` flops, so a shift of the longest chain takes 13.1 us at 100 MHz.
 
