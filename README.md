@@ -108,7 +108,9 @@ Closed:
   of runs p11 and p13 through global route, and run p12's routed and final
   databases and netlist, byte for byte (`runs/p14.rst`).
 - `make ci` from a clean clone with an empty HOME and environment passed all
-  six steps on commit c2fec87, the release commit, in 491 s at 8 threads.
+  six steps on commit c2fec87, the release commit, in 491 s at 8 threads, and
+  on commit 1d97cb9, which adds run p14's record and the documents, in 528 s.
+  The later commits change only the README.
 
 Open: the four items listed under Release 1.0 above, each with its figure.
 
