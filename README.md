@@ -46,8 +46,8 @@ Open at release 1.0, each with its figure:
 
 ## Targets and results
 
-The figures come from run p14, the release run, whose `make signoff
-RECORD=--record` gave SIGNOFF PASS. The RTL is that of commit 79ff9de. Slacks
+The figures come from run p14, the release run of commit c2fec87, whose
+`make signoff RECORD=--record` gave SIGNOFF PASS. The RTL is that of commit 79ff9de. Slacks
 are at the slow corner (SS) unless a corner is named. The run table is
 `runs/index.rst`, and `runs/signoff.csv` holds the figures that run p14's
 sign-off recorded.
