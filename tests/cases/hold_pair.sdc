@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 1250 [get_ports clk]
+set_input_delay -clock core_clk -max 600 [get_ports d]
+set_input_delay -clock core_clk -min 0 [get_ports d]
+set_output_delay -clock core_clk -max 600 [get_ports q]
+set_output_delay -clock core_clk -min 0 [get_ports q]
