@@ -18,7 +18,7 @@ export FLOW_DIR LIB_DIR PLATFORM_DIR DESIGN NUM_THREADS
 export REPORTS_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn scan place groute cts grt route eco gds ci-flow model clean-flow FORCE
+.PHONY: all setup synth floorplan pdn scan spare place groute cts grt route eco gds ci-flow model clean-flow FORCE
 all: groute
 
 setup: $(LIB_DIR)/done
@@ -26,6 +26,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
+spare: $(BUILD)/spared.odb
 place: $(BUILD)/placed.odb
 groute: $(BUILD)/groute.odb
 cts: $(BUILD)/cts.odb
@@ -116,11 +117,17 @@ $(BUILD)/stitched.odb: $(STAMPS)/stitch.sum
 	  --synchronizers $(BUILD)/synchronizers.txt --core-chains $(SCAN_CORE_CHAINS) \
 	  --chains-json $(BUILD)/scan_chains.json)
 
+SPARE_SETTINGS := $(SPARE_CELLS) $(SPARE_PITCH) $(SPARE_FIELD)
+$(eval $(call stamp,spare,$(BUILD)/stitched.odb $(FLOW_DIR)/spare_gates.py,$(SPARE_SETTINGS),$(BUILD)/stitched.odb))
+$(BUILD)/spared.odb: $(STAMPS)/spare.sum
+	$(call run,spare,$(ODB_PYTHON) $(FLOW_DIR)/spare_gates.py $(BUILD)/stitched.odb $@ \
+	  --cells $(SPARE_CELLS) --pitch $(SPARE_PITCH) --field $(SPARE_FIELD) --report $(REPORTS)/spare_gates.txt)
+
 PLACE_SETTINGS := $(PLACE_CORNER) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
-$(eval $(call stamp,place,$(BUILD)/stitched.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_repair.tcl,$(PLACE_SETTINGS),$(BUILD)/stitched.odb))
+$(eval $(call stamp,place,$(BUILD)/spared.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_repair.tcl,$(PLACE_SETTINGS),$(BUILD)/spared.odb))
 $(BUILD)/placed.odb: $(STAMPS)/place.sum
 	$(call run,place,$(PLACE_ENV) PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
-	  INPUT_DB=$(BUILD)/stitched.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
+	  INPUT_DB=$(BUILD)/spared.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/place_repair.tcl)
 
 GROUTE_SETTINGS := $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3)
 $(eval $(call stamp,groute,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/groute.tcl \
@@ -239,6 +246,7 @@ signoff: $(BUILD)/final.gds
 	python3 scripts/scan_shift_sim.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
 	python3 scripts/slvt_share.py $(BUILD)/final.odb || failed=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
+	python3 scripts/check_spares.py $(BUILD)/final.odb --settings flow/config.mk --start $(BUILD)/spared.odb || failed=1; \
 	python3 scripts/check_eco.py $(REPORTS)/eco_changes.txt || failed=1; \
 	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \

@@ -491,6 +491,112 @@ with a 10% derate on its arcs at every corner. The Liberty views, the insertion
 delays and the interface slacks above are therefore estimates wherever a path
 passes through a macro, and so is the macro share of the power.
 
+Spare gates
+-----------
+
+The block holds combinational spare gates for metal-only ECOs, in clusters
+over the west band, the south strip and the east band of the floorplan. The
+flow adds them after scan stitching (``flow/spare_gates.py``), and the place
+stage legalizes them with the other cells. There are no spare flops. Release
+1.0 was built before this stage and has none.
+
+Each cluster holds one of each gate below, one ``TIELOx1_ASAP7_75t_L`` and one
+``TIEHIx1_ASAP7_75t_L``, all LVT. The mix is the flow setting ``SPARE_CELLS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs tied
+     - typical use
+   * - ``INVx1``, ``INVx2``
+     - low
+     - inverter
+   * - ``BUFx2``, ``BUFx4``
+     - low
+     - buffer, a stronger driver, hold delay
+   * - ``NAND2x1``, ``NAND2x2``
+     - high
+     - NAND2, or AND2 with an inverter
+   * - ``NOR2x1``
+     - low
+     - NOR2, or OR2 with an inverter
+   * - ``AOI21x1``
+     - A1 and A2 high, B low
+     - AND-OR logic, NAND2
+   * - ``OAI21x1``
+     - A1 and A2 low, B high
+     - OR-AND logic, NOR2
+   * - ``AOI22x1``
+     - A1 and A2 high, B1 and B2 low
+     - AND-OR logic
+   * - ``AO22x1``
+     - A1 and A2 high, B1 and B2 low
+     - 2:1 multiplexer, with an inverter for the select
+   * - ``XOR2x1``
+     - low
+     - XOR2, or XNOR2 with an inverter
+
+Every input is tied to its non-controlling value, so a gate takes over a
+signal when one input is moved from its tie net onto it. A NAND2 or NOR2 then
+works as an inverter and an AO22 as a buffer of A1. Every output is left open.
+The gates, the tie cells and the two tie nets of each cluster are marked
+dont-touch, so the resizer's repairs leave them alone.
+
+The clusters stand on a grid of tiles of at most 24 um (``SPARE_PITCH``): 2 by
+10 tiles over the west band, 5 by 2 over the south strip and 2 by 10 over the
+east band, 50 tiles in all. Each cluster takes the free spot nearest its
+tile's centre, on two rows, with the gates abutted. No spare lies in the vertex
+field (x 44 to 147 um, y from 44 um up, from the core's lower left corner),
+whose channels are kept for the bank buses. The spare stage writes the centre
+of every cluster to ``build/vanth_mwl/reports/spare_gates.txt``.
+
+The figures below come from a trial of the flow from the stitched database of
+run p14 through the spare, place, clock tree and global route stages, read with
+``scripts/check_spares.py`` on its placed and global-route databases. No routed
+database with spare gates has been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - spare gates
+     - 600 in 50 clusters (west band 240, south strip 120, east band 240)
+   * - share of the standard cells
+     - 1.2% of the 50,973 cells of the placed database, taps aside
+   * - tie cells
+     - 100 (50 ``TIELOx1``, 50 ``TIEHIx1``)
+   * - tied inputs
+     - 750 low, 550 high
+   * - area
+     - 64.2 um2 of gates, 4.4 um2 of tie cells
+   * - farthest row site of the three regions from a cluster centre
+     - 24.9 um (Manhattan), against the check's limit of 30 um
+       (``SPARE_REACH``)
+   * - spare cells moved by the place stage
+     - 563 of 700, at most 3.02 um, none resized, removed or reconnected
+   * - spare cells changed by the clock tree and global route stages
+     - none resized, removed or reconnected, 28 moved by at most 0.70 um
+
+To use a spare gate in a metal-only ECO:
+
+1. Pick the cluster nearest the logic to be changed. Its gates are named
+   ``spare_NN_KK``, its tie cells ``spare_NN_tielo`` and ``spare_NN_tiehi``,
+   and its tie nets ``spare_NN_low`` and ``spare_NN_high``.
+2. Clear dont-touch on the gate and on the tie net that its inputs leave
+   (``unset_dont_touch``, or ``setDoNotTouch 0`` in OpenDB). OpenDB refuses to
+   connect or disconnect a pin of a dont-touch instance or net.
+3. Move the inputs that the change needs from the tie net to their signals,
+   connect the output, and route only the nets that changed. Unused inputs stay
+   on their tie net.
+4. Mark the tie net dont-touch again while spares remain on it.
+
+The cells keep their sites, so only wires and vias change, and the sign-off
+command's frozen check with ``base_layers`` can show that. Note that
+``scripts/check_spares.py``, which ``make signoff`` runs on the final database,
+holds the spares as the flow builds them and reports a used gate as a failure.
+
 What the chip team must do
 --------------------------
 

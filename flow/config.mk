@@ -41,6 +41,16 @@ PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R
 # run p8 lost 31.4 ps of setup from global route to the extracted wires at its worst endpoint
 SETUP_MARGIN_PS := 35
 SCAN_CORE_CHAINS := 7
+# spare gates for metal-only ECOs, one cluster of SPARE_CELLS and two tie cells in each tile of at
+# most SPARE_PITCH um outside the vertex field (x0 x1 y0 in um from the core corner); 50 clusters
+# of 12 gates come to about 1% of the 57,456 cells that run p14 placed
+SPARE_CELLS := INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L \
+  AOI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+SPARE_PITCH := 24
+SPARE_FIELD := 44 147 44
+# the spare check's limit on the Manhattan distance from a row site outside the field to a cluster
+SPARE_REACH := 30
 
 # clock tree
 CTS_CORNERS := SS TT FF
