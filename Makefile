@@ -35,8 +35,8 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# the flow through global placement and scan stitching, with its checks
-ci-flow: $(BUILD)/stitched.odb
+# the flow through global placement, scan stitching and the spare gates, with its checks
+ci-flow: $(BUILD)/spared.odb
 
 model:
 	$(MAKE) -C model
@@ -138,12 +138,13 @@ $(BUILD)/groute.odb: $(STAMPS)/groute.sum
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -gui $(FLOW_DIR)/groute.tcl && \
 	  $(ODB_PYTHON) $(FLOW_DIR)/crossing_report.py $@ --report $(REPORTS)/m6_crossing.txt)
 
-CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_TREE_ARGS) $(CTS_MAX_WIRE_LENGTH) $(CTS_PORT_EARLY_PS) $(CTS_PORT_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_BUFFER_PS) $(CTS_SRAM_LEAD_PS) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
+CTS_SETTINGS := $(CTS_CORNERS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_TREE_ARGS) $(CTS_MAX_WIRE_LENGTH) $(CTS_PORT_EARLY_PS) $(CTS_PORT_BUFFER) $(CTS_SRAM_BUFFER) $(CTS_SRAM_BUFFER_PS) $(CTS_SRAM_LEAD_PS) $(CTS_SRAM_TOLERANCE_PS) $(CTS_SRAM_READ_LEAD_PS) $(CTS_CLOCK_SLEW_PS) $(CTS_SLEW_BUFFER) $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+$(eval $(call stamp,cts,$(BUILD)/placed.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/eco_clock_slew.tcl,$(CTS_SETTINGS),$(BUILD)/placed.odb))
 $(BUILD)/cts.odb: $(STAMPS)/cts.sum
 	$(call run,cts,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  PLACE_DONT_USE="$(PLACE_DONT_USE)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
 	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" CTS_MAX_WIRE_LENGTH=$(CTS_MAX_WIRE_LENGTH) CTS_PORT_EARLY_PS=$(CTS_PORT_EARLY_PS) CTS_PORT_BUFFER=$(CTS_PORT_BUFFER) CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) CTS_SRAM_BUFFER_PS=$(CTS_SRAM_BUFFER_PS) CTS_SRAM_LEAD_PS=$(CTS_SRAM_LEAD_PS) \
+	  CTS_SRAM_TOLERANCE_PS=$(CTS_SRAM_TOLERANCE_PS) CTS_SRAM_READ_LEAD_PS=$(CTS_SRAM_READ_LEAD_PS) CTS_CLOCK_SLEW_PS=$(CTS_CLOCK_SLEW_PS) CTS_SLEW_BUFFER=$(CTS_SLEW_BUFFER) \
 	  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
@@ -211,10 +212,11 @@ ci-netlist: $(BUILD)/synth.v
 	python3 scripts/reset_x_sim.py $(BUILD)/synth.v --work $(CI_OUT)/reset_x_sim
 
 ci-floorplan: ci-flow
-	python3 scripts/check_floorplan.py $(BUILD)/stitched.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json
+	python3 scripts/check_floorplan.py $(BUILD)/spared.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json
+	python3 scripts/check_spares.py $(BUILD)/spared.odb --settings flow/config.mk
 
 ci-early: ci-flow
-	signoff run signoff/vanth_mwl.toml --early $(BUILD)/stitched.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
+	signoff run signoff/vanth_mwl.toml --early $(BUILD)/spared.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # hand-off views, each corner timed in a session of its own
 VIEWS := $(BUILD)/views

@@ -5,9 +5,24 @@ The plan was checked against the requirements before design work began, by
 working concrete cases through it. Each fault below comes with its failing
 case. The plan was changed for every fault except D10. A later reading of the
 plan gave D11 to D15, which were run against the design as it then stood. D11
-and D15 were already handled by the RTL, and D12 to D14 changed it. Each fault
-is covered by a testbench run (named by its ``+test=`` argument), a model
-check, or a flow step.
+and D15 were already handled by the RTL, and D12 to D14 changed it.
+
+A later change of the plan scheduled two clock relations on purpose, gave the
+tree stage a clock slew bound of its own and added spare gates. As reviewed,
+each SRAM was clocked through a buffer chain of its own, 80 ps ahead of the
+earliest register that launches its inputs, the write-port registers were
+clocked 20 ps ahead of the register mean, and clock pins over 28 ps at TT were
+buffered at the tree stage. This change was reviewed as D16 to D26, against
+the tree and spare stages that implement it and the clock arrivals and hold
+buffers of run p14's databases as run p15 measured them. D17 removed the
+write-port lead from the plan, D16 added a bound on the read side of each
+SRAM, and D20 and D21 changed the tree stage. D23 and D24 concern how the
+release run takes its recorded figures and treats missed aims, and D25 and D26
+the checks of the spare gates.
+
+Each fault is covered by a testbench run (named by its ``+test=`` argument), a
+model check, a flow step, a sign-off check or a run record. Where nothing
+covers a case yet, its row says so.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +179,226 @@ check, or a flow step.
      - ``core_reset`` (a 5 ns ``rst_n`` pulse between ``pclk`` edges),
        ``apb_reset`` (``presetn`` 50 ps before a ``clk`` edge), crossings
        check
+   * - D16
+     - Each SRAM is clocked 80 ps ahead of the earliest register that
+       launches its inputs, but its read data is captured by other registers,
+       which may stand later. The macro then leads its read captures by 80 ps
+       plus that distance, and the spread aim of 150 ps at SS allows 230 ps.
+       Run p14's read path from ``g_vertex[1]`` into the raster output
+       registers needed five hold buffers at 229.7 ps at global route. The
+       Clock scheduling section compares the 80 ps with run p14's 217 ps,
+       which was a lead over capture registers, not over launch registers.
+       With run p14's routed arrivals the largest read lead would be
+       ``g_vertex[3]``'s, about 145 ps (launch from 309.1 ps, capture up to
+       374.5 ps at SS). The descriptor macros move 53 to 60 ps earlier
+       against their launch registers than in run p14, and no figure of their
+       read hold into the head registers has been reported. The chain
+       builder counts lateness twice, so a macro missed in all four choices
+       ends early, which adds to the read lead. At FF the view keeps the
+       clock-to-output at 196.2 ps (218 ps less the 10% early derate), while
+       run p14's tree ran at 0.57 of its SS delay on the same read path
+       (131.0 ps at FF). Within the view FF is
+       easier than SS, but a characterised macro would be faster at FF than
+       the view says.
+     - medium
+     - The chain's target is also bounded by the latest register that
+       captures the macro's read data, at most 150 ps after the macro's clock
+       at SS, against the 229.7 ps of run p14. The Clock scheduling section
+       states the read-side bound and that read hold at FF rests on the
+       typical view.
+     - ``slack`` (hold at SS, TT and FF, within the view),
+       ``scripts/clock_branches.tcl`` (launch and capture arrivals by macro)
+       and ``scripts/hold_classes.tcl`` (read data by macro) in run p16.
+       Nothing covers a faster macro at FF until characterised views exist.
+   * - D17
+     - The write-port gates are aimed 20 ps ahead of a register mean that
+       holds their own 3,352 of the 9,175 registers. To stand there they move
+       about 31.5 ps, and every other register ends about 11.5 ps later
+       against the mean. Moved only 20 ps, they would stand 12.7 ps ahead and
+       the rest 7.3 ps behind. The east output and launch registers are
+       balanced to the new mean within 15 ps, but the port registers on
+       the free tree have no clock gate, so the port balance never brings
+       them back. In run p14 they read up to 39.6 ps after the mean at the
+       tree stage and 43.2 ps routed at SS, which become about 51 ps, over
+       the 45 ps target, and 55 ps against the 62.5 ps limit. The latest
+       write-port register of run p14 went from 11.6 ps after the mean at the
+       tree stage to 39.9 ps routed, beyond the 17.5 ps between the 45 ps
+       target and the limit. SS binds, since run p14's tree ran at 0.75 of its
+       SS delay at TT and 0.61 at FF. In shift mode a scan hop from a
+       write-port flop into a flop of another net loses the whole move in
+       hold, and so do the paths from the write buffer entries into the bank
+       write registers and into any output that they launch, which the Clock
+       scheduling section leaves out of the hold cost.
+     - high
+     - The write-port lead is removed. Its trials in run p15 confirmed the
+       case: to move a gate earlier the tree stage moved its clock pin up past
+       its driving buffer, and the global route then found 2,454 hold
+       endpoints in violation against 452 without the move, because the
+       moved pins hang on long upper-level wires. The Clock
+       scheduling section gives the measured figures and the reason.
+     - ``clocks`` at SS, TT and FF, ``scripts/clock_tree.tcl`` and
+       ``scripts/clock_branches.tcl`` on the tree and routed databases of run
+       p16. ``slack`` in shift mode and ``scripts/hold_classes.tcl`` (scan
+       hops, register to register) for the hold paths.
+   * - D18
+     - The tree stage buffers clock pins over 28 ps at TT, the ECO's 50 ps
+       threshold divided by 1.75. That ratio of routed to estimated slew comes
+       from one net behind bank 6's write gate (62.751 ps for 35.8 ps, runs
+       p11 to p14). Run p8's worst routed pin read 1.28 times the stage's
+       worst, and its 409 um net 2.78 times its estimate. A net that routes at
+       2.2 times its estimate takes a 27 ps pin to 59.4 ps, which is under
+       the 60 ps limit and over 50 ps, so the ECO's clock step adds a
+       ``BUFx12`` after routing. That buffer is one more stage for its pins,
+       so a port register among them comes a buffer delay later after every
+       balance has run. Above 2.14 times, a pin left at 28 ps would exceed
+       60 ps, so the limit then rests on the ECO's step and on its own route
+       keeping the buffered pins within the 10 ps between 50 and 60 ps.
+     - medium
+     - The ECO's clock step stays in the flow as the backstop at 50 ps, and
+       its report in each run record names every pin that it buffered. The
+       run record of run p16 gives the tree stage's worst pin and the routed
+       worst pin, so the ratio is measured again on a second net.
+     - ``clocks`` and ``electrical`` (60 ps at TT), the ECO's clock step
+       report and ``scripts/clock_tree.tcl`` at TT in run p16. No script
+       compares tree-stage and routed slew pin by pin yet.
+   * - D19
+     - The slew step runs after the port balance and after the SRAM chains
+       have been fitted. Where a slow net is driven by a clock gate, the new
+       ``BUFx8`` is one more stage, so its registers come about a buffer delay
+       later than the balance left them. Where the driver is a buffer, the
+       copy stands at the slow pins' centre rather than at the driver, so the
+       pins' arrival moves as well. Bank 6's slow net of runs p11 to p14 is
+       such a net, and two of its five pins (``bank_write_row[53]`` and
+       ``[54]``) launch bank 6's macro inputs, whose chains keep the targets
+       read before the step. The port balance also ends after its fourth pass
+       without measuring the tree that pass left.
+     - medium
+     - None in the step order. Where the driver is a buffer, the copy is fed
+       from the driver's input, so the slow pins stay one stage from the
+       tree, and the step moves them by the wire it shortens. The port
+       deviation and each macro's lead are measured on the tree stage's
+       database and on the routed one.
+     - ``scripts/clock_branches.tcl`` and ``scripts/clock_tree.tcl`` on run
+       p16's tree database, ``clocks`` in run p16.
+   * - D20
+     - The slew step moves every slow pin of a net to its new buffer and
+       leaves the old driver in place. Where every sink was slow, as on an
+       SRAM chain whose last net has the macro alone, that driver keeps its
+       input load and drives nothing. The new buffer is placed at the mean of
+       the slow pins' instance locations. For a 256x64 macro that is its
+       origin on the bottom edge, about 41.7 um below the clock pin (which
+       lies 41.664 um up the 42 um edge), so the legalizer puts the buffer
+       outside the halo and its wire to the pin grows past the chain's own.
+       For a one-stage chain the copy is fed from the tap net, which then
+       carries two chain inputs.
+     - low
+     - A driver left without sinks is removed with its net, and the new
+       buffer stands at the centre of the slow pins' shapes. Two chain inputs
+       on one tap net are accepted, since each is one buffer input.
+     - The tree stage's slew report and ``scripts/clock_branches.tcl`` (each
+       macro's clock after the step) in run p16. No script looks for a clock
+       buffer without load.
+   * - D21
+     - The specification as built keeps every net that clocks a port
+       register from being a tap, because the tap's load makes that net's
+       registers late. The new Clock tree section starts a chain beside the
+       nearest pin of any net of the ungated tree, the tree stage no longer
+       excludes such nets, and nothing stops several macros from taking the
+       same net. A chain tapped from a leaf net of free-tree port registers
+       makes them later after the port balance has run, and these are the
+       registers that D17 already brings to about 55 ps of the 62.5 ps limit.
+     - medium
+     - None. With the rule, the three primitive-bank macros in the east band
+       found no tap within reach and ended 45 to 64 ps late on chains of up
+       to six buffers (run p15, trial T13). A chain's first buffer stands
+       beside the tap net's nearest pin and adds one ``BUFx8`` input
+       (0.82 fF, the load of two register clock pins) and no wire, so any net
+       of the ungated tree is a tap, and a tap net may take several chains.
+     - ``clocks`` in run p16, ``scripts/clock_branches.tcl`` (port registers
+       on the free tree) on its tree database, and the tree stage's tap
+       report.
+   * - D22
+     - A chain's target is read from its launch registers after the port
+       balance and before the slew step, the hold repair and routing. A
+       launching register that ends earlier takes the lead down with it, as
+       bank 6's registers of D19 can, and routing moved branches by 14 to 31
+       ps in run p8. At FF the 80 ps at SS is about 49 ps, since run p14's
+       tree ran at 0.61 of its SS delay there, against 50 ps of macro hold and
+       10 ps of uncertainty. The launch search also stops after six cells or
+       300 instances, so a launching register behind a longer path is not
+       seen.
+     - low
+     - None needed for function, because the hold repair of the later stages
+       buffers what remains, at the cost of hold buffers on SRAM inputs. The
+       Clock scheduling section gives the lead at FF as well as at SS.
+     - ``slack`` (hold), ``scripts/hold_classes.tcl`` (SRAM inputs by stage)
+       and ``scripts/clock_branches.tcl`` in run p16.
+   * - D23
+     - The release bars hold each figure of a run within 2% of
+       ``runs/signoff.csv``, which still holds run p14's figures. The new tree
+       stage, the ECO changes and the spare gates move most of them. The
+       spare gates alone add 68.6 um2 to 8,446.12 um2 of cells (0.8%), and 2%
+       of run p14's worst setup and hold slack is 0.30 and 0.14 ps. Judged
+       against run p14's file, run p17 fails ``record`` and the release is
+       refused. Written by run p17 itself, the file at the release commit does
+       not hold the figures that it was judged against. Any change to the
+       flow between runs p16 and p17 makes them disagree.
+     - high
+     - Run p16 runs the final flow with ``make signoff RECORD=--record``, and
+       its figures are committed with the flow. Run p17 builds that commit
+       from a clean checkout with run p16's make commands and thread counts,
+       repeats run p16's stage hashes as run p14 repeated run p12, and leaves
+       the file unchanged. The README's targets are taken from run p16.
+     - ``record`` with the release bars in run p17, and the stage hashes in
+       the run records of runs p16 and p17.
+   * - D24
+     - The spread of 150 ps at SS, the hold-buffer counts, the ECO's 200
+       cells and an ECO clock step with nothing to do are aims of the flow,
+       not limits of the specification. The new Clock tree section lists the
+       150 ps and 50 ps in the same column as the 62.5 ps limit. Run p16 meets
+       every limit, but its spread is above 150 ps, or its ECO changes more
+       than 200 cells as run p14's changed 426. Entered in
+       ``signoff/pending``, or failed by the ECO record check, such a miss
+       holds back a release that meets its specification. Left out of the
+       records, it is lost.
+     - medium
+     - The Clock tree section marks each figure as a limit or an aim. A
+       missed aim is listed in the run records of runs p16 and p17 and in the
+       README's open items with its best figure, its run and its cause, and
+       never in ``signoff/pending``. ``scripts/check_eco.py`` reports the
+       ECO's size against the aim without failing on it. If it is made to
+       accept a stated reason instead, the reason is set before run p16,
+       because setting it later changes the ECO stage's settings and run p17
+       would not repeat run p16.
+     - The run records of runs p16 and p17 and the README. No check holds
+       an aim, and none should.
+   * - D25
+     - No database with spare gates has been through sign-off. The trial of
+       the integration notes stopped at global route, and the CI's early
+       sign-off and floorplan check read the stitched database, which is
+       written before the spare stage. Run p16 is the first to show the
+       ``structure``, ``equiv`` and ``lvs`` checks 600 gates with open outputs
+       and 1,300 inputs tied to 100 tie cells, about 3 hours 25 minutes into
+       the flow as run p14 took it. A finding on those outputs or ties would
+       fail that run.
+     - medium
+     - The CI flow ends at the spare stage's database, and the early
+       sign-off and floorplan check read it. Every finding that the spare
+       gates raise is given an allowance with its reason in the sign-off
+       configuration, as the unread APB address bits are, before run p16.
+     - Nothing yet. ``structure``, ``equiv``, ``lvs`` and
+       ``scripts/check_spares.py`` first judge spare gates in run p16.
+   * - D26
+     - A metal-only ECO connects the output of ``spare_07_03`` and moves its
+       inputs off the tie net. ``scripts/check_spares.py``, which ``make
+       signoff`` runs on the final database against the spare stage's own,
+       then fails on the connected output and the rewired inputs, although
+       the change is correct.
+     - low
+     - None for this release, because no metal-only ECO is planned before
+       it. The integration notes state the limitation, and an ECO that uses
+       spares must give the check the gates that it used.
+     - The spare check's own test with a connected output.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

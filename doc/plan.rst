@@ -509,33 +509,42 @@ The targets come from the port skew and clock slew limits of the sign-off
 configuration. After routing, every register on a port path must be clocked
 within 62.5 ps (5% of the period) of the mean register arrival at SS, TT and
 FF, and no register clock pin may see more than 60 ps of slew at TT. The
-registers' spread among themselves has no limit, but each picosecond of it costs
-hold buffers, so the tree keeps it below that of run p8.
+registers' spread among themselves has no limit, but each picosecond of it
+costs hold buffers, so the routed tree aims at a spread of 150 ps at SS over
+the register clock pins, macros apart. It also aims at 50 ps of clock pin slew
+at TT, which is the threshold of the ECO's clock step, so that the step has
+nothing to do.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, at SS
+   * - figure
      - tree stage target
      - after routing
      - reason for the margin
-   * - port register deviation from the register mean
+   * - port register deviation from the register mean, SS
      - 45 ps
      - 62.5 ps
      - branches with no net over 50 um moved by 14 to 31 ps between the tree
        stage and the routed database of run p8, a spread of 17 ps
-   * - clock pin slew
-     - 45 ps
-     - 60 ps at TT
-     - the worst routed pin of run p8 read 28% above the tree stage's worst
-   * - register spread
-     - 300 ps
+   * - clock pin slew, TT
+     - 28 ps
+     - 50 ps (60 ps limit)
+     - the routed wires of runs p11 to p14 gave bank 6's register pins
+       1.75 times the tree stage's estimate (62.751 ps for 35.8 ps), and
+       50 / 1.75 = 28.6 ps
+   * - register spread, SS
+     - 140 ps
+     - 150 ps
+     - run p14 read 123.2 ps at the tree stage and 127.4 ps routed
+   * - SRAM clock lead over the earliest launching register, SS
+     - 80 ps, within 10 ps
      - none
-     - run p8 read 308 ps at the tree stage and needed 4,121 hold buffers
-   * - mean insertion delay
-     - 400 ps
+     - see Clock scheduling
+   * - read data capture after the SRAM clock, SS
+     - at most 150 ps
      - none
-     - the chip's tree balances against the block's mean arrival
+     - see Clock scheduling
 
 The tree is built at SS, TT and FF together, with a buffer at least every
 40 um of wire, and clock nets are routed on M4 to M7. The builder is run
@@ -546,43 +555,89 @@ p7 had 242 clock pins above the slew limit.
 
 The builder leaves the nets from a branch point of the gated tree to its leaf
 buffers unbuffered. In run p8 one such net ran 409 um to eight leaf buffers
-over the west band. The wire estimate gave it 125 ps of slew and the routed
-wires 347 ps, so the leaf buffers behind it came 36 to 104 ps late and took the
-write ports of ports 3 and 4 and the bank write registers with them. Every
-clock net longer than 50 um is therefore cut by buffers once the tree is built,
-before anything is measured on it.
+over the west band, and its routed wires reached 347 ps of slew where the
+estimate gave 125 ps. Every clock net longer than 50 um is therefore cut by
+buffers once the tree is built, before anything is measured on it.
 
-The builder balances gated branches against the free tree only coarsely. Once
-the tree is built, each clock gate whose port registers come more than 15 ps
-ahead of the register mean gets a ``BUFx4`` ahead of its clock pin, and the
-check is repeated up to four times. On run p8's placement the write-port gates
-of ports 3 and 4 were the early ones.
+The builder balances the clock gates against the free tree only coarsely, and
+its ``-balance_levels`` option left every gated branch where it was on run
+p14's placement. Once the tree is built, each clock gate whose port registers
+come more than 15 ps ahead of the register mean gets a ``BUFx4`` ahead of its
+clock pin, and the check is repeated up to four times.
 
-The SRAM clock pins are left off the tree while it is built. Each is then
-tapped at the point of the free tree whose predicted arrival is 20 ps ahead of
-the earliest register that launches its inputs, because an SRAM input needs
-50 ps of hold and a late macro clock would cost hold buffers on every pin. Only
-taps within the 40 um buffer distance are taken, and the tap buffer stands
-beside the macro's clock pin. A net that clocks a port register is never a tap,
-because the tap's load makes that net's registers late.
+The SRAM clock pins are left off the tree while it is built, because the
+builder puts them on the shallow tree of the clock gates. Each macro is then
+given a chain of ``BUFx8`` buffers of its own. The chain starts beside the
+nearest pin of a net of the ungated tree, so the tap carries one buffer input
+and no long wire, and it has a buffer at least every 40 um on the way to the
+macro. Any net of the ungated tree may be a tap, since the chain adds only one
+buffer input to it. The tap and the number of buffers are chosen to put the
+macro's clock 80 ps ahead of the earliest register that launches its inputs at
+SS, or 150 ps ahead of the latest register that captures its read data if that
+is later. The chain's delay is predicted from the tap's arrival and from a
+delay per buffer and per micron, which are fitted to the chains already
+measured. A chain that misses its target by more than 10 ps is removed and
+chosen again, up to three times, and the fourth time the best chain measured so
+far is built again. In run p14 the macros were tapped from the leaf nets within
+40 um, which gave no control of the arrival, and the routed macro clocks lay
+from 212 ps ahead of their launch registers to 82 ps behind them.
 
-The tree stage has no slew check of its own. In run p11 one net behind bank
-6's write gate had five register clock pins 45 um from its buffer, which the
-estimate kept under 45 ps and the routed wires took to 62.751 ps at TT. The
-ECO stage therefore reads every register and macro clock pin on the extracted
-wires and gives the pins over 50 ps at TT a ``BUFx12`` of their own at their
-centre (``flow/eco_clock_slew.tcl``); in runs p12 and p14 (release 1.0) it
-inserted one buffer for those five pins, and the routed tree's worst clock pin
-read 44.956 ps at TT.
+Once the tree and the chains are placed, every register and macro clock pin
+over 28 ps at TT gets a ``BUFx8`` at the centre of the slow pins of its net.
+Where the net's driver is a buffer, the new buffer copies it and is fed from the
+driver's input, so the pins keep their arrival, and behind a clock gate it is
+one more stage. The check runs twice and then reports the worst pin.
 
-The tree is measured by ``scripts/clock_tree.tcl`` on the flow's wire estimate
-after the tree stage and on the extracted wires of the routed block, with
-arrivals taken midway between early and late as the port skew limit reads
-them. The figures of each run are in its run record. In run p14, the
-release run, whose final database is identical to run p12's, ``core_clk``
-reached its 9,199 register clock pins with a mean of 364.3 ps and a spread of
-289.8 ps at SS, and the port registers lay at most 43.2 ps from the mean at SS
-and 32.7 ps at FF.
+Clock scheduling
+~~~~~~~~~~~~~~~~
+
+The SRAM clocks are moved on purpose, because that removes a whole class of
+hold buffers rather than buffering every path. The hold buffers of run p14 by
+class are in the run record of run p15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - setup cost
+     - hold cost
+   * - SRAM clocks 80 ps ahead of the earliest launching register at SS,
+       and at most 150 ps ahead of the latest capturing one
+     - an SRAM input needs 50 ps of hold at every corner, and run p14 had
+       965 hold buffers on SRAM inputs, most behind macros clocked up to
+       88 ps late. At FF the 80 ps becomes about 50 ps, since the tree runs
+       at 0.6 of its SS delay there, which with the register's clock to
+       output covers the 50 ps hold and the 10 ps uncertainty
+     - SRAM input setup falls one for one with the lead. The least SRAM
+       input setup slack of run p14 was 128.9 ps at SS (task store, 36 ps
+       ahead of its launch registers), and read setup rises by the lead
+     - read data hold into the raster output registers and the descriptor
+       path falls one for one with the distance from the macro clock to its
+       capture registers. Run p14 needed five buffers at 229.7 ps
+       (``g_vertex[1]``), hence the 150 ps bound. At FF the macros have
+       only a typical view with a 0.90 early derate, so read hold there
+       rests on that view
+
+The write-port registers were also examined. Every write input has a minimum
+delay of 0 from the register nearest the mean arrival, and sign-off removes no
+common clock path between that reference and the capturing register, so the 5%
+derates alone put each ``wr_data`` capture about 22 ps after its launch at FF,
+and run p14 needed 1,617 hold buffers on ``wr_data`` and ``wr_addr``. The
+write inputs had 182.2 and 156.5 ps of setup at SS, so clocking their
+registers 20 ps ahead of the mean was tried in run p15. To make a gate earlier
+the tree stage moved its clock pin up past its driving buffer, onto a long
+upper-level wire. The tree stage then needed 467 fewer hold buffers, but the
+global route found 2,454 hold endpoints in violation, against 452 without the
+move, and
+the moved registers' place against the mean came closer to the port skew limit
+(design review D17). The write-port registers therefore stay at the mean.
+
+The tree is measured by ``scripts/clock_tree.tcl`` and
+``scripts/clock_branches.tcl`` on the flow's wire estimate after the tree stage
+and on the extracted wires of the routed block, with arrivals taken midway
+between early and late as the port skew limit reads them. The figures of each
+run are in its run record.
 
 Scan
 ----
@@ -882,10 +937,11 @@ no margin beyond the specification's derates and uncertainty.
      - 10 ps
      - 10 ps
      - 10 ps
-     - run p8's hold misses came from one late branch of the clock tree,
-       which the tree's own targets now cover; at 15 ps the tree stage
-       inserted 8,268 hold buffers, against 3,805 at 10 ps, mostly on scan
-       hops that met hold in run p8's sign-off
+     - on run p14, 10 ps covered 99.4% of the endpoints within 30 ps of the
+       global route's target at FF against the routed extraction (99% at
+       9.0 ps, 99.9% at 14.5 ps, run p15); the tree stage's estimate puts
+       the capture clock up to 49 ps late at FF, so its margin only decides
+       how much of the repair is done before global route
    * - slew and capacitance
      - 10%
      -
@@ -896,7 +952,7 @@ no margin beyond the specification's derates and uncertainty.
        the repair
    * - clock pin slew
      -
-     - 
+     - 28 ps at TT
      -
      - 50 ps at TT
      - the specification's 60 ps at TT; run p11's routed tree had 5 register
@@ -910,12 +966,12 @@ changed nets alone stopped on a pin without access point (DRT-1231) on
 unchanged registers in each of three attempts, and each of its iterations took
 as long as a full route's.
 
-No per-endpoint correlation of the global-route estimate exists yet, because
-a fresh global route of run p8's database read clock arrivals about 110 ps
-later than the extracted wires and so did not reproduce the stage's own
-estimate. The hold margin and the setup margin at global route are therefore
-to be measured again on the next routed run. The figures behind each margin
-are in the run records of runs p7, p8 and p10.
+The margins at global route were measured per endpoint on run p14 against its
+routed extraction (run p15). The routed tree reached the clock pins about 20 ps
+earlier at FF than the global route's estimate, for launch and capture alike,
+and the tails come from the data paths. The setup margin of 35 ps covered 98.4%
+of the endpoints within 150 ps at SS (99% needs 38.2 ps), and the ECO repairs
+the rest on the extracted wires.
 
 Model checking
 --------------

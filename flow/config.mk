@@ -66,8 +66,18 @@ CTS_TREE_ARGS := -no_obstruction_aware
 CTS_MAX_WIRE_LENGTH := 50
 CTS_PORT_EARLY_PS := 15
 CTS_PORT_BUFFER := BUFx4_ASAP7_75t_L
-CTS_SRAM_BUFFER_PS := 45
-CTS_SRAM_LEAD_PS := 20
+# each SRAM is clocked through a chain of its own, CTS_SRAM_LEAD_PS ahead of the earliest register
+# that launches its inputs at SS; a chain is built again when it misses by more than the tolerance
+CTS_SRAM_BUFFER_PS := 20
+CTS_SRAM_LEAD_PS := 80
+CTS_SRAM_TOLERANCE_PS := 10
+# read data reached the raster output registers 229.7 ps after g_vertex[1]'s clock in run p14 and
+# needed hold buffers, so no register captures read data more than 150 ps after its macro's clock
+CTS_SRAM_READ_LEAD_PS := 150
+# runs p11 to p14 routed clock pins to 1.75 times their tree stage slew (62.751 ps for 35.8 ps on
+# bank 6's pins), so a pin over 50 / 1.75 = 28 ps at TT gets a buffer at the tree stage
+CTS_CLOCK_SLEW_PS := 28
+CTS_SLEW_BUFFER := BUFx8_ASAP7_75t_L
 HOLD_MARGIN_PS := 10
 
 # routing

@@ -134,8 +134,50 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   estimate_parasitics -placement
 }
 
-# each SRAM is clocked slightly ahead of the registers that drive its inputs, because its
-# inputs need 50 ps of hold and a late macro clock costs several hold buffers per pin
+# each SRAM is clocked CTS_SRAM_LEAD_PS ahead of the earliest register that launches its inputs,
+# because an SRAM input needs 50 ps of hold and a late macro clock costs several hold buffers per
+# pin; arrivals are the slow corner's
+# the latest register that the macro's read data reaches within six cells, or ""
+proc capture_arrival { macro_inst } {
+  set arrival ""
+  set frontier {}
+  foreach iterm [$macro_inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen {}
+  for { set depth 0 } { $depth < 6 && [llength $frontier] > 0 && [llength $seen] < 3000 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      foreach sink [$net getITerms] {
+        if { ![$sink isInputSignal] } {
+          continue
+        }
+        set inst [$sink getInst]
+        if { [dict exists $seen [$inst getName]] } {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if { [$inst findITerm CLK] != "NULL" } {
+          set capture [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+          if { $arrival == "" || $capture > $arrival } {
+            set arrival $capture
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $arrival
+}
+
 proc launch_arrival { iterm } {
   set arrival ""
   set frontier [list $iterm]
@@ -153,7 +195,7 @@ proc launch_arrival { iterm } {
       }
       dict set seen [$inst getName] 1
       if { [$inst findITerm CLK] != "NULL" } {
-        set launch [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+        set launch [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
         if { $arrival == "" || $launch < $arrival } {
           set arrival $launch
         }
@@ -170,7 +212,8 @@ proc launch_arrival { iterm } {
   return $arrival
 }
 
-# taps are outputs of the ungated core clock tree
+# taps are nets of the ungated core clock tree; each chain starts with a buffer beside the tap
+# net's nearest pin, so a tap carries one more buffer input and no long wire
 set taps {}
 foreach inst [$block getInsts] {
   if { ![string match "*buf_*" [$inst getName]] || ![[$inst getMaster] isCoreAutoPlaceable] } {
@@ -180,33 +223,70 @@ foreach inst [$block getInsts] {
   if { $output == "NULL" || [$output getNet] == "NULL" } {
     continue
   }
-  set net_name [[$output getNet] getName]
-  # a tap's load comes late to the registers on its net, so no net that clocks a port register is a tap
-  set clocks_port_register 0
-  foreach sink [[$output getNet] getITerms] {
-    if { [dict exists $port_registers [string map {"\\" ""} [[$sink getInst] getName]]] } {
-      set clocks_port_register 1
-      break
-    }
-  }
-  if { $clocks_port_register } {
+  set net [$output getNet]
+  if { ![regexp {^(clknet|delaynet)_[0-9_]*(leaf_[0-9_]*)?(core_clk|clk|clk_regs)$} [$net getName]] } {
     continue
   }
-  if { [regexp {^(clknet|delaynet)_[0-9_]*(leaf_[0-9_]*)?(core_clk|clk|clk_regs)$} $net_name] } {
-    lassign [$inst getLocation] tap_x tap_y
-    lappend taps [list [$output getNet] [get_property [get_pins [$inst getName]/Y] arrival_min_rise] $tap_x $tap_y]
+  set points {}
+  foreach sink [$net getITerms] {
+    lappend points [[$sink getInst] getLocation]
   }
+  lappend taps [list $net [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $points]
 }
 if { [llength $taps] == 0 } {
   error "no tap of the core clock tree found"
 }
-set leaf_arrival 0
-foreach tap $taps {
-  set leaf_arrival [expr {max($leaf_arrival, [lindex $tap 1])}]
+
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set chain_count 0
+
+# the tap net's pin nearest to the macro, and the fewest buffers that keep every wire of the
+# chain within CTS_BUFFER_DISTANCE
+proc chain_start { tap x y } {
+  set best ""
+  foreach point [lindex $tap 2] {
+    lassign $point px py
+    set distance [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $px $py]
+    }
+  }
+  lassign $best distance px py
+  return [list $distance [expr {1 + int(ceil($distance / $::env(CTS_BUFFER_DISTANCE)))}] $px $py]
 }
 
-set number 0
-set tap_report [open $reports/cts_sram_taps.txt w]
+proc build_chain { macro_inst pin tap stages px py x y } {
+  global block sram_buffer chain_count
+  set side [expr {$x < ([[$macro_inst getBBox] xMin] + [[$macro_inst getBBox] xMax]) / 2 ? -3000 : 1000}]
+  set source [lindex $tap 0]
+  set buffers {}
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set fraction [expr {$stages == 1 ? 1.0 : $stage / double($stages - 1)}]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${chain_count}_$stage]
+    $buffer setLocation [expr {int($px + ($x + $side - $px) * $fraction)}] [expr {int($py + ($y - $py) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_${chain_count}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+    set source $net
+  }
+  $pin connect $source
+  incr chain_count
+  return $buffers
+}
+
+proc remove_chain { pin buffers } {
+  $pin disconnect
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set macros {}
 foreach entry $sram_clocks {
   lassign $entry pin root
   set macro_inst [$pin getInst]
@@ -220,61 +300,193 @@ foreach entry $sram_clocks {
       set target $arrival
     }
   }
-  # inputs straight from ports are launched like the leaves of the register tree
   if { $target == "" } {
-    set target $leaf_arrival
+    error "no register launches the inputs of [$macro_inst getName]"
   }
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # read data must not reach a register more than CTS_SRAM_READ_LEAD_PS after the macro's clock
+  set target [expr {$target - $::env(CTS_SRAM_LEAD_PS)}]
+  set capture [capture_arrival $macro_inst]
+  if { $capture != "" && $capture - $target > $::env(CTS_SRAM_READ_LEAD_PS) } {
+    set target [expr {$capture - $::env(CTS_SRAM_READ_LEAD_PS)}]
+  }
+  dict set macros [$macro_inst getName] [list $pin $target $x $y {} {}]
+}
 
-  # predicted arrival: tap, buffer and wire at about 0.5 ps per um
-  # only taps within the tree's buffer distance: a run that took the best arrival anywhere
-  # drew wires of up to 250 um from a tap to its SRAM
-  set best ""
-  set best_error 0
-  set nearest ""
-  set nearest_distance 0
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    if { $nearest == "" || $distance < $nearest_distance } {
-      set nearest $tap
-      set nearest_distance $distance
-    }
-    if { $distance > $::env(CTS_BUFFER_DISTANCE) } {
+# a chain's arrival is predicted as the tap's plus a delay for each buffer and for each um of
+# wire; both are fitted to the chains measured so far, and a macro that misses its target by
+# more than CTS_SRAM_TOLERANCE_PS gets another chain; buffers beyond the fewest add delay, and
+# lateness counts twice, since a late clock costs hold buffers
+set stage_delay $::env(CTS_SRAM_BUFFER_PS)
+set wire_delay 0.5
+set samples {}
+set measured {}
+set tap_report [open $reports/cts_sram_taps.txt w]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set rebuilt {}
+  dict for {name entry} $macros {
+    lassign $entry pin target x y buffers tried
+    if { [llength $buffers] > 0 } {
       continue
     }
-    set predicted [expr {$arrival + $::env(CTS_SRAM_BUFFER_PS) + 0.5 * $distance}]
-    set miss [expr {abs($predicted - ($target - $::env(CTS_SRAM_LEAD_PS)))}]
-    if { $best == "" || $miss < $best_error } {
-      set best $tap
-      set best_error $miss
+    set best ""
+    if { $pass == 3 } {
+      set best [lindex [lsort -real -index 0 [dict get $measured $name]] 0]
+    }
+    foreach tap [expr {$best == "" ? $taps : {}}] {
+      lassign [chain_start $tap $x $y] distance fewest px py
+      for { set stages $fewest } { $stages <= $fewest + 6 } { incr stages } {
+        set key "[[lindex $tap 0] getName] $stages"
+        if { [lsearch -exact $tried $key] >= 0 } {
+          continue
+        }
+        set predicted [expr {[lindex $tap 1] + $stages * $stage_delay + $wire_delay * $distance}]
+        set miss [expr {$predicted - $target}]
+        set cost [expr {($miss > 0 ? 2 * $miss : -$miss) + 2 * $stages}]
+        if { $best == "" || $cost < [lindex $best 0] } {
+          set best [list $cost $tap $stages $px $py $distance $key]
+        }
+      }
+    }
+    lassign $best cost tap stages px py distance key
+    set buffers [build_chain [$pin getInst] $pin $tap $stages $px $py $x $y]
+    dict set macros $name [list $pin $target $x $y $buffers [concat $tried [list $key]] $tap $distance]
+    lappend rebuilt $name
+  }
+  if { [llength $rebuilt] == 0 } {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  set missed 0
+  foreach name $rebuilt {
+    lassign [dict get $macros $name] pin target x y buffers tried tap distance
+    set arrival [get_property [get_pins [$pin getName]] arrival_max_rise]
+    lappend samples [list [expr {$arrival - [lindex $tap 1]}] [llength $buffers] $distance]
+    set miss [expr {$arrival - $target}]
+    lassign [chain_start $tap $x $y] distance fewest px py
+    dict lappend measured $name [list [expr {$miss > 0 ? 2 * $miss : -$miss}] $tap [llength $buffers] $px $py $distance [lindex $tried end]]
+    puts $tap_report [format "pass %d %-44s target %6.1f ps  clock %6.1f ps  miss %6.1f ps  tap %-28s %6.1f ps  %d buffers  %5.1f um" \
+      $pass $name $target $arrival $miss [[lindex $tap 0] getName] [lindex $tap 1] [llength $buffers] $distance]
+    if { abs($miss) > $::env(CTS_SRAM_TOLERANCE_PS) && $pass < 3 } {
+      remove_chain $pin $buffers
+      dict set macros $name [list $pin $target $x $y {} $tried]
+      incr missed
     }
   }
-  if { $best == "" } {
-    set best $nearest
-  }
-  lassign $best net arrival tap_x tap_y
-  puts $tap_report [format "%-45s launch %6.1f ps  tap %-32s %6.1f ps" [$macro_inst getName] $target [$net getName] $arrival]
 
-  # the buffer is made in the database, since insert_buffer refuses a netlist with estimated parasitics;
-  # it stands beside the macro's clock pin, outside the macro, so that its input wire is at most
-  # the tree's buffer distance long
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] clkbuf_sram_$number]
-  set side [expr {$x < ([[$macro_inst getBBox] xMin] + [[$macro_inst getBBox] xMax]) / 2 ? -3000 : 1000}]
-  $buffer setLocation [expr {$x + $side}] $y
-  $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block clknet_sram_$number]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $sram_net
-  $pin connect $sram_net
-  incr number
+  # least squares of the chain delay on buffers and wire length
+  set sbb 0.0; set sbw 0.0; set sww 0.0; set sdb 0.0; set sdw 0.0
+  foreach sample $samples {
+    lassign $sample delay stages distance
+    set sbb [expr {$sbb + $stages * $stages}]
+    set sbw [expr {$sbw + $stages * $distance}]
+    set sww [expr {$sww + $distance * $distance}]
+    set sdb [expr {$sdb + $delay * $stages}]
+    set sdw [expr {$sdw + $delay * $distance}]
+  }
+  set determinant [expr {$sbb * $sww - $sbw * $sbw}]
+  if { abs($determinant) > 1e-6 } {
+    set stage_delay [expr {($sdb * $sww - $sdw * $sbw) / $determinant}]
+    set wire_delay [expr {max(0.0, ($sbb * $sdw - $sbw * $sdb) / $determinant)}]
+  }
+  puts [format "sram clocks pass %d: %d of %d chains outside %s ps; %.1f ps a buffer, %.2f ps per um" \
+    $pass $missed [llength $rebuilt] $::env(CTS_SRAM_TOLERANCE_PS) $stage_delay $wire_delay]
+  puts $tap_report [format "pass %d: %d of %d chains outside %s ps; fitted %.1f ps a buffer, %.2f ps per um" \
+    $pass $missed [llength $rebuilt] $::env(CTS_SRAM_TOLERANCE_PS) $stage_delay $wire_delay]
 }
 close $tap_report
 global_connect
 detailed_placement
+
+# the routed wires of runs p11 to p14 gave clock pins up to 1.75 times the slew that the tree
+# stage estimated (bank 6's write gate), so register and macro clock pins over CTS_CLOCK_SLEW_PS
+# at TT get a buffer of their own at their centre, and the check is repeated
+source $::env(FLOW_DIR)/eco_clock_slew.tcl
+set slew_buffer [[ord::get_db] findMaster $::env(CTS_SLEW_BUFFER)]
+set slew_report [open $reports/cts_clock_slew.txt w]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  estimate_parasitics -placement
+  set checked 0
+  set inserted 0
+  set worst 0
+  set worst_pin none
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] || [regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if { $pin == "" || !([get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock]) } {
+        continue
+      }
+      incr checked
+      if { [get_property $pin slew_max] <= $::env(CTS_CLOCK_SLEW_PS) } {
+        continue
+      }
+      set slew [corner_slew $pin tt]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+      if { $slew > $::env(CTS_CLOCK_SLEW_PS) } {
+        lappend slow $iterm
+      }
+    }
+    if { [llength $slow] == 0 || $pass == 2 } {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $slow {
+      lassign [$iterm getAvgXY] found ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    # a copy of a buffer driver, fed from the driver's own input, keeps the slow pins' arrival;
+    # behind a clock gate the new buffer is one more stage
+    set source $net
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+    set name clkbuf_slew_${pass}_$inserted
+    set buffer [odb::dbInst_create $block $slew_buffer $name]
+    $buffer setLocation [expr {int($x / [llength $slow])}] [expr {int($y / [llength $slow])}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block clknet_slew_${pass}_$inserted]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $slow {
+      $iterm connect $new_net
+    }
+    puts $slew_report "pass $pass: [$net getName], [llength $slow] pins -> $name"
+    if { $source != $net && [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+    incr inserted
+  }
+  puts $slew_report [format "pass %d: %d clock pins checked, worst %.1f ps at tt (%s), %d buffers inserted" $pass $checked $worst $worst_pin $inserted]
+  if { $checked == 0 } {
+    error "no register or macro clock pin found on a clock net"
+  }
+  if { $inserted == 0 } {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+close $slew_report
 
 # the reference register again, on the finished tree
 estimate_parasitics -placement
