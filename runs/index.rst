@@ -167,4 +167,17 @@ utilization of cells and macros over the core.
      - 0 (sign-off ``drc``), 0 router violations
      - 22,666 um2 (cells 8,446, macros 14,220), 52.6% in sign-off
 
+   * - :doc:`p15`
+     - 8636319
+     - release 1.0's flow rebuilt to global route (``make grt
+       NUM_THREADS=10``), every stage output equal to run p14's; hold buffers
+       by class, clock arrivals by branch, slack correlation and the cause of
+       DRT-1231 measured on run p14's databases; tree stage trials T0 to T14
+     - +3.3 global route
+     - 0
+     - +10.0 global route
+     - not recorded
+     - not routed
+     - 22,852 um2, 52%
+
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
