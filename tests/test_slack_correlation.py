@@ -121,7 +121,7 @@ def pair(tmp_path_factory):
 
 
 def slacks(pair, top, output, **settings):
-    values = dict(INPUT_DB=pair / f"{top}.odb", SPEF="placement", STA_CORNERS="FF", DELAY="min",
+    values = dict(INPUT_DB=pair / f"{top}.odb", LIB_DIR=pair / "lib", SPEF="placement", STA_CORNERS="FF", DELAY="min",
                   SDC=CASES / "hold_pair.sdc", OUTPUT=output)
     values.update(settings)
     return openroad(ROOT / "scripts" / "slack_correlation.tcl", **values)
