@@ -162,19 +162,21 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sum
 	$(call run,route,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  ROUTE_END_ITER=$(ROUTE_END_ITER) INPUT_DB=$(BUILD)/grt.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
-# timing ECO on the routed database: extraction in a session of its own, then repair,
-# a new detailed route of every net from its guides, and fill, then the slack of the result from
-# its own extraction
+# timing ECO on the routed database: extraction in a session of its own, then repair, a new
+# route of the changed nets only (every net if that route keeps stopping), and fill, then the
+# slack of the result from its own extraction
 ECO_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER) $(PLACE_DONT_USE) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) \
-  $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER)
-$(eval $(call stamp,eco,$(BUILD)/routed.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl eco_parasitics.tcl eco.tcl eco_clock_slew.tcl eco_fallback.tcl fill_write.tcl),$(ECO_SETTINGS),$(BUILD)/routed.odb))
+  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_ROUTE_RETRIES)
+$(eval $(call stamp,eco,$(BUILD)/routed.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl eco_parasitics.tcl eco_slack.tcl eco.tcl eco_clock_slew.tcl eco_fallback.tcl fill_write.tcl),$(ECO_SETTINGS),$(BUILD)/routed.odb))
 $(BUILD)/final.odb: $(STAMPS)/eco.sum
 	$(call run,eco,export STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) && \
 	  INPUT_DB=$(BUILD)/routed.odb SPEF=$(BUILD)/routed.spef REPORT=$(REPORTS)/eco_before.txt \
 	    $(OPENROAD) $(FLOW_DIR)/eco_parasitics.tcl && \
 	  { SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	    PLACE_DONT_USE="$(PLACE_DONT_USE)" ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	    ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+	    ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
 	    ROUTE_DRC=$(REPORTS)/route_drc.rpt SPEF=$(BUILD)/routed.spef INPUT_DB=$(BUILD)/routed.odb OUTPUT_DB=$@ \
 	    $(OPENROAD) $(FLOW_DIR)/eco.tcl || \
 	  INPUT_DB=$(BUILD)/routed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/eco_fallback.tcl; } && \
@@ -249,7 +251,7 @@ signoff: $(BUILD)/final.gds
 	python3 scripts/slvt_share.py $(BUILD)/final.odb || failed=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
 	python3 scripts/check_spares.py $(BUILD)/final.odb --settings flow/config.mk --start $(BUILD)/spared.odb || failed=1; \
-	python3 scripts/check_eco.py $(REPORTS)/eco_changes.txt || failed=1; \
+	python3 scripts/check_eco.py $(REPORTS)/eco_changes.txt --cell-aim $(ECO_CELL_AIM) || failed=1; \
 	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc \

@@ -927,17 +927,17 @@ no margin beyond the specification's derates and uncertainty.
      - 35 ps
      - 35 ps
      - 35 ps
-     - 10 ps
+     - 8 ps
      - run p8's worst endpoint lost 31.4 ps from global route to the
-       extracted wires (-4.7 to -36.1 ps); the ECO routes every net again,
-       which the sign-off tool's notes on closing (asap7, at 20,000 cells
-       and more) give as moving slack by up to 7 ps
+       extracted wires (-4.7 to -36.1 ps); the ECO's worst loss of setup in
+       run p14, among its endpoints under 30 ps, was 7.5 ps at SS
    * - hold
      -
      - 10 ps
      - 10 ps
-     - 10 ps
-     - on run p14, 10 ps covered 99.4% of the endpoints within 30 ps of the
+     - 6 ps
+     - at the ECO, the worst loss of hold in run p14 among the endpoints it
+       estimated under 15 ps was 5.9 ps at FF; on run p14, 10 ps covered 99.4% of the endpoints within 30 ps of the
        global route's target at FF against the routed extraction (99% at
        9.0 ps, 99.9% at 14.5 ps, run p15); the tree stage's estimate puts
        the capture clock up to 49 ps late at FF, so its margin only decides
@@ -946,7 +946,7 @@ no margin beyond the specification's derates and uncertainty.
      - 10%
      -
      - 20%, and again on the final guides
-     - 20%
+     - 5%
      - run p7's drivers met 320 ps on estimates where their loads reached
        350 ps routed; run p8's last incremental routes detoured nets after
        the repair
@@ -959,12 +959,17 @@ no margin beyond the specification's derates and uncertainty.
        clock pins at 62.751 ps, 45 um from their leaf buffer, where the tree
        stage's estimate had stayed under 45 ps
 
-The ECO stage repairs on the extracted wires of the routed database and then
-routes every signal and clock net again from its guides, with new guides only
-for the nets that it changed. In run p11 an incremental detailed route of the
-changed nets alone stopped on a pin without access point (DRT-1231) on
-unchanged registers in each of three attempts, and each of its iterations took
-as long as a full route's.
+The ECO stage repairs on the extracted wires of the routed database, legalizes
+only its new and resized cells, and routes again only the nets on those cells.
+A route of the changed nets alone stopped on a pin without access point
+(DRT-1231) on unchanged registers in run p11, because a kept wire ended on a
+pin at the edge of a router worker (run p15). The stage therefore also routes
+again every unchanged net whose wire meets one of its own pins across a
+global-route cell edge, about 670 nets of run p14. A route that still stops is
+retried twice after the wires of the named cell's nets are destroyed, and then
+once with every net routed again, and the ECO record says which ran. The
+slew margin of 5% covers only the nets that are routed again, since the kept
+wires do not change.
 
 The margins at global route were measured per endpoint on run p14 against its
 routed extraction (run p15). The routed tree reached the clock pins about 20 ps

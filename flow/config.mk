@@ -89,12 +89,23 @@ ROUTE_ADJUSTMENT_M3 := 0.4
 ROUTE_END_ITER := 16
 
 # ECO on the routed database
-# the ECO repairs on the extracted wires and then routes every net again from its guides; the
-# sign-off tool's notes on closing (asap7, at 20,000 cells and more) give up to 7 ps of slack
-# change for such a route, so the margins are 10 ps
-ECO_SETUP_MARGIN_PS := 10
-ECO_HOLD_MARGIN_PS := 10
+# margins from the slack that run p14's ECO, which routed every net again, lost from the
+# estimate (its routed wires read back on the repaired database) to its extracted result, by
+# scripts/eco_correlation.py: at most 5.9 ps of hold at FF among the endpoints estimated under
+# 15 ps, and 7.5 ps of setup at SS among those under 30 ps; a route of the changed nets alone
+# keeps every other wire, so its loss is expected to be smaller (eco_estimate_endpoints.tsv
+# against eco_after_endpoints.tsv measures it); the slew of a kept wire does not change, so the
+# slew margin covers only the nets routed again
+ECO_SETUP_MARGIN_PS := 8
+ECO_HOLD_MARGIN_PS := 6
+ECO_SLEW_MARGIN := 5
+ECO_CAP_MARGIN := 10
 # register and macro clock pins over this slew at TT on the extracted wires get a buffer of their
 # own (the design specification's clock pin slew limit is 60 ps at TT)
 ECO_CLOCK_SLEW_PS := 50
 ECO_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+# a route that stops on a pin without access point is run again this many times after that cell's
+# wires are destroyed, and then once with every net routed again
+ECO_ROUTE_RETRIES := 2
+# the ECO aims at no more changed cells than this; the ECO check reports a miss and does not fail
+ECO_CELL_AIM := 200

@@ -32,3 +32,8 @@ tee -append -file $report {report_checks -path_delay max -group_path_count 5 -fo
 tee -append -file $report {report_checks -path_delay min -group_path_count 10 -format end}
 tee -append -file $report {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
 tee -append -file $report {report_checks -path_delay min -fields {slew cap fanout} -digits 1}
+
+# worst slack of each corner, and the slack of every endpoint near it, for the correlation of
+# the ECO's estimate with the extracted wires
+source $::env(FLOW_DIR)/eco_slack.tcl
+corner_slack_report $report [file rootname $report]_endpoints.tsv 50

@@ -215,6 +215,19 @@ no kept wires, so this cannot happen there. Run p11's other two stops
 iterations offset by 5 cells. On run p14's routed database, 672 of 58,772 nets
 have a kept wire that meets one of its own pins across a cell edge.
 
+The ECO stage now routes those nets again too (design specification, Flow
+margins). A trial of that stage on a copy of run p14's routed database, at 4
+threads, with margins of 8 ps for setup, 6 ps for hold and 5% for slew, changed
+47 cells (1 clock, 6 slew and 40 hold buffers) against run p14's 426, and
+routed 762 nets again (93 changed, 669 on cell edges) against every one of
+58,772. Its route went from 1,798 violations through 498, 477, 5, 1 and 1 to 0
+in 54 minutes, with no DRT-1231 stop and no retry. Its first iteration still
+visits the whole die, so the route took about half the processor time of run
+p14's full reroute. The trial wrote no repaired database, because its script
+was edited while the session was reading it, and a second trial was stopped
+to free the memory for run p16's route. Its slack after the ECO was therefore
+not measured.
+
 Tree stage trials
 -----------------
 

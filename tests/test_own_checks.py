@@ -98,6 +98,55 @@ def test_eco_record_missing_fails(tmp_path):
     assert "no ECO record" in output
 
 
+INCREMENTAL_RECORD = ("cells new: {new}\n"
+                      "cells resized: 2\n"
+                      "cells moved: 0\n"
+                      "cells new, resized or moved: {total}\n"
+                      "cells by repair: clock 1 new 0 resized, slew 40 new 2 resized, setup 0 new 0 resized, "
+                      "hold {hold} new 0 resized\n"
+                      "router violations before the ECO: 0\n"
+                      "nets changed or in violation: 150\n"
+                      "route attempt 1 stopped: DRT-1231: [ERROR DRT-1231] Pin u_a/SE does not have access point\n"
+                      "route attempt 2: wires of 4 more nets, on u_a, destroyed: n1 n2 n3 n4\n"
+                      "route retries: 1\n"
+                      "full reroute of every net: no\n"
+                      "nets routed again: 154\n"
+                      "router violations after the ECO: 0\n")
+
+
+def test_eco_incremental_record_passes(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(INCREMENTAL_RECORD.format(new=61, total=63, hold=20))
+    code, output = run("check_eco.py", record)
+    assert code == 0, output
+    assert "FIGURE eco_cells_new 61" in output
+    assert "route retries: 1" in output
+
+
+def test_eco_over_aim_is_reported_and_passes(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(INCREMENTAL_RECORD.format(new=424, total=426, hold=383))
+    code, output = run("check_eco.py", record)
+    assert code == 0, output
+    assert "MISSED AIM check_eco: the ECO changed 426 cells, above the aim of 200" in output
+
+
+def test_eco_cell_kinds_not_adding_up_fail(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(INCREMENTAL_RECORD.format(new=61, total=70, hold=20))
+    code, output = run("check_eco.py", record)
+    assert code == 1
+    assert "do not add up to 70" in output
+
+
+def test_eco_record_without_route_result_fails(tmp_path):
+    record = tmp_path / "eco_changes.txt"
+    record.write_text(ECO_RECORD.format(after=0).replace("router violations after the ECO: 0\n", ""))
+    code, output = run("check_eco.py", record)
+    assert code == 1
+    assert "no count of router violations after the ECO" in output
+
+
 SMALL_LEF = """VERSION 5.8 ;
 MACRO blk
   SIZE 10 BY 20 ;
@@ -240,3 +289,35 @@ def test_compare_gds_fails_on_moved_shape(tmp_path):
     (tmp_path / "b.gds").write_bytes(gds(2026, 5))
     code, output = run("compare_gds.py", tmp_path / "a.gds", tmp_path / "b.gds")
     assert code == 1 and "FAIL compare_gds" in output
+
+
+def test_eco_correlation_reads_the_largest_loss(tmp_path):
+    estimate = tmp_path / "eco_estimate_endpoints.tsv"
+    result = tmp_path / "eco_after_endpoints.tsv"
+    estimate.write_text("ff\thold\tr1/D\t5.00\nff\thold\tr2/D\t8.00\nff\thold\tr4/SI\t40.00\n"
+                        "ss\tsetup\tr3/D\t12.00\n")
+    result.write_text("ff\thold\tr1/D\t4.50\nff\thold\tr2/D\t5.40\nff\thold\tr4/SI\t20.00\n"
+                      "ss\tsetup\tr3/D\t13.00\n")
+    code, output = run("eco_correlation.py", estimate, result)
+    assert code == 0, output
+    assert "FIGURE eco_loss_ff_hold_ps 2.6" in output
+    assert "FIGURE eco_margin_ff_hold_ps 3" in output
+    assert "FIGURE eco_margin_ss_setup_ps 0" in output
+
+
+def test_eco_correlation_unparsed_line_fails(tmp_path):
+    estimate = tmp_path / "eco_estimate_endpoints.tsv"
+    result = tmp_path / "eco_after_endpoints.tsv"
+    estimate.write_text("ff\thold\tr1/D\t5.00\n")
+    result.write_text("ff hold r1/D 4.50\n")
+    code, output = run("eco_correlation.py", estimate, result)
+    assert code == 1
+    assert "could not be judged" in output
+
+
+def test_eco_correlation_missing_table_fails(tmp_path):
+    estimate = tmp_path / "eco_estimate_endpoints.tsv"
+    estimate.write_text("ff\thold\tr1/D\t5.00\n")
+    code, output = run("eco_correlation.py", estimate, tmp_path / "missing.tsv")
+    assert code == 1
+    assert "could not be judged" in output
