@@ -180,4 +180,17 @@ utilization of cells and macros over the core.
      - not routed
      - 22,852 um2, 52%
 
+   * - :doc:`p16`
+     - 15e812e, then 625b498
+     - the recovered flow from an empty build folder in three invocations
+       (``make grt NUM_THREADS=10``, ``make route`` and ``make signoff
+       RECORD=--record`` at 12 threads): SIGNOFF PASS and every own script
+       passed; not a release run
+     - +17.0 in sign-off (func, SS)
+     - 0
+     - +5.6 in sign-off (FF)
+     - 0
+     - 0 (sign-off ``drc``), 0 router violations
+     - 22,672 um2 (cells 8,451, macros 14,220), 52.6% in sign-off
+
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
