@@ -551,10 +551,8 @@ field (x 44 to 147 um, y from 44 um up, from the core's lower left corner),
 whose channels are kept for the bank buses. The spare stage writes the centre
 of every cluster to ``build/vanth_mwl/reports/spare_gates.txt``.
 
-The figures below come from a trial of the flow from the stitched database of
-run p14 through the spare, place, clock tree and global route stages, read with
-``scripts/check_spares.py`` on its placed and global-route databases. No routed
-database with spare gates has been made yet.
+The figures below come from run p16, read with ``scripts/check_spares.py`` on
+its final database against the spare stage's database.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +562,7 @@ database with spare gates has been made yet.
    * - spare gates
      - 600 in 50 clusters (west band 240, south strip 120, east band 240)
    * - share of the standard cells
-     - 1.2% of the 50,973 cells of the placed database, taps aside
+     - 1.2%
    * - tie cells
      - 100 (50 ``TIELOx1``, 50 ``TIEHIx1``)
    * - tied inputs
@@ -574,10 +572,9 @@ database with spare gates has been made yet.
    * - farthest row site of the three regions from a cluster centre
      - 24.9 um (Manhattan), against the check's limit of 30 um
        (``SPARE_REACH``)
-   * - spare cells moved by the place stage
-     - 563 of 700, at most 3.02 um, none resized, removed or reconnected
-   * - spare cells changed by the clock tree and global route stages
-     - none resized, removed or reconnected, 28 moved by at most 0.70 um
+   * - spare cells changed by the flow after the spare stage
+     - none resized, removed or reconnected; 562 of 700 moved by
+       legalization, by at most 3.02 um
 
 To use a spare gate in a metal-only ECO:
 
