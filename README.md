@@ -68,7 +68,7 @@ Closed:
   sign-off of run p14.
 - The recovered flow (clock tree with SRAM chains, spare gates, incremental
   ECO): SIGNOFF PASS and every own script in run p16.
-- CI (`make ci`) passed on commit 38cbc84 in 371 s at 8 threads.
+- CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 8205277 (run p16's record and documents) in 391 s at 8 threads.
 
 Open:
 
