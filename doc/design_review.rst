@@ -382,12 +382,13 @@ covers a case yet, its row says so.
        the flow as run p14 took it. A finding on those outputs or ties would
        fail that run.
      - medium
-     - The CI flow ends at the spare stage's database, and the early
-       sign-off and floorplan check read it. Every finding that the spare
-       gates raise is given an allowance with its reason in the sign-off
-       configuration, as the unread APB address bits are, before run p16.
-     - Nothing yet. ``structure``, ``equiv``, ``lvs`` and
-       ``scripts/check_spares.py`` first judge spare gates in run p16.
+     - The CI flow ends at the spare stage's database, and its floorplan
+       check, spare check and early sign-off read it. An allowance would be
+       given only for a finding that the checks make, since an unused one
+       fails the release bars.
+     - ``structure``, ``equiv``, ``lvs`` and ``gatesim`` passed with the spare
+       gates and no allowance in run p16, and ``scripts/check_spares.py``
+       passed on its final database.
    * - D26
      - A metal-only ECO connects the output of ``spare_07_03`` and moves its
        inputs off the tie net. ``scripts/check_spares.py``, which ``make
