@@ -33,6 +33,32 @@ run from a clean checkout of one commit, with the release bars.
        clock tree and interface timing at SS, TT and FF
      - ``p16/signoff_summary.txt``, ``p16/figures.txt``
 
+A release run of the same flow must give these stage outputs again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage output
+     - SHA-256 (first 16 digits)
+   * - ``synth.v``
+     - 0f9f9d9ca3c5409d (run p14's)
+   * - ``spared.odb``
+     - 14cbc264eae09ba3
+   * - ``placed.odb``
+     - c40c82374f250099
+   * - ``cts.odb``
+     - 19af8c817afc2130
+   * - ``grt.odb``
+     - 99fe3cb1f33458ec
+   * - ``routed.odb``
+     - 5af90b4f0532a80f
+   * - ``final.odb``
+     - 3fe8d532106647f6
+   * - ``final.v``
+     - 7d1b905df4fa97b6
+   * - ``final.gds``
+     - 03c3452b024bd7ae
+
 Before and after
 ----------------
 
