@@ -15,7 +15,7 @@ clocked 20 ps ahead of the register mean, and clock pins over 28 ps at TT were
 buffered at the tree stage. This change was reviewed as D16 to D26, against
 the tree and spare stages that implement it and the clock arrivals and hold
 buffers of run p14's databases as run p15 measured them. D17 removed the
-write-port lead from the plan, D16 added a bound on the read side of each
+write-port advance from the plan, D16 added a bound on the read side of each
 SRAM, and D20 and D21 changed the tree stage. D23 and D24 concern how the
 release run takes its recorded figures and treats missed aims, and D25 and D26
 the checks of the spare gates.
@@ -182,19 +182,19 @@ covers a case yet, its row says so.
    * - D16
      - Each SRAM is clocked 80 ps ahead of the earliest register that
        launches its inputs, but its read data is captured by other registers,
-       which may stand later. The macro then leads its read captures by 80 ps
+       which may stand later. The macro then comes ahead of its read captures by 80 ps
        plus that distance, and the spread aim of 150 ps at SS allows 230 ps.
        Run p14's read path from ``g_vertex[1]`` into the raster output
        registers needed five hold buffers at 229.7 ps at global route. The
        Clock scheduling section compares the 80 ps with run p14's 217 ps,
-       which was a lead over capture registers, not over launch registers.
-       With run p14's routed arrivals the largest read lead would be
+       which was an advance over capture registers, not over launch registers.
+       With run p14's routed arrivals the largest read advance would be
        ``g_vertex[3]``'s, about 145 ps (launch from 309.1 ps, capture up to
        374.5 ps at SS). The descriptor macros move 53 to 60 ps earlier
        against their launch registers than in run p14, and no figure of their
        read hold into the head registers has been reported. The chain
        builder counts lateness twice, so a macro missed in all four choices
-       ends early, which adds to the read lead. At FF the view keeps the
+       ends early, which adds to the read advance. At FF the view keeps the
        clock-to-output at 196.2 ps (218 ps less the 10% early derate), while
        run p14's tree ran at 0.57 of its SS delay on the same read path
        (131.0 ps at FF). Within the view FF is
@@ -230,7 +230,7 @@ covers a case yet, its row says so.
        write registers and into any output that they launch, which the Clock
        scheduling section leaves out of the hold cost.
      - high
-     - The write-port lead is removed. Its trials in run p15 confirmed the
+     - The write-port advance is removed. Its trials in run p15 confirmed the
        case: to move a gate earlier the tree stage moved its clock pin up past
        its driving buffer, and the global route then found 2,454 hold
        endpoints in violation against 452 without the move, because the
@@ -276,7 +276,7 @@ covers a case yet, its row says so.
      - None in the step order. Where the driver is a buffer, the copy is fed
        from the driver's input, so the slow pins stay one stage from the
        tree, and the step moves them by the wire it shortens. The port
-       deviation and each macro's lead are measured on the tree stage's
+       deviation and each macro's advance are measured on the tree stage's
        database and on the routed one.
      - ``scripts/clock_branches.tcl`` and ``scripts/clock_tree.tcl`` on run
        p16's tree database, ``clocks`` in run p16.
@@ -320,7 +320,7 @@ covers a case yet, its row says so.
    * - D22
      - A chain's target is read from its launch registers after the port
        balance and before the slew step, the hold repair and routing. A
-       launching register that ends earlier takes the lead down with it, as
+       launching register that ends earlier takes the advance down with it, as
        bank 6's registers of D19 can, and routing moved branches by 14 to 31
        ps in run p8. At FF the 80 ps at SS is about 49 ps, since run p14's
        tree ran at 0.61 of its SS delay there, against 50 ps of macro hold and
@@ -330,7 +330,7 @@ covers a case yet, its row says so.
      - low
      - None needed for function, because the hold repair of the later stages
        buffers what remains, at the cost of hold buffers on SRAM inputs. The
-       Clock scheduling section gives the lead at FF as well as at SS.
+       Clock scheduling section gives the advance at FF as well as at SS.
      - ``slack`` (hold), ``scripts/hold_classes.tcl`` (SRAM inputs by stage)
        and ``scripts/clock_branches.tcl`` in run p16.
    * - D23

@@ -537,7 +537,7 @@ nothing to do.
      - 140 ps
      - 150 ps
      - run p14 read 123.2 ps at the tree stage and 127.4 ps routed
-   * - SRAM clock lead over the earliest launching register, SS
+   * - SRAM clock advance over the earliest launching register, SS
      - 80 ps, within 10 ps
      - none
      - see Clock scheduling
@@ -609,9 +609,9 @@ class are in the run record of run p15.
        88 ps late. At FF the 80 ps becomes about 50 ps, since the tree runs
        at 0.6 of its SS delay there, which with the register's clock to
        output covers the 50 ps hold and the 10 ps uncertainty
-     - SRAM input setup falls one for one with the lead. The least SRAM
+     - SRAM input setup falls one for one with the advance. The least SRAM
        input setup slack of run p14 was 128.9 ps at SS (task store, 36 ps
-       ahead of its launch registers), and read setup rises by the lead
+       ahead of its launch registers), and read setup rises by the advance
      - read data hold into the raster output registers and the descriptor
        path falls one for one with the distance from the macro clock to its
        capture registers. Run p14 needed five buffers at 229.7 ps

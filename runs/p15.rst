@@ -143,7 +143,7 @@ full spread of 289.8 ps is the macros'. Against the earliest register that
 launches its inputs, each macro was clocked between 162 ps ahead
 (``g_vertex[1]``) and 88 ps behind (``g_prim[0]``), and the same file gives
 each macro's launch and capture registers. The tap step of the tree stage had
-aimed at a 20 ps lead on the placement estimate, but it already missed by up to
+aimed at a 20 ps advance on the placement estimate, but it already missed by up to
 130 ps there (``p15/clock_branches_cts_SS.txt``), because only leaf nets
 within 40 um were taps and none of them had the wanted arrival.
 
@@ -258,7 +258,7 @@ at 2 to 4 threads, so they do not repeat the flow's figures exactly.
        upper nets loaded them with long wires, so replaced by T4
    * - T4
      - chains started beside the tap's nearest pin, delays fitted, 40 ps
-       lead; slew step adding a buffer in series
+       advance; slew step adding a buffer in series
      - misses from -36 to +26 ps; register spread 129.6 ps
    * - T6
      - slew step copying a buffer driver instead
@@ -272,15 +272,15 @@ at 2 to 4 threads, so they do not repeat the flow's figures exactly.
      - 2,754 at the tree stage, but 2,454 hold endpoints at global route
        (452 in T7); stopped
    * - T9
-     - 80 ps lead, write-port registers 20 ps ahead
+     - 80 ps advance, write-port registers 20 ps ahead
      - 2,475 at the tree stage (none on SRAM inputs) and 252 at global
        route, setup +1.2 ps; the least total, rejected with the write-port
-       lead (design review D17)
+       advance (design review D17)
    * - T10
-     - 80 ps lead, write-port registers 30 ps ahead
+     - 80 ps advance, write-port registers 30 ps ahead
      - 3,153 at the tree stage, and 12 gates still late after four passes
    * - T11
-     - 80 ps lead, write-port registers at the mean
+     - 80 ps advance, write-port registers at the mean
      - 3,103 at the tree stage
    * - T13
      - T11 with the read bound and no tap on nets of port registers

@@ -204,10 +204,10 @@ put each capture some 22 ps after its launch before the tree adds anything. In
 run p16 the write-port registers also came about 6 ps later against the
 reference at FF than in run p14 (34.6 against 28.5 ps on ``g_port[0]``), and
 ``wr_data`` took 1,872 buffers at the tree stage against 1,486. Three attempts aimed at the aim in
-run p15: the SRAM lead of 40 ps (trial T7, 3,548 before the ECO), the write-port
+run p15: the SRAM advance of 40 ps (trial T7, 3,548 before the ECO), the write-port
 registers 20 ps ahead of the mean (T8, 2,454 hold endpoints at global route),
-and the SRAM lead of 80 ps with that write-port lead (T9, 2,727 before the ECO,
-the least). T9's write-port lead was rejected by design review D17, since it
+and the SRAM advance of 80 ps with that write-port advance (T9, 2,727 before the ECO,
+the least). T9's write-port advance was rejected by design review D17, since it
 brings the free-tree port registers near the port skew limit and its moved
 gates hang on long upper-level wires. The best figure of the released flow is
 run p16's 3,590.

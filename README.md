@@ -78,7 +78,7 @@ Open:
 - Hold buffers: 3,590 against the aim of 2,200. The write inputs take 2,120,
   since each has a minimum input delay of 0 from a reference register and the
   5% derates alone put its capture some 22 ps after its launch at FF. The
-  write-port lead that cut them was dropped (design review D17).
+  write-port advance that cut them was dropped (design review D17).
 - Clock pin slew: two pins of a leaf net into the vertex field routed at
   114.9 ps at TT, four times the estimate's delay, so the ECO's clock step
   still buffers pins.
