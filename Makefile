@@ -149,12 +149,13 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sum
 	  INPUT_DB=$(BUILD)/placed.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 GRT_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_ADJUSTMENT_M3) \
-  $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
-$(eval $(call stamp,grt,$(BUILD)/cts.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/grt.tcl,$(GRT_SETTINGS),$(BUILD)/cts.odb))
+  $(PLACE_DONT_USE) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(GRT_CLOCK_SLEW_PS) $(GRT_SLEW_BUFFER)
+$(eval $(call stamp,grt,$(BUILD)/cts.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/eco_clock_slew.tcl $(FLOW_DIR)/grt_clock_slew.tcl,$(GRT_SETTINGS),$(BUILD)/cts.odb))
 $(BUILD)/grt.odb: $(STAMPS)/grt.sum
 	$(call run,grt,STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M3=$(ROUTE_ADJUSTMENT_M3) \
-	  PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/grt.tcl)
+	  PLACE_DONT_USE="$(PLACE_DONT_USE)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	  GRT_CLOCK_SLEW_PS=$(GRT_CLOCK_SLEW_PS) GRT_SLEW_BUFFER=$(GRT_SLEW_BUFFER) INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) $(FLOW_DIR)/grt.tcl)
 
 ROUTE_SETTINGS := $(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER)
 $(eval $(call stamp,route,$(BUILD)/grt.odb $(FLOW_SDC) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl,$(ROUTE_SETTINGS),$(BUILD)/grt.odb))
@@ -261,4 +262,13 @@ signoff: $(BUILD)/final.gds
 	    REPORT=$(REPORTS)/interface_timing_$$corner.txt $(OPENROAD) scripts/interface_timing.tcl > $(LOGS)/interface_timing_$$corner.log 2>&1 \
 	    && cat $(REPORTS)/interface_timing_$$corner.txt || { echo "interface timing at $$corner failed, see $(LOGS)/interface_timing_$$corner.log"; failed=1; }; \
 	done; \
+	for stage in "cts placement" "grt global_routing" "routed $(BUILD)/routed.spef"; do \
+	  set -- $$stage; \
+	  STA_CORNERS=TT SPEF=$$2 INPUT_DB=$(BUILD)/$$1.odb SDC=constraints/func.sdc REPORT=$(REPORTS)/clock_slew_$$1.txt \
+	    $(OPENROAD) scripts/clock_slew_pins.tcl > $(LOGS)/clock_slew_$$1.log 2>&1 \
+	    || { echo "clock pin slew at $$1 failed, see $(LOGS)/clock_slew_$$1.log"; failed=1; }; \
+	done; \
+	python3 scripts/clock_slew_pins.py cts=$(REPORTS)/clock_slew_cts.txt grt=$(REPORTS)/clock_slew_grt.txt \
+	  routed=$(REPORTS)/clock_slew_routed.txt --threshold $(ECO_CLOCK_SLEW_PS) > $(REPORTS)/clock_slew_pins.txt \
+	  && cat $(REPORTS)/clock_slew_pins.txt || { cat $(REPORTS)/clock_slew_pins.txt; failed=1; }; \
 	exit $$failed

@@ -18,7 +18,10 @@ buffers of run p14's databases as run p15 measured them. D17 removed the
 write-port advance from the plan, D16 added a bound on the read side of each
 SRAM, and D20 and D21 changed the tree stage. D23 and D24 concern how the
 release run takes its recorded figures and treats missed aims, and D25 and D26
-the checks of the spare gates.
+the checks of the spare gates. A further change moved register and macro clock
+pins over 39 ps at TT on global-route parasitics to a copy of their buffer
+driver at the global-route stage. It was reviewed as D27, by applying the step
+to run p16's global-route database at SS, TT and FF.
 
 Each fault is covered by a testbench run (named by its ``+test=`` argument), a
 model check, a flow step, a sign-off check or a run record. Where nothing
@@ -400,6 +403,44 @@ covers a case yet, its row says so.
        it. The integration notes state the limitation, and an ECO that uses
        spares must give the check the gates that it used.
      - The spare check's own test with a connected output.
+   * - D27
+     - The global-route stage moves register and macro clock pins over 39 ps at
+       TT (50 ps / 1.27) to a ``BUFx8`` copy of their buffer driver, fed from
+       the driver's input. Applied to run p16's global-route database, it moves
+       7 pins onto 3 copies, and its second pass finds none. The detour that
+       made these pins slow also made them late, so they do not keep their
+       arrival. At SS ``head_data[78]`` and ``[89]`` of ``g_port[6]`` come
+       32.0 ps earlier, from 24.7 ps after the register mean to 7.1 ps ahead,
+       and ``bank_write_data[524]`` 55.9 ps earlier. Each copy's input net is
+       routed again as a whole. Bank 4's upper-level net lost a detour that had
+       left nine of its leaf buffers at 101 to 115 ps of input slew at TT, so
+       at SS 172 registers moved by more than 1 ps, unmoved ones by up to
+       29.5 ps earlier and 5.4 ps later. The port deviation on these parasitics
+       stays at 56.0 ps at SS (55.8 ps before), and the hold slack launched by
+       ``bank_write_data[524]`` falls from 61.8 to 6.0 ps at FF. A net driven
+       by a clock gate would get its copy on the slow net itself, one stage
+       later, but none was in run p16. The 1.27 comes from a 21.7 ps pin, and
+       the 53 pins above 30 ps at global route routed at most 1.006 times their
+       slew there. The step also changes the global-route stage after run p16
+       recorded its figures, so run p17 cannot repeat run p16's stage hashes
+       from that stage on, and the release bars of D23 hold its figures within
+       2% of run p16's (0.11 ps of the worst hold slack).
+     - high
+     - The Clock tree section must say that the moved pins return to about the
+       tree stage's arrival and that their upper-level net is routed again, not
+       that their arrival stays. At TT the ``g_port[6]`` pins end 6.0 ps ahead
+       of the mean against 1.4 ps at the tree stage, and
+       ``bank_write_data[524]`` 21.0 ps against 5.1 ps. The step stays ahead of
+       the repairs, so the hold repair takes the new launch times, and 39 ps
+       stays with the ECO's clock step at 50 ps as the backstop. A run with the
+       step records its own figures, and the release run repeats that run's
+       stage hashes, as D23 requires.
+     - Run p17's record: the global-route stage's clock slew report (moved
+       pins, second pass and final line), ``scripts/clock_slew_pins.py`` on the
+       tree-stage, global-route and routed databases (the copies' routed slew),
+       the ECO's clock step report with no pin buffered, and ``clocks`` and
+       ``scripts/clock_tree.tcl`` (port deviation) at SS, TT and FF. No script
+       reads the slew at clock buffer inputs.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

@@ -533,6 +533,12 @@ nothing to do.
      - the routed wires of runs p11 to p14 gave bank 6's register pins
        1.75 times the tree stage's estimate (62.751 ps for 35.8 ps), and
        50 / 1.75 = 28.6 ps
+   * - clock pin slew, TT, at global route
+     - 39 ps on global-route parasitics
+     - 50 ps (60 ps limit)
+     - over the 9,409 register and macro clock pins of run p16 the routed
+       slew was at most 1.27 times the global route's (median 0.94), and
+       50 / 1.27 = 39.4 ps; the tree stage's estimate gave up to 4.5 times
    * - register spread, SS
      - 140 ps
      - 150 ps
@@ -552,6 +558,25 @@ without its obstruction awareness, because with it the builder merged the
 vertex field and its channel blockages into one obstruction and placed every
 buffer of the column channels west of the field, and the routed block of run
 p7 had 242 clock pins above the slew limit.
+
+The tree stage's bound rests on placement parasitics, which know nothing of
+the detours that the global router later takes around the vertex macro
+columns. In run p16 two ``g_port[6]`` head register pins 34 um from their
+leaf buffer read 25.4 ps at the tree stage and 114.9 ps routed, because their
+net was routed over 132 um; the global route had already given them 114.2 ps
+(``scripts/clock_slew_pins.tcl`` and ``scripts/clock_slew_pins.py``, which
+compare every clock pin's slew at the tree stage, at global route and routed).
+The global-route stage therefore reads every register and macro clock pin at
+TT on global-route parasitics right after the first global route, and moves
+the pins over 39 ps to a copy of their buffer driver, placed at their centre
+and fed from the driver's own input, so that no stage is added. The moved pins
+lose their detour, so they come earlier, back to about the tree stage's
+arrival, and the driver's input net is routed again, which moves other
+registers on that branch too. The copies are routed incrementally and the
+check is repeated once, before any repair, so the hold repair takes the new
+arrivals and the detailed route sees the final tree. The ECO's clock step
+at 50 ps stays as the backstop. ``make signoff`` writes the three-stage
+comparison to ``clock_slew_pins.txt`` in the reports folder.
 
 The builder leaves the nets from a branch point of the gated tree to its leaf
 buffers unbuffered. In run p8 one such net ran 409 um to eight leaf buffers

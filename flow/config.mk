@@ -78,6 +78,11 @@ CTS_SRAM_READ_LEAD_PS := 150
 # bank 6's pins), so a pin over 50 / 1.75 = 28 ps at TT gets a buffer at the tree stage
 CTS_CLOCK_SLEW_PS := 28
 CTS_SLEW_BUFFER := BUFx8_ASAP7_75t_L
+# global route: run p16's routed clock pin slew was at most 1.27 times its global-route
+# parasitics' over all 9,409 register and macro clock pins (median 0.94), so pins over 50 / 1.27
+# at TT there get a copy of their buffer driver, and the ECO's clock step at 50 ps finds none
+GRT_CLOCK_SLEW_PS := 39
+GRT_SLEW_BUFFER := BUFx8_ASAP7_75t_L
 HOLD_MARGIN_PS := 10
 
 # routing

@@ -15,8 +15,27 @@ set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 
-# repair with global-route parasitics, and the port budgets' reference register chosen on them
 estimate_parasitics -global_routing
+# clock pins over GRT_CLOCK_SLEW_PS at TT on these parasitics move to a copy of their buffer
+# driver (flow/grt_clock_slew.tcl), ahead of the repairs, which then see their arrivals
+source $::env(FLOW_DIR)/eco_clock_slew.tcl
+source $::env(FLOW_DIR)/grt_clock_slew.tcl
+set clock_slew_report [open $reports/route_clock_slew.txt w]
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  global_route -start_incremental
+  set inserted [grt_clock_slew_step $::env(GRT_CLOCK_SLEW_PS) $::env(GRT_SLEW_BUFFER) $pass $clock_slew_report 1]
+  detailed_placement
+  global_route -end_incremental
+  # the estimator keeps the nets that the copies changed as invalid through a global-route
+  # estimate, and repair_design then stops on EST-0104; a placement estimate clears them
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if { $inserted == 0 } {
+    break
+  }
+}
+
+# repair with global-route parasitics, and the port budgets' reference register chosen on them
 read_constraints $::env(SDC)
 estimate_parasitics -global_routing
 tee -file $reports/route_before_repair.txt {report_worst_slack -max -digits 1}
@@ -51,6 +70,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_final.rpt
 
 estimate_parasitics -global_routing
+# the clock pins once more after the repairs, for the record only
+grt_clock_slew_step $::env(GRT_CLOCK_SLEW_PS) $::env(GRT_SLEW_BUFFER) final $clock_slew_report 0
+close $clock_slew_report
 tee -file $reports/route_electrical.txt {report_check_types -max_slew -max_capacitance -violators}
 tee -file $reports/route_groute_summary.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/route_groute_summary.txt {report_tns -max -digits 1}
