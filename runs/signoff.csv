@@ -3,16 +3,16 @@ vanth_mwl,bench_drain_cycles,126
 vanth_mwl,bench_launch_bubbles,0
 vanth_mwl,bench_retire_latency_cycles,5
 vanth_mwl,bench_vertex_capacity_bytes,32768
-vanth_mwl,cell_area_um2,8451.38
+vanth_mwl,cell_area_um2,8451.85
 vanth_mwl,core_area_um2,43543.5
 vanth_mwl,die_area_um2,45372.6
 vanth_mwl,excepted_endpoints,3428
 vanth_mwl,exceptions,30
-vanth_mwl,hold_slack_ns,0.005576
+vanth_mwl,hold_slack_ns,0.006123
 vanth_mwl,max_delays_ns,17.25
 vanth_mwl,period_ns,1.25
-vanth_mwl,power_mw,136.23
-vanth_mwl,setup_slack_ns,0.016977
+vanth_mwl,power_mw,136.234
+vanth_mwl,setup_slack_ns,0.010647
 vanth_mwl,synth_cells,49834
 vanth_mwl,timed_endpoints,41657
-vanth_mwl,wire_length_um,701760
+vanth_mwl,wire_length_um,702165
