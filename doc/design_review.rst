@@ -262,8 +262,9 @@ covers a case yet, its row says so.
        run record of run p16 gives the tree stage's worst pin and the routed
        worst pin, so the ratio is measured again on a second net.
      - ``clocks`` and ``electrical`` (60 ps at TT), the ECO's clock step
-       report and ``scripts/clock_tree.tcl`` at TT in run p16. No script
-       compares tree-stage and routed slew pin by pin yet.
+       report and ``scripts/clock_tree.tcl`` at TT in run p16. Run p16 broke
+       the ratio (D27), and ``scripts/clock_slew_pins.py`` compares the tree
+       stage, global route and routed slew of every clock pin in run p17.
    * - D19
      - The slew step runs after the port balance and after the SRAM chains
        have been fitted. Where a slow net is driven by a clock gate, the new
@@ -351,7 +352,11 @@ covers a case yet, its row says so.
        its figures are committed with the flow. Run p17 builds that commit
        from a clean checkout with run p16's make commands and thread counts,
        repeats run p16's stage hashes as run p14 repeated run p12, and leaves
-       the file unchanged. The README's targets are taken from run p16.
+       the file unchanged. The README's targets are taken from run p16. The
+       global-route clock slew step (D27) changed the flow after run p16, so
+       run p17 has two builds: a recording build of the final flow, whose
+       figures are committed, and the release build from a clean checkout of
+       that commit, which repeats its stage hashes.
      - ``record`` with the release bars in run p17, and the stage hashes in
        the run records of runs p16 and p17.
    * - D24

@@ -662,12 +662,14 @@ The tree is measured by ``scripts/clock_tree.tcl`` and
 ``scripts/clock_branches.tcl`` on the flow's wire estimate after the tree stage
 and on the extracted wires of the routed block, with arrivals taken midway
 between early and late as the port skew limit reads them. The figures of each
-run are in its run record. In run p16, ``core_clk`` reached its 9,175 register
-clock pins with a mean of 362.5 ps and a spread of 126.4 ps at SS on the final
-database, 222.3 ps with the SRAMs, whose clocks came 53.9 to 126.1 ps ahead of
-their earliest launching registers. The port registers lay at most 42.8 ps
-from the mean at SS, 32.2 ps at TT and 26.5 ps at FF, and the worst clock pin
-read 40.6 ps at TT after the ECO's clock step had buffered four pins.
+run are in its run record. In run p17 (release 1.1), ``core_clk`` reached
+its 9,175 register clock pins with a mean of 362.0 ps and a spread of 123.8 ps
+at SS on the final database, 219.9 ps with the SRAMs, whose clocks came 52.9
+to 109.6 ps ahead of their earliest launching registers. The port registers
+lay at most 41.2 ps from the mean at SS, 31.0 ps at TT and 25.5 ps at FF. The
+global-route step moved 7 pins on 3 nets, the worst clock pin read 38.9 ps at
+TT on global-route parasitics and 43.2 ps routed, and the ECO's clock step
+inserted nothing.
 
 Scan
 ----

@@ -57,7 +57,9 @@ A release run of the same flow must give these stage outputs again:
    * - ``final.v``
      - 7d1b905df4fa97b6
    * - ``final.gds``
-     - 03c3452b024bd7ae
+     - 03c3452b024bd7ae (the file holds its write dates, so a repeat is
+       judged by ``scripts/compare_gds.py``, which allows differences in
+       those dates only)
 
 Before and after
 ----------------
