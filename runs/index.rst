@@ -193,4 +193,17 @@ utilization of cells and macros over the core.
      - 0 (sign-off ``drc``), 0 router violations
      - 22,672 um2 (cells 8,451, macros 14,220), 52.6% in sign-off
 
+   * - :doc:`p17`
+     - e26ab02 (flow), fbec4c2 (figures)
+     - release 1.1: a recording build of the flow with the global-route clock
+       slew step (``make signoff RECORD=--record``), then the release build
+       from a clean checkout of fbec4c2 on an empty build folder with
+       ``signoff run --release``
+     - +10.6 in sign-off (func, SS)
+     - 0
+     - +6.1 in sign-off (FF)
+     - 0
+     - 0 (sign-off ``drc``), 0 router violations
+     - 22,672 um2 (cells 8,452, macros 14,220), 52.6% in sign-off
+
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

@@ -9,35 +9,36 @@ block, `vanth_mwl`, on the ASAP7 kit at an 800 MHz core clock, with 24 SRAM
 macros: eighteen 256x64, four 256x32 and two 64x28. The withdrawn 256x128 macro
 is in no library, netlist or view.
 
-<img src="runs/p16/final_layout_small.png" alt="Routed layout of run p16" width="260">
+<img src="runs/p17/final_layout_small.png" alt="Routed layout of run p17, release 1.1" width="260">
 
 ## Releases
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | c2fec87 | p14, from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` and from `signoff run --release`; every own script passed |
-| 1.1 | not made yet | p16 (the flow of commit 625b498, from an empty build folder in three invocations of make; not a release run) | **SIGNOFF PASS** from `make signoff RECORD=--record`; every own script passed |
+| 1.1 | fbec4c2 (flow of e26ab02) | p17, recording build, then the release build from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` in both builds and from `signoff run --release` in the release build; every own script passed |
 
 Release 1.1 keeps release 1.0's RTL (commit 79ff9de), outline, constraints
 and limits, and rebuilds the clock tree, the hold repair and the ECO, with
 spare gates added. Its measurements and trials are in `runs/p15.rst`, its
-flow run in `runs/p16.rst`, and the design in `doc/plan.rst` (Clock tree,
-Flow margins) and `doc/design_review.rst` (D16 to D26).
+first flow run in `runs/p16.rst`, its release run in `runs/p17.rst`, and the
+design in `doc/plan.rst` (Clock tree, Flow margins) and
+`doc/design_review.rst` (D16 to D27).
 
 ## Targets
 
-Release 1.0's figures come from run p14 (commit c2fec87), run p16's from the
-flow of commit 625b498. Slacks are at SS unless a corner is named. The full
-tables are in `runs/p14.rst` and `runs/p16.rst`.
+Release 1.0's figures come from run p14 (commit c2fec87), release 1.1's from
+the release build of run p17 (commit fbec4c2). Slacks are at SS unless a
+corner is named. The full tables are in `runs/p14.rst` and `runs/p17.rst`.
 
-| target | specification | run p14 (release 1.0) | run p16 |
+| target | specification | release 1.0 (run p14) | release 1.1 (run p17) |
 |---|---|---|---|
-| setup and hold, every mode and corner | no violation | +14.8 ps (SS), +7.1 ps (FF) | +17.0 ps (SS), +5.6 ps (FF) |
-| port registers from the mean clock arrival | at most 62.5 ps | 43.2 ps at SS | 42.8 ps at SS |
-| clock pin slew at TT | at most 60 ps | 44.956 ps | 40.6 ps |
+| setup and hold, every mode and corner | no violation | +14.8 ps (SS), +7.1 ps (FF) | +10.6 ps (SS), +6.1 ps (FF) |
+| port registers from the mean clock arrival | at most 62.5 ps | 43.2 ps at SS | 41.2 ps at SS |
+| clock pin slew at TT | at most 60 ps | 44.956 ps | 43.2 ps |
 | static IR drop | at most 2.5% per rail | 1.93% | 1.93% |
 | DRC, LVS, routing rules | clean | clean | clean |
-| size | about 48,000 cells | 49,834 synthesized, 57,456 placed | 49,834 synthesized, 57,421 placed with 700 spare cells |
+| size | about 48,000 cells | 49,834 synthesized, 57,456 placed | 49,834 synthesized, 57,426 placed with 700 spare cells |
 | outline | at most 45,373 um2 | 194.724 x 233.010 um | the same |
 | power | | 135.8 mW | 136.2 mW |
 | drain of 64 vertices and 126 primitives | 126 cycles | 126 | 126 |
@@ -45,12 +46,12 @@ tables are in `runs/p14.rst` and `runs/p16.rst`.
 
 Recovery aims, which are not limits of the specification:
 
-| aim | run p14 | run p16 |
+| aim | release 1.0 (run p14) | release 1.1 (run p17) |
 |---|---|---|
-| register clock pins spread at SS, at most 150 ps | 127.4 ps (289.8 with the SRAMs) | 126.4 ps (222.3 with the SRAMs): met |
-| hold buffers, at most 2,200 | 4,417 | 3,590: missed |
-| ECO, at most 200 changed cells, changed nets routed again | 426 cells, every net, 4,314 s | 45 cells, 778 nets, 1,797 s: met |
-| no clock pin over 50 ps at TT before the ECO's clock step | 5 pins | 4 pins: missed |
+| register clock pins spread at SS, at most 150 ps | 127.4 ps (289.8 with the SRAMs) | 123.8 ps (219.9 with the SRAMs): met |
+| hold buffers, at most 2,200 | 4,417 | 3,594: missed |
+| ECO, at most 200 changed cells, changed nets routed again | 426 cells, every net, 4,314 s | 46 cells, 771 nets: met |
+| no clock pin over 50 ps at TT before the ECO's clock step | 5 pins | none: met |
 | spare gates, about 1% | none | 600 gates, 1.2% |
 
 ## Status
@@ -66,22 +67,22 @@ Closed:
   value.
 - Release 1.0: the flow from synthesis to GDS, the hand-off views and the
   sign-off of run p14.
-- The recovered flow (clock tree with SRAM chains, spare gates, incremental
-  ECO): SIGNOFF PASS and every own script in run p16.
-- CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 8205277 (run p16's record and documents) in 391 s at 8 threads.
+- Release 1.1: the clock tree with SRAM chains, the global-route clock slew
+  step, spare gates and the incremental ECO, signed off in run p17.
+- CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 613d759 (the flow, scripts and tests of release 1.1), 571 s of steps at 8 threads beside the release build.
 
 Open:
 
-- Release 1.1 itself: a run of one commit from a clean checkout on an empty
-  build folder, with `make signoff RECORD=--record` and `signoff run --release`.
-  `runs/signoff.csv` holds run p16's figures.
-- Hold buffers: 3,590 against the aim of 2,200. The write inputs take 2,120,
+- Hold buffers: 3,594 against the aim of 2,200. The write inputs take 2,123,
   since each has a minimum input delay of 0 from a reference register and the
   5% derates alone put its capture some 22 ps after its launch at FF. The
   write-port advance that cut them was dropped (design review D17).
-- Clock pin slew: two pins of a leaf net into the vertex field routed at
-  114.9 ps at TT, four times the estimate's delay, so the ECO's clock step
-  still buffers pins.
+- The placement stage is not repeatable: `optimize_mirroring` turns two
+  neighbouring flops one way or the other, in 5 of 12 runs as in the release.
+  A release build is kept only when its placement equals the recording
+  build's (`runs/p17.rst`).
+- The SRAM read bound of 150 ps holds at the tree stage only (175.7 ps
+  routed on `g_vertex[3]`); read hold passes.
 - The SRAM timing views are typical-only, so every figure through a macro is
   an estimate.
 - `scripts/check_spares.py` treats a used spare as a failure.
