@@ -275,6 +275,10 @@ common clock path, so the 5% derates alone put a write register's capture
 some 22 ps after its launch at FF. The global-route step changed the classes
 by a few buffers only.
 
+The first global route ended with no overflow on any layer, 26.3% of the
+routing resources used and 37.4% on M3, the fullest layer
+(``p17/route_congestion.txt``).
+
 ECO
 ---
 

@@ -69,7 +69,7 @@ Closed:
   sign-off of run p14.
 - Release 1.1: the clock tree with SRAM chains, the global-route clock slew
   step, spare gates and the incremental ECO, signed off in run p17.
-- CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 613d759 (the flow, scripts and tests of release 1.1), 571 s of steps at 8 threads beside the release build.
+- CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 1aeff41 (release 1.1's flow, tests and run record) in 400 s at 8 threads.
 
 Open:
 
