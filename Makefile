@@ -272,3 +272,6 @@ signoff: $(BUILD)/final.gds
 	  routed=$(REPORTS)/clock_slew_routed.txt --threshold $(ECO_CLOCK_SLEW_PS) > $(REPORTS)/clock_slew_pins.txt \
 	  && cat $(REPORTS)/clock_slew_pins.txt || { cat $(REPORTS)/clock_slew_pins.txt; failed=1; }; \
 	exit $$failed
+
+# layout revision 2, an ECO on this flow's final database
+include eco/rev2.mk

@@ -1,0 +1,93 @@
+"""Route of the changed nets with every other wire held.
+
+usage: openroad -python route.py EDITED.def ROUTED.def --lib LIB_DIR --record RECORD.json --threads N
+
+The detailed router moves neighbours and clock trunks whatever their wires' FIXED or dont-touch
+say, so each net that keeps its wiring becomes a special net here, with its shapes as special
+wires. The session starts from the DEF, since the same conversion on a database read from .odb
+stops the router. Only the changed nets' wiring is taken from this session's DEF afterwards.
+"""
+
+import argparse
+import glob
+import json
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def hold(block, changed):
+    held = 0
+    shapes = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getName() in changed or wire is None or net.isSpecial():
+            continue
+        special = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        boxes = []
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                boxes.append(step.shape)
+        for shape in boxes:
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(special, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                  shape.yMax(), "NONE")
+            shapes += 1
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    return held, shapes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("edited")
+    parser.add_argument("routed")
+    parser.add_argument("--lib", required=True)
+    parser.add_argument("--record", required=True)
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--signal-layers", required=True)
+    parser.add_argument("--clock-layers", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    changed = set(json.load(open(args.record))["nets_changed"])
+    tech = Tech()
+    tech.readLef(f"{args.lib}/tech.lef")
+    for lef in sorted(glob.glob(f"{args.lib}/lef/*.lef")):
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(args.edited)
+    block = design.getBlock()
+    held, shapes = hold(block, changed)
+    print(f"eco route: {held} nets held as {shapes} special shapes, {len(changed)} nets to route")
+
+    for command in [
+        f"set_thread_count {args.threads}",
+        f"set_routing_layers -signal {args.signal_layers} -clock {args.clock_layers}",
+        "global_route -allow_congestion",
+        f"detailed_route -output_drc {args.report} -verbose 1",
+        f"write_def {args.routed}",
+    ]:
+        if design.evalTclString(command) is None:
+            pass
+    unrouted = [name for name in changed if block.findNet(name) is not None
+                and block.findNet(name).getWire() is None
+                and len([iterm for iterm in block.findNet(name).getITerms()]) + len(block.findNet(name).getBTerms()) > 1]
+    if unrouted:
+        print(f"eco route: {len(unrouted)} changed nets have no wire: {' '.join(sorted(unrouted)[:10])}",
+              file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
