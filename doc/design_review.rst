@@ -446,6 +446,56 @@ covers a case yet, its row says so.
        the ECO's clock step report with no pin buffered, and ``clocks`` and
        ``scripts/clock_tree.tcl`` (port deviation) at SS, TT and FF. No script
        reads the slew at clock buffer inputs.
+   * - D28
+     - A dropped primitive write never reaches a macro, so a done rule that
+       waits for every write to be in its macro would hold the workgroup
+       forever.
+     - high
+     - The interface specification counts a dropped write as done once it
+       leaves the port buffer, and the write still takes its lane grants, so
+       the port buffer and the done rule keep release 1.1's timing.
+     - The reference model's tests (a faulty workgroup still retires). The
+       testbench patch that checks it on the RTL and the netlist is not
+       written, so this is open.
+   * - D29
+     - Release 1.1's WR_ADDR stimulus aims each bad write at the faulty
+       workgroup's own row, which release 1.1 also leaves alone, so the bench
+       cannot tell a dropped write from a misdirected one.
+     - high
+     - The stimulus must aim bad writes at other live workgroups' rows and at
+       the faulty workgroup's other rows, and check those rows.
+     - Open: the testbench patch is not written. The model's test
+       ``test_dropped_write_leaves_other_workgroup_intact`` fails on revision
+       1 and passes on revision 2.
+   * - D30
+     - The ECO taps the grant nets, the ``head_addr[10:8]`` outputs and the
+       ``prdata`` next-value nets, and a spare input and its wire load each
+       of them, so existing paths through them lose slack.
+     - medium
+     - The feasibility study times the paths through every tapped net
+       against the flow's margins before the change (doc/plan.rst, ECO).
+     - Run p18's sign-off timing of the ECO database. The study's own script
+       is not committed.
+   * - D31
+     - The detailed router moves neighbouring wires and clock trunks whatever
+       FIXED or dont-touch say, so a route of the changed nets can change
+       other nets' wiring and the clock arrivals.
+     - high
+     - Every unchanged net's wiring is held as special wiring in a scratch
+       session from the DEF, only the changed nets are routed, and their
+       wiring is spliced back. ``eco/report.py`` counts unchanged nets whose
+       wiring changed and fails on any clock net.
+     - Run p18's ECO report (0 unchanged nets with changed wiring, 0 clock
+       nets).
+   * - D32
+     - A base kept because one start happened to match run p17 is not a
+       repeatable build, and an archived database is out of scope.
+     - high
+     - ``make base`` runs the placement stage single-threaded under fixed
+       addresses, and ``make base-check`` stops the ECO on any hash other
+       than run p17's.
+     - Run p18: four starts through placement at run p17's hash, one of them
+       to run p17's final hash.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

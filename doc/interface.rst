@@ -239,8 +239,9 @@ word, and ``wr_addr`` is its 11-bit word address. The primitive ring holds 1,024
 entries of 32 bits, grouped in 256 quad rows. A primitive write (``wr_prim`` = 1)
 carries the quad row in ``wr_addr[7:0]`` and its four entries, entry 4r+k in
 ``wr_data`` bits ``32k+31:32k``. Bits 10:8 of ``wr_addr`` must be 0 on a
-primitive write. A core writes only inside the space that its launch reserved,
-and a write has no response other than its handshake.
+primitive write. A primitive write with any of them set is dropped, as given
+under Protocol errors. A core writes only inside the space that its launch
+reserved, and a write has no response other than its handshake.
 
 ``wr_ready[p]`` is registered. With no completion held on port p and no bank
 conflict, port p takes one write every cycle. A write accepted at edge 0 is in
@@ -250,7 +251,9 @@ write register at edge 1 at the earliest, and is written into the macro at edge
 write register while raster reads that bank. Two writes from one port to the
 same word reach the macro in the order they were accepted, so the later value is
 the one read. Writes from one port to different banks can reach their macros in
-either order.
+either order. A dropped primitive write is granted its four lanes and leaves the
+port buffer at the same edges as a correct write, but no lane register is loaded
+with it, so it reaches no macro and the word keeps its previous value.
 
 Launch
 ------
@@ -316,7 +319,8 @@ is checked against the descriptors in the cycle after its handshake. From the
 next edge on, the workgroup is marked done at the first edge at which every
 write accepted on port p up to the completion's edge has left the port buffer
 and is either in its macro or written into it at that edge, and the holding
-register is freed at the same edge. A completion with no write of its port
+register is freed at the same edge. A dropped primitive write counts as done
+once it has left the port buffer. A completion with no write of its port
 left in the block is marked done two edges after its handshake at the
 earliest, and ``cpl_ready[p]`` and ``wr_ready[p]`` are high again for the edge
 after that.
@@ -349,7 +353,8 @@ Timing figures
    * - retirement latency
      - edges from the completion handshake of the oldest workgroup to the
        handshake of its first vertex beat, when every write that its port took
-       before the completion's cycle is already in the macros, no other
+       before the completion's cycle is already in the macros, or has left the
+       port buffer if it is a dropped primitive write, no other
        completion is held or taken in that cycle, no other workgroup is
        streaming and ``ras_vtx_ready`` is high. The port may take one more
        write, normally the workgroup's last, in the completion's cycle.
@@ -392,7 +397,9 @@ bit    name            cause and handling
                        maximum is clamped to it, and a workgroup with either
                        count at 0 sends nothing
 3      WR_ADDR         a primitive write with ``wr_addr[10:8]`` not 0; the
-                       write goes to quad row ``wr_addr[7:0]``
+                       write is accepted, waits for its lane grants and leaves
+                       the port buffer as usual, and writes no primitive bank.
+                       The rows that it named keep what the ring held
 =====  ==============  =========================================================
 
 Requests that meet
@@ -405,19 +412,25 @@ Requests that meet
      - outcome
    * - two ports write one ring word, in one cycle or in nearby cycles
      - the order is free and the word holds one of the values; a correct core
-       never does this, since space belongs to one workgroup
+       never does this, since space belongs to one workgroup. When one of the
+       writes is a dropped primitive write, the word holds the value of the
+       correct write in any order
    * - two ports write one bank in one cycle
-     - both are written, the bank's round-robin arbiter decides the order
+     - both are written, the bank's round-robin arbiter decides the order; a
+       dropped primitive write takes its grant in that order and writes nothing
    * - a write and a raster read on one bank in one cycle
      - the read goes first and the write waits in the bank write register
    * - a write to a word that raster is reading
      - the order is free; a correct core never writes space of a done workgroup
    * - two primitive lanes of one write with different bank conflicts
      - each lane is written when its bank is free; the write leaves the port
-       buffer when all four are written
+       buffer when all four are written. A dropped write leaves when all four
+       lanes are granted and writes none of them
    * - a completion and the last write on the same port in one cycle
      - the write counts as earlier and is in the ring before the workgroup
-       is read
+       is read. A dropped last write counts as earlier as well, the workgroup
+       is marked done once it has left the port buffer, and the rows that it
+       named keep what the ring held
    * - completions on several ports in one cycle
      - each is handled on its own port; the workgroups still retire in launch
        order
@@ -446,7 +459,7 @@ writes. Writes to read-only registers are ignored without an error.
 =======  ===============  ======  ==========  =========================================
 offset   name             access  reset       description
 =======  ===============  ======  ==========  =========================================
-0x000    ID               RO      0x4D574C01  block identifier
+0x000    ID               RO      0x4D574C02  block identifier and layout revision
 0x004    CTRL             RW      0x00000001  bit 0 ENABLE, launches allowed
 0x008    CORE_ENABLE      RW      0x0000FFFF  bits 15:0, cores that may receive launches
 0x00C    SLOT_LIMIT       RW      0x00000004  bits 2:0, slots per core; 0 stops launches,
@@ -463,6 +476,17 @@ offset   name             access  reset       description
 0x028    WAIT_COUNT       RO      0x00000000  cycles in which a workgroup was ready at the
                                               launch stage and did not launch (snapshot)
 =======  ===============  ======  ==========  =========================================
+
+Bits 31:8 of ID read 0x4D574C and identify the block. Bits 7:0 give the layout
+revision, which each metal change raises.
+
+=======  ========  ==========
+release  revision  ID
+=======  ========  ==========
+1.0      1         0x4D574C01
+1.1      1         0x4D574C01
+1.2      2         0x4D574C02
+=======  ========  ==========
 
 A write to CTRL, CORE_ENABLE, SLOT_LIMIT or ERROR_CLEAR starts a control
 transfer, which carries the whole control set to the core domain by a toggle

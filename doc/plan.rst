@@ -1010,6 +1010,66 @@ and the tails come from the data paths. The setup margin of 35 ps covered 98.4%
 of the endpoints within 150 ps at SS (99% needs 38.2 ps), and the ECO repairs
 the rest on the extracted wires.
 
+ECO
+---
+
+Layout revision 2 (release 1.2) changes release 1.1's layout in two places
+of the interface specification: a primitive write with ``wr_addr[10:8]`` not
+0 is dropped, and ID reads 0x4D574C02. The base is release 1.1's final
+database exactly, rebuilt by ``make base`` from the frozen flow. The figures
+below were timed with OpenSTA on a base with run p17's hashes and its
+extracted parasitics, at SS for setup and FF for hold, with the sign-off
+derates. They were timed in an earlier try whose script is not committed,
+so they are estimates until run p18's sign-off times the result.
+
+ID
+~~
+
+The ID word's bits 0 and 1 are the next values of the ``prdata[0]`` and
+``prdata[1]`` registers at (21.2, 229.2) and (18.5, 227.9). Bit 0 loses the
+ID term and bit 1 gains it, with four spare gates of cluster 18, about 10 um
+away: INVx1 (ID word selected, from the net that is high for every other
+address), AOI21x1 and INVx2 (``prdata[1]``), and AO22x1 (``prdata[0]``). The
+path is in the APB clock (10 ns). The registers' D pins have 5,331 ps and
+5,477 ps of setup slack at SS and 36.6 ps and 27.0 ps of hold slack at FF
+before the change, so the two gates added in front of each keep both well
+above the ECO stage's margins (8 ps of setup, 6 ps of hold).
+
+Dropped writes
+~~~~~~~~~~~~~~
+
+A lane register of the write crossbar is loaded from the port that holds its
+grant. The drop keeps the register empty when that port's head has
+``wr_addr[10:8]`` not 0. The write still waits for its lane grants and leaves
+its port buffer as a correct write does, so neither the arbiters nor the
+port buffers change. The netlist holds only inverted grant terms
+(!(grant and request)) per port and lane, so each of the 32 port-and-lane
+terms needs a NOR-type gate (NOR2x1, or OAI21x1 with one input tied high):
+at least 52 such spares for a per-lane form, or 32 AO22x1 and AOI22x1 for an
+8:1 select of the port's address check. A cluster holds two of either kind,
+so 16 to 26 clusters are needed. Within 50 um of the lane logic (x 16 to 27
+um, y 125 to 146 um) there are eight clusters (8 to 15). The drop is
+therefore an all-layer part: 36 new cells in free filler sites next to the
+lane logic (eight AND3x1 address checks, and per lane four OAI22x1, two
+NOR2x1 and an AND3x1 that gates the lane request), with no base cell moved
+or resized.
+
+The lane valid registers' D pins have 509 to 624 ps of setup slack at SS
+(lanes 0 to 3) and at least 162.5 ps (SS) and 79.4 ps (FF) of hold slack.
+The tapped grant nets arrive at about 630 ps at SS with 335 ps of slack, and
+the ``head_addr[10:8]`` registers (x 12 to 25 um, y 125 to 190 um) launch
+from the clock edge. Three levels of gates and up to 70 um of wire take about
+100 ps, well inside the slack after the 35 ps lost from global route to
+extraction. None of the tapped nets is on run p17's worst paths: the worst SS
+path (+10.6 ps) is ``head_desc[2]`` into ``u_apb_regs.error_flags[2]``, and
+``wr_valid[6]`` into the ``g_port[6]`` head clock gate has +24.2 ps.
+
+The ECO stage (``make rev2``) maps the change by function, uses the spares,
+places the new cells, routes only the changed nets in a scratch session in
+which every other net's wiring is special wiring, splices the changed nets'
+wiring back into the base DEF, and checks that no other net's wiring
+changed. Its record and results are in run p18.
+
 Model checking
 --------------
 

@@ -313,6 +313,7 @@ def main():
         if any(iterm.isInputSignal() for iterm in tie.getITerms()):
             tie.setDoNotTouch(True)
 
+    # a net takes its cell's name with _out, since Verilog readers refuse a cell and a net of one name
     # dropped primitive writes: a lane register stays empty when its granted port's head has
     # wr_addr[10:8] set; new cells, since the spares within reach lack the gates (doc/plan.rst, ECO)
     good = []
@@ -324,14 +325,14 @@ def main():
                 raise EcoError(f"port {port}: head_addr[{bit}] has no inverted output")
             pins[pin] = net
             change.taps.append(net.getName())
-        good.append(change.net(f"eco_port{port}_address_good"))
+        good.append(change.net(f"eco_port{port}_address_good_out"))
         pins["Y"] = good[-1]
         change.new_cell(f"eco_port{port}_address_good", NEW_CELLS["bad"], pins, "head_addr[10:8] all 0")
     for lane_index, lane in enumerate(lanes):
         prefix = f"eco_lane{lane_index}"
         drops = []
         for pair in range(PORTS // 2):
-            drops.append(change.net(f"{prefix}_drop{pair}"))
+            drops.append(change.net(f"{prefix}_drop{pair}_out"))
             low, high = 2 * pair, 2 * pair + 1
             change.new_cell(f"{prefix}_drop{pair}", NEW_CELLS["pair"],
                             {"A1": lane["grants"][low], "A2": good[low], "B1": lane["grants"][high], "B2": good[high],
@@ -340,13 +341,13 @@ def main():
             change.taps += [lane["grants"][low].getName(), lane["grants"][high].getName()]
         keeps = []
         for half in range(2):
-            keeps.append(change.net(f"{prefix}_keep{half}"))
+            keeps.append(change.net(f"{prefix}_keep{half}_out"))
             change.new_cell(f"{prefix}_keep{half}", NEW_CELLS["half"],
                             {"A": drops[2 * half], "B": drops[2 * half + 1], "Y": keeps[-1]},
                             f"no drop among ports {4 * half} to {4 * half + 3}")
         request = lane["request"]
         change.taps.append(request.getName())
-        kept = change.net(f"{prefix}_request")
+        kept = change.net(f"{prefix}_request_out")
         change.new_cell(f"{prefix}_request", NEW_CELLS["request"],
                         {"A": request, "B": keeps[0], "C": keeps[1], "Y": kept},
                         "a lane request that is not dropped")

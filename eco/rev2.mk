@@ -24,12 +24,12 @@ base-check:
 	cd $(BUILD) && sha256sum --check $(CURDIR)/eco/base.sha256
 
 # the RTL, bench and design.json of revision 2, patched copies of the frozen ones
-$(eval $(call stamp,rev2_src,design.json $(RTL_FILES) tb/vanth_mwl_tb.sv eco/rtl.patch eco/tb.patch,,))
+REV2_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+$(eval $(call stamp,rev2_src,design.json $(RTL_FILES) tb/vanth_mwl_tb.sv $(REV2_PATCHES),,))
 $(REV2_SRC)/design.json: $(STAMPS)/rev2_src.sum
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
 	cp -r rtl tb $(REV2_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < eco/rtl.patch
-	patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < eco/tb.patch
+	for file in $(REV2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < $$file || exit 1; done
 	jq --arg src $(REV2_SRC) '.files |= map($$src + "/" + .) | .bench.files |= map($$src + "/" + .)' \
 	  design.json > $@
 rev2-src: $(REV2_SRC)/design.json

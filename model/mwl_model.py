@@ -14,7 +14,9 @@ PORTS = 8
 TASK_CAPACITY = 512
 EAST_ENTRIES = 3
 
-ID_VALUE = 0x4D574C01
+ID_BASE = 0x4D574C00
+REVISION = 2
+ID_VALUE = ID_BASE | REVISION
 
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
@@ -150,11 +152,15 @@ class MwlModel:
     Control writes and snapshot requests reach the core domain at once unless
     manual_crossing is set, in which case deliver_control() and
     deliver_snapshot() stand for the end of each crossing. WAIT_COUNT counts
-    cycles, so it reads 0 here.
+    cycles, so it reads 0 here. Layout revision 1 writes an out-of-range
+    primitive write to quad row wr_addr[7:0], revision 2 drops it.
     """
 
-    def __init__(self, manual_crossing=False):
+    def __init__(self, manual_crossing=False, revision=REVISION):
+        if revision not in (1, 2):
+            raise ValueError(f"unknown layout revision {revision}")
         self.manual_crossing = manual_crossing
+        self.revision = revision
         self._apb_registers_reset()
         self._core_domain_reset()
         self._send_control()
@@ -204,7 +210,7 @@ class MwlModel:
         """Return (prdata, pslverr)."""
         address &= 0xFFC
         registers = {
-            ADDR_ID: ID_VALUE,
+            ADDR_ID: ID_BASE | self.revision,
             ADDR_CTRL: self.ctrl,
             ADDR_CORE_ENABLE: self.core_enable,
             ADDR_SLOT_LIMIT: self.slot_limit,
@@ -361,6 +367,8 @@ class MwlModel:
         if prim:
             if address >> 8 & 0x7:
                 self.error |= ERROR_WR_ADDR
+                if self.revision >= 2:
+                    return
             row = address & 0xFF
             for lane in range(4):
                 self.prim_ring[4 * row + lane] = data >> (32 * lane) & 0xFFFFFFFF

@@ -206,4 +206,16 @@ utilization of cells and macros over the core.
      - 0 (sign-off ``drc``), 0 router violations
      - 22,672 um2 (cells 8,452, macros 14,220), 52.6% in sign-off
 
+   * - :doc:`p18`
+     - 3be7a37 (base), ECO of this record's commit
+     - layout revision 2: ``make base`` from a clean clone, the ECO
+       (``make rev2``) and ``signoff run`` of the ECO configuration; not a
+       release run
+     - +27.2 after the ECO (SS)
+     - 0
+     - +6.1 after the ECO (FF)
+     - not routed again (held wiring)
+     - see the record
+     - base cells unchanged, 36 new cells
+
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

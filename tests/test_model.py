@@ -361,11 +361,90 @@ def test_completion_errors():
     assert len(vertices) == 1 + 4 and len(prims) == 1 + 4
 
 
-def test_primitive_write_address_error():
-    model = mwl.MwlModel()
+@pytest.mark.parametrize("revision, stored", [(1, 0xDEADBEEF), (2, 0)])
+def test_primitive_write_address_error(revision, stored):
+    model = mwl.MwlModel(revision=revision)
     model.write(0, True, 0x305, 0xDEADBEEF)
     assert error_flags(model) == mwl.ERROR_WR_ADDR
-    assert model.prim_ring[4 * 5] == 0xDEADBEEF
+    assert model.prim_ring[4 * 5] == stored
+
+
+def bad_write_into_live_row(revision):
+    """Workgroup 0 sends its only quad row with wr_addr[10:8] set, aimed at workgroup 1's row."""
+    model = mwl.MwlModel(revision=revision)
+    model.push_task(mwl.task_word(0, 2, 2, 4))
+    faulty, victim = launch_all(model)
+    victim_row = victim.prim_base // 4
+
+    finish(model, victim, 2, 4)
+    assert error_flags(model) == 0
+
+    port = faulty.core // 2
+    for local in range(2):
+        for half in range(2):
+            model.write(port, False, 2 * (faulty.vertex_base + local) + half, vertex_value(faulty, local, half))
+    stray = 0
+    for lane in range(4):
+        stray |= mwl.prim_entry(1, 1, 1, 0x3F00 + lane) << (32 * lane)
+    model.write(port, True, 0x400 | victim_row, stray)
+    model.complete(port, faulty.desc, 2, 4)
+
+    vertices, prims = model.drain()
+    return model, faulty, victim, vertices, prims
+
+
+def victim_prims(prims):
+    return [(beat.positions, beat.attributes) for beat in prims[4:]]
+
+
+def expected_victim_prims(victim):
+    expected = []
+    for number in range(4):
+        corners = (number % 3, (number + 1) % 3, (number + 2) % 3)
+        expected.append((tuple(victim.vertex_base + corner for corner in corners), number))
+    return expected
+
+
+def test_dropped_write_leaves_other_workgroup_intact():
+    model, faulty, victim, vertices, prims = bad_write_into_live_row(2)
+    assert error_flags(model) == mwl.ERROR_WR_ADDR
+    assert len(vertices) == 4 and len(prims) == 8
+    assert victim_prims(prims) == expected_victim_prims(victim)
+    assert model.in_flight() == 0 and model.idle()
+    model.apb_write(mwl.ADDR_SNAPSHOT, 1)
+    assert model.apb_read(mwl.ADDR_RETIRE_COUNT) == (2, False)
+
+
+def test_dropped_write_leaves_its_own_rows_as_the_ring_held():
+    model, faulty, _, _, prims = bad_write_into_live_row(2)
+    base = faulty.vertex_base
+    assert [(beat.positions, beat.attributes) for beat in prims[:4]] == [((base, base, base), 0)] * 4
+    assert [beat.last for beat in prims[:4]] == [False, False, False, True]
+
+
+def test_revision_1_write_overwrites_other_workgroup():
+    model, faulty, victim, _, prims = bad_write_into_live_row(1)
+    assert error_flags(model) == mwl.ERROR_WR_ADDR
+    assert victim_prims(prims) == [
+        (tuple(victim.vertex_base + 1 for _ in range(3)), 0x3F00 + lane) for lane in range(4)]
+    assert model.in_flight() == 0 and model.idle()
+
+
+@pytest.mark.parametrize("revision, value", [(1, 0x4D574C01), (2, 0x4D574C02)])
+def test_id_reads_layout_revision(revision, value):
+    model = mwl.MwlModel(revision=revision)
+    assert model.apb_read(mwl.ADDR_ID) == (value, False)
+    assert model.apb_read(mwl.ADDR_ID)[0] & 0xFF == revision
+
+
+def test_release_model_is_revision_2():
+    assert mwl.MwlModel().apb_read(mwl.ADDR_ID) == (0x4D574C02, False)
+    assert mwl.ID_VALUE == 0x4D574C02
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        mwl.MwlModel(revision=3)
 
 
 def test_register_access_rules():

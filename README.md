@@ -17,6 +17,17 @@ is in no library, netlist or view.
 |---|---|---|---|
 | 1.0 | c2fec87 | p14, from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` and from `signoff run --release`; every own script passed |
 | 1.1 | fbec4c2 (flow of e26ab02) | p17, recording build, then the release build from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` in both builds and from `signoff run --release` in the release build; every own script passed |
+| 1.2 | this branch | p18, ECO build on a base from `make base` | **not signed off**: the testbench patch and the release build are open |
+
+Release 1.2 is layout revision 2, an ECO on release 1.1's final database
+(run p18). Out-of-range primitive writes are dropped and ID reads
+0x4D574C02. The ID change uses four spare gates, and the drop is an all-layer
+part of 36 new cells in free sites, with no base cell moved or resized
+(`doc/plan.rst`, ECO).
+
+`make signoff` builds and signs off release 1.1, from its own commit or from
+this one, whose frozen flow is the same. `make base` followed by
+`make rev2-signoff` builds and signs off release 1.2.
 
 Release 1.1 keeps release 1.0's RTL (commit 79ff9de), outline, constraints
 and limits, and rebuilds the clock tree, the hold repair and the ECO, with
@@ -67,6 +78,7 @@ Closed:
   value.
 - Release 1.0: the flow from synthesis to GDS, the hand-off views and the
   sign-off of run p14.
+- The base of release 1.2: `make base` rebuilds run p17's database.
 - Release 1.1: the clock tree with SRAM chains, the global-route clock slew
   step, spare gates and the incremental ECO, signed off in run p17.
 - CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 1aeff41 (release 1.1's flow, tests and run record) in 400 s at 8 threads.
@@ -77,15 +89,21 @@ Open:
   since each has a minimum input delay of 0 from a reference register and the
   5% derates alone put its capture some 22 ps after its launch at FF. The
   write-port advance that cut them was dropped (design review D17).
-- The placement stage is not repeatable: `optimize_mirroring` turns two
-  neighbouring flops one way or the other, in 5 of 12 runs as in the release.
-  A release build is kept only when its placement equals the recording
-  build's (`runs/p17.rst`).
+- Release 1.2 is not signed off. The testbench patch for revision 2 is not
+  written, so `bench`, `coverage` and `mutants` of the ECO configuration run
+  release 1.1's testbench and fail, the mutants of the new logic are not in
+  CI, the release build from a clean checkout was not run, and the ECO
+  study, patches and stage have had no independent review (`runs/p18.rst`).
 - The SRAM read bound of 150 ps holds at the tree stage only (175.7 ps
   routed on `g_vertex[3]`); read hold passes.
 - The SRAM timing views are typical-only, so every figure through a macro is
   an estimate.
-- `scripts/check_spares.py` treats a used spare as a failure.
+- `scripts/check_spares.py` treats a used spare as a failure, so it fails
+  on release 1.2's four used spares.
+- The placement stage's two outcomes came from `optimize_mirroring`'s
+  address-ordered ties with ten threads. `make base` runs that stage
+  single-threaded at fixed addresses and gave run p17's hash in four of four
+  starts (`runs/p18.rst`).
 
 ## Tools
 
@@ -103,6 +121,9 @@ Rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | detailed route, ECO, GDS, the views, `signoff run` and the project's own scripts; `RECORD=--record` writes `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/vanth_mwl/views/`, each read back |
 | `make model` | the Murphi models (about five minutes) |
+| `make base` | release 1.1's base with its own flow, checked against run p17's hashes |
+| `make rev2` | release 1.2: the ECO on the base, with its GDS and SPEF in `build/vanth_mwl_rev2/` |
+| `make rev2-signoff` | release 1.2's views, `signoff run signoff/vanth_mwl_rev2.toml` and the project's scripts |
 
 A stage runs again only when the content of its inputs or settings changes,
 and `build/` may be a link to a cache folder. Run records are in `runs/`
