@@ -404,10 +404,14 @@ covers a case yet, its row says so.
        then fails on the connected output and the rewired inputs, although
        the change is correct.
      - low
-     - None for this release, because no metal-only ECO is planned before
-       it. The integration notes state the limitation, and an ECO that uses
-       spares must give the check the gates that it used.
-     - The spare check's own test with a connected output.
+     - The check takes the ECO record with ``--used``. A spare listed there
+       need not be tied or dont-touch, but keeps the master, origin and
+       orientation of the spare stage's database and of the record, and its
+       pins are on the nets that the record gives. A spare changed without
+       being listed fails as before.
+     - The spare check's tests ``test_spare_used_as_recorded_passes``,
+       ``test_spare_used_unlisted_fails``, ``test_spare_used_wrong_net_fails``
+       and ``test_spare_used_moved_fails``.
    * - D27
      - The global-route stage moves register and macro clock pins over 39 ps at
        TT (50 ps / 1.27) to a ``BUFx8`` copy of their buffer driver, fed from

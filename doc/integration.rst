@@ -592,7 +592,18 @@ To use a spare gate in a metal-only ECO:
 The cells keep their sites, so only wires and vias change, and the sign-off
 command's frozen check with ``base_layers`` can show that. Note that
 ``scripts/check_spares.py``, which ``make signoff`` runs on the final database,
-holds the spares as the flow builds them and reports a used gate as a failure.
+holds the spares as the flow builds them and reports a changed gate as a
+failure unless the ECO record given with ``--used`` lists it with its pins and
+place. It prints the unused gates by cluster.
+
+Release 1.2 uses four gates of cluster 18 (``spare_18_00``, ``spare_18_01``,
+``spare_18_07`` and ``spare_18_10``) for the ID change, and places 36 new
+cells for the drop of out-of-range writes. In run p18, 596 of the 600 spare
+gates are unused, all twelve of every cluster but cluster 18, which keeps
+eight. The hand-off views of release 1.2 differ from release 1.1's in the
+netlist (36 new cells and the rewired spares), the GDS and DEF (their wires
+and the changed filler cells), the SPEF and the Liberty timing. The LEF's
+outline and pins are unchanged.
 
 What the chip team must do
 --------------------------

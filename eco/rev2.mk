@@ -105,6 +105,6 @@ rev2-signoff: rev2 rev2-synth
 	python3 scripts/scan_shift_sim.py $(REV2)/final.odb --chains $(BUILD)/scan_chains.json --work $(REV2)/scan_shift_final || failed=1; \
 	python3 scripts/slvt_share.py $(REV2)/final.odb || failed=1; \
 	python3 scripts/check_floorplan.py $(REV2)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
-	python3 scripts/check_spares.py $(REV2)/final.odb --settings flow/config.mk --start $(BUILD)/spared.odb \
+	python3 scripts/check_spares.py $(REV2)/final.odb --settings flow/config.mk --start $(BUILD)/final.odb \
 	  --used $(REV2_REPORTS)/eco_record.json || failed=1; \
 	exit $$failed

@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import json
 import pathlib
 import re
 import subprocess
@@ -80,7 +81,11 @@ def read_spares(block):
     return gates, ties
 
 
-def check_spares(report, block, mix, field, reach):
+def short_name(master):
+    return master.split("_ASAP7")[0]
+
+
+def check_spares(report, block, mix, field, reach, used=()):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     size = ((core.xMax() - core.xMin()) / dbu, (core.yMax() - core.yMin()) / dbu)
@@ -111,7 +116,8 @@ def check_spares(report, block, mix, field, reach):
             bad_ties.append(f"cluster {number} has {sorted(found.values())}")
         tie_names = {inst.getName() for inst in tie_cells}
         for inst in gates[number] + tie_cells:
-            if not inst.isDoNotTouch():
+            in_use = inst.getName() in used
+            if not inst.isDoNotTouch() and not in_use:
                 untouchable.append(inst.getName())
             for iterm in inst.getITerms():
                 net = iterm.getNet()
@@ -120,7 +126,7 @@ def check_spares(report, block, mix, field, reach):
                     if net is None or net.getSigType() != kind:
                         unsupplied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
                     continue
-                if inst.getName() in tie_names:
+                if inst.getName() in tie_names or in_use:
                     continue
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
                 if iterm.isOutputSignal():
@@ -143,6 +149,22 @@ def check_spares(report, block, mix, field, reach):
     report.item("outputs", not driving, f"{len(driving)} spare gate outputs connected {driving[:3]}")
     report.item("dont-touch", not untouchable, f"{len(set(untouchable))} spare cells or tie nets without dont-touch {sorted(set(untouchable))[:3]}")
     report.item("supplies", not unsupplied, f"{len(unsupplied)} spare supply pins off their nets {unsupplied[:3]}")
+
+    # unused gates by cluster
+    columns = [short_name(master) for master in dict.fromkeys(mix)]
+    widths = [max(len(column), 3) for column in columns]
+    print("      unused spare gates by cluster")
+    print(f"      {'cluster':>7} {'unused':>6}  " + " ".join(f"{column:>{width}}" for column, width in zip(columns, widths)))
+    unused = 0
+    for number in clusters:
+        free = collections.Counter(short_name(inst.getMaster().getName()) for inst in gates[number]
+                                   if inst.getName() not in used)
+        unused += sum(free.values())
+        others = sorted(set(free) - set(columns))
+        print(f"      {number:7d} {sum(free.values()):6d}  "
+              + " ".join(f"{free[column]:>{width}d}" for column, width in zip(columns, widths))
+              + (f"  {', '.join(f'{name} {free[name]}' for name in others)}" if others else ""))
+    print(f"FIGURE spare_gates_unused {unused}")
 
     # where they are
     unplaced, outside, centres = [], [], {}
@@ -186,7 +208,7 @@ def check_spares(report, block, mix, field, reach):
     print(f"FIGURE spare_reach_um {farthest:.1f}")
 
 
-def check_kept(report, block, start_block):
+def check_kept(report, block, start_block, used=()):
     """Every spare cell of the start database is still there, of the same cell and on the same nets."""
     start_gates, start_ties = read_spares(start_block)
     for number, members in start_ties.items():
@@ -204,7 +226,7 @@ def check_kept(report, block, start_block):
                 resized.append(f"{inst.getName()} {before.getMaster().getName()} -> {inst.getMaster().getName()}")
                 continue
             for iterm in before.getITerms():
-                if iterm.getSigType() in ("POWER", "GROUND"):
+                if iterm.getSigType() in ("POWER", "GROUND") or inst.getName() in used:
                     continue
                 old = iterm.getNet()
                 new = inst.findITerm(iterm.getMTerm().getName()).getNet()
@@ -221,6 +243,96 @@ def check_kept(report, block, start_block):
               f"at most {max(moves):.2f} um, mean {sum(moves) / len(moves):.2f} um")
 
 
+def read_record(path):
+    """The spares and new cells of an ECO record, with the fields that the check reads."""
+    try:
+        record = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise Unreadable(f"{path}: not JSON ({error})")
+    if not isinstance(record, dict) or not isinstance(record.get("spares"), list):
+        raise Unreadable(f"{path}: no list of spares")
+    fields = {"name": str, "cluster": int, "master": str, "pins": dict, "origin": list, "orient": str}
+    for entry in record["spares"]:
+        if not isinstance(entry, dict):
+            raise Unreadable(f"{path}: a spare entry is not an object")
+        for field, kind in fields.items():
+            if not isinstance(entry.get(field), kind) or isinstance(entry.get(field), bool):
+                raise Unreadable(f"{path}: spare {entry.get('name')} has no {kind.__name__} {field}")
+        if entry.get("function") is not None and not isinstance(entry["function"], str):
+            raise Unreadable(f"{path}: spare {entry['name']} has a function that is not a string")
+        if any(not isinstance(pin, str) or not isinstance(net, str) for pin, net in entry["pins"].items()):
+            raise Unreadable(f"{path}: spare {entry['name']} has a pin or net that is not a name")
+        origin = entry["origin"]
+        if len(origin) != 2 or any(isinstance(value, bool) or not isinstance(value, (int, float)) for value in origin):
+            raise Unreadable(f"{path}: spare {entry['name']} has an origin other than [x, y]")
+    new_cells = record.get("new_cells", [])
+    if not isinstance(new_cells, list) or any(not isinstance(cell, dict) or not isinstance(cell.get("name"), str)
+                                              for cell in new_cells):
+        raise Unreadable(f"{path}: new_cells is not a list of named cells")
+    return record["spares"], new_cells
+
+
+def check_used(report, block, start_block, spares, new_cells):
+    """The spares that the record gives as used are where and what they were, and wired as it says."""
+    dbu = block.getDbUnitsPerMicron()
+    faults = []
+    seen = collections.Counter(entry["name"] for entry in spares)
+    faults += [f"{name} listed {count} times" for name, count in seen.items() if count > 1]
+    for entry in spares:
+        name = entry["name"]
+        match = SPARE_GATE.match(name)
+        if match is None:
+            faults.append(f"{name} is not a spare gate")
+            continue
+        if int(match.group(1)) != entry["cluster"]:
+            faults.append(f"{name} is not in cluster {entry['cluster']}")
+        inst = block.findInst(name)
+        if inst is None:
+            faults.append(f"{name} is missing")
+            continue
+
+        # master and place against the record and the start
+        origin = (round(entry["origin"][0] * dbu), round(entry["origin"][1] * dbu))
+        sources = [("record", entry["master"], origin, entry["orient"])]
+        if start_block is not None:
+            before = start_block.findInst(name)
+            if before is None:
+                faults.append(f"{name} is not in the start")
+            else:
+                sources.append(("start", before.getMaster().getName(), tuple(before.getLocation()), before.getOrient()))
+        master, location, orient = inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient()
+        for source, other_master, other_location, other_orient in sources:
+            if master != other_master:
+                faults.append(f"{name} is {master}, {other_master} in the {source}")
+            if location != other_location:
+                faults.append(f"{name} at ({location[0] / dbu:.3f}, {location[1] / dbu:.3f}), "
+                              f"({other_location[0] / dbu:.3f}, {other_location[1] / dbu:.3f}) in the {source}")
+            if orient != other_orient:
+                faults.append(f"{name} is {orient}, {other_orient} in the {source}")
+
+        # every signal pin on the net that the record gives
+        pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
+                if iterm.getSigType() not in ("POWER", "GROUND")}
+        for pin in sorted(set(pins) | set(entry["pins"])):
+            wanted = entry["pins"].get(pin)
+            if pin not in pins:
+                faults.append(f"{name} has no pin {pin}")
+            elif wanted is None:
+                faults.append(f"{name}/{pin} is not in the record")
+            elif pins[pin] is None:
+                faults.append(f"{name}/{pin} is open, on {wanted} in the record")
+            elif pins[pin].getName() != wanted:
+                faults.append(f"{name}/{pin} on {pins[pin].getName()}, on {wanted} in the record")
+    report.item("used", not faults, f"{len(seen)} spare gates used as the ECO record gives; "
+                                    f"{len(faults)} disagreements {faults[:3]}")
+
+    # new cells named as spares would be taken for spares
+    listed = set(seen)
+    clashes = [cell["name"] for cell in new_cells
+               if SPARE_GATE.match(cell["name"]) or SPARE_TIE.match(cell["name"]) or cell["name"] in listed]
+    report.item("new cells", not clashes, f"{len(new_cells)} new cells, {len(clashes)} named as spares {clashes[:3]}")
+
+
 def read_block(path):
     import odb
 
@@ -235,12 +347,16 @@ def run_checks(arguments):
     mix = setting(settings, "SPARE_CELLS")
     field = setting(settings, "SPARE_FIELD", 3, float)
     reach = setting(settings, "SPARE_REACH", 1, float)[0]
+    spares, new_cells = read_record(arguments.used) if arguments.used else ([], [])
+    used = {entry["name"] for entry in spares}
     database, block = read_block(arguments.odb)
+    start_database, start_block = read_block(arguments.start) if arguments.start else (None, None)
     report = Report()
-    check_spares(report, block, mix, field, reach)
-    if arguments.start:
-        start_database, start_block = read_block(arguments.start)
-        check_kept(report, block, start_block)
+    check_spares(report, block, mix, field, reach, used)
+    if start_block is not None:
+        check_kept(report, block, start_block, used)
+    if arguments.used:
+        check_used(report, block, start_block, spares, new_cells)
     return report.failures
 
 
@@ -265,11 +381,12 @@ def main():
     parser.add_argument("odb", type=pathlib.Path, help="database with spare gates")
     parser.add_argument("--settings", type=pathlib.Path, default=pathlib.Path("flow/config.mk"))
     parser.add_argument("--start", type=pathlib.Path, help="an earlier database whose spares must all be kept")
+    parser.add_argument("--used", type=pathlib.Path, help="ECO record whose spares are in use and need not be tied")
     parser.add_argument("--inside-openroad", action="store_true", help=argparse.SUPPRESS)
     arguments = parser.parse_args()
 
     try:
-        for path in (arguments.odb, arguments.settings, arguments.start):
+        for path in (arguments.odb, arguments.settings, arguments.start, arguments.used):
             if path is not None and not path.is_file():
                 raise Unreadable(f"{path}: no such file")
         if not arguments.inside_openroad:

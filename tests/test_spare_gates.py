@@ -1,3 +1,4 @@
+import json
 import pathlib
 import subprocess
 import sys
@@ -60,6 +61,83 @@ def test_spare_lost_since_start_fails(spared, fault):
     code, output = check(faulty, spared / "config.mk", "--start", spared / "spared.odb")
     assert code == 1
     assert "FAIL  kept" in output
+
+
+@pytest.fixture(scope="module")
+def eco(spared):
+    for mode in ("used", "moved"):
+        openroad(CASES / "spare_eco.py", spared / "spared.odb", spared / f"{mode}.odb", spared / f"{mode}.json", mode)
+    return spared
+
+
+def record_with(eco, name, change):
+    record = json.loads((eco / "used.json").read_text())
+    change(record)
+    path = eco / f"{name}.json"
+    path.write_text(json.dumps(record))
+    return path
+
+
+def test_spare_used_as_recorded_passes(eco):
+    code, output = check(eco / "used.odb", eco / "config.mk", "--start", eco / "spared.odb", "--used", eco / "used.json")
+    assert code == 0, output
+    assert "PASS  used" in output
+    assert "FIGURE spare_gates_unused 71" in output
+    assert "\n            5      2      1       0      1\n" in output
+
+
+def test_spare_used_unlisted_fails(eco):
+    unlisted = record_with(eco, "unlisted", lambda record: record.update(spares=[]))
+    for extra in ([], ["--used", unlisted]):
+        code, output = check(eco / "used.odb", eco / "config.mk", "--start", eco / "spared.odb", *extra)
+        assert code == 1
+        for item in ("ties", "outputs", "dont-touch", "kept"):
+            assert f"FAIL  {item}" in output
+        assert "FIGURE spare_gates_unused 72" in output
+
+
+def test_spare_used_wrong_net_fails(eco):
+    wrong = record_with(eco, "wrong_net", lambda record: record["spares"][0]["pins"].update(A="spare_05_high"))
+    code, output = check(eco / "used.odb", eco / "config.mk", "--start", eco / "spared.odb", "--used", wrong)
+    assert code == 1
+    assert "FAIL  used" in output
+    assert "spare_05_01/A on eco_a, on spare_05_high in the record" in output
+
+
+def test_spare_used_pin_missing_fails(eco):
+    missing = record_with(eco, "pin_missing", lambda record: record["spares"][0]["pins"].pop("Y"))
+    code, output = check(eco / "used.odb", eco / "config.mk", "--used", missing)
+    assert code == 1
+    assert "spare_05_01/Y is not in the record" in output
+
+
+def test_spare_used_moved_fails(eco):
+    code, output = check(eco / "moved.odb", eco / "config.mk", "--start", eco / "spared.odb", "--used", eco / "moved.json")
+    assert code == 1
+    assert "FAIL  used" in output
+    assert "spare_05_01 at (12.204, 22.140), (12.096, 22.140) in the start" in output
+
+
+def test_spare_used_off_record_place_fails(eco):
+    code, output = check(eco / "moved.odb", eco / "config.mk", "--used", eco / "used.json")
+    assert code == 1
+    assert "FAIL  used" in output
+    assert "(12.096, 22.140) in the record" in output
+
+
+def test_new_cell_named_as_spare_fails(eco):
+    clash = record_with(eco, "clash", lambda record: record["new_cells"][0].update(name="spare_05_02"))
+    code, output = check(eco / "used.odb", eco / "config.mk", "--used", clash)
+    assert code == 1
+    assert "FAIL  new cells" in output
+
+
+def test_spare_record_unreadable_fails(eco):
+    broken = eco / "broken.json"
+    broken.write_text('{"spares": [{"name": "spare_05_01"}]}')
+    code, output = check(eco / "used.odb", eco / "config.mk", "--used", broken)
+    assert code == 1
+    assert "could not be judged" in output
 
 
 def test_spare_reach_limit_fails(spared):

@@ -98,8 +98,6 @@ Open:
   routed on `g_vertex[3]`); read hold passes.
 - The SRAM timing views are typical-only, so every figure through a macro is
   an estimate.
-- `scripts/check_spares.py` treats a used spare as a failure, so it fails
-  on release 1.2's four used spares.
 - The placement stage's two outcomes came from `optimize_mirroring`'s
   address-ordered ties with ten threads. `make base` runs that stage
   single-threaded at fixed addresses and gave run p17's hash in four of four
