@@ -34,6 +34,11 @@ foreach net [$block getNets] {
 }
 puts "eco finish: dont-touch on $kept spare cells and $ties tie nets"
 
+# the new cells and fillers sit on the rails, but a DEF carries no global connection rules
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 check_placement -verbose
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def

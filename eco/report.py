@@ -112,8 +112,8 @@ def main():
         print(f"  {name}")
     print(f"layers with changed wires: {' '.join(sorted(masks))}")
     print(f"nets of the base missing in revision 2: {len(missing)}")
-    if clock or missing:
-        print("FAIL eco record: a clock net's wiring changed or a net is missing")
+    if moved or missing:
+        print("FAIL eco record: an unchanged net's wiring changed or a net is missing")
         sys.exit(1)
     print("PASS eco record")
 

@@ -11,6 +11,7 @@ stops the router. Only the changed nets' wiring is taken from this session's DEF
 import argparse
 import glob
 import json
+import pathlib
 import sys
 
 import odb
@@ -80,6 +81,15 @@ def main():
     ]:
         if design.evalTclString(command) is None:
             pass
+    # the router leaves violations in its report and still writes the DEF
+    report = pathlib.Path(args.report)
+    if not report.exists():
+        print(f"eco route: no router report {report}", file=sys.stderr)
+        sys.exit(1)
+    violations = report.read_text().count("violation type:")
+    print(f"eco route: {violations} router violations")
+    if violations:
+        sys.exit(1)
     unrouted = [name for name in changed if block.findNet(name) is not None
                 and block.findNet(name).getWire() is None
                 and len([iterm for iterm in block.findNet(name).getITerms()]) + len(block.findNet(name).getBTerms()) > 1]
