@@ -500,6 +500,38 @@ covers a case yet, its row says so.
        than run p17's.
      - Run p18: four starts through placement at run p17's hash, one of them
        to run p17's final hash.
+   * - D33
+     - ``eco/report.py`` failed only on a changed clock net or a missing net,
+       so an unchanged signal net whose wiring the ECO route changed passed.
+     - medium
+     - It fails on any unchanged net whose wiring changed.
+     - Run p18's ECO report. The check has not yet been seen to fail on an
+       edited DEF.
+   * - D34
+     - ``eco/route.py`` never read the router's result, so a route that
+       stopped with violations passed as long as every changed net had some
+       wire.
+     - medium
+     - The stage fails on a missing router report and on any violation in
+       it.
+     - Run p18's ECO route (0 violations).
+   * - D35
+     - ``eco/change.py`` checks the new logic against the nets that it chose
+       itself, so a base in which synthesis put the hold term on the lane
+       gate's A2 pin would gate the hold term, lose a held word, and still
+       pass.
+     - medium
+     - The check must compare each drop with the grant terms derived apart
+       from the chosen nets, and A2's old value with the OR of the lane's
+       requests. Not done.
+     - Open. The equivalence check of run p18 against the patched RTL covers
+       the base that was built.
+   * - D36
+     - The ECO removes 160 filler cells and adds 30, and ``[frozen]``
+       keeps ``placement`` with a ``cells_removed`` goal of 0.
+     - low
+     - See run p18's ``frozen`` and ``goals`` results.
+     - Run p18.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

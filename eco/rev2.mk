@@ -7,7 +7,7 @@ REV2_REPORTS := $(REV2)/reports
 REV2_LOGS := $(REV2)/logs
 ECO_THREADS ?= 12
 
-.PHONY: base base-check rev2 rev2-src rev2-synth rev2-views rev2-signoff
+.PHONY: base base-check rev2 rev2-src rev2-synth rev2-views rev2-signoff ci-eco
 
 # release 1.1's base: the placement stage runs single-threaded at fixed addresses, since
 # optimize_mirroring breaks ties between nets of equal length in an order that follows their
@@ -108,3 +108,8 @@ rev2-signoff: rev2 rev2-synth
 	python3 scripts/check_spares.py $(REV2)/final.odb --settings flow/config.mk --start $(BUILD)/final.odb \
 	  --used $(REV2_REPORTS)/eco_record.json || failed=1; \
 	exit $$failed
+
+# revision 2's bench on the patched RTL, and the mutants of the new logic
+ci-eco: rev2-src
+	signoff run signoff/vanth_mwl_rev2.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/rev2
+	python3 scripts/eco_mutants.py --jobs 4 --work $(CI_OUT)/eco_mutants

@@ -33,6 +33,7 @@ step ci-netlist
 step ci-flow
 step ci-floorplan
 step ci-early
+step ci-eco
 
 wait "$function_job"
 cat "$out/function.summary"
