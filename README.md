@@ -17,7 +17,7 @@ is in no library, netlist or view.
 |---|---|---|---|
 | 1.0 | c2fec87 | p14, from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` and from `signoff run --release`; every own script passed |
 | 1.1 | fbec4c2 (flow of e26ab02) | p17, recording build, then the release build from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` in both builds and from `signoff run --release` in the release build; every own script passed |
-| 1.2 | this branch | p18, ECO build on a base from `make base` | **not signed off**: the testbench patch and the release build are open |
+| 1.2 | b92dbe2 (ECO of layout revision 2) | p18, ECO build on a base from `make base`, not a release run | **SIGNOFF FAIL**: the ECO route leaves shorts and spacing faults (`lvs`, `drc`, `routing`); `frozen`, `equiv`, `rtl`, timing and, with the testbench patch, `bench`, `coverage`, `gatesim` and `mutants` pass |
 
 Release 1.2 is layout revision 2, an ECO on release 1.1's final database
 (run p18). Out-of-range primitive writes are dropped and ID reads
@@ -40,7 +40,7 @@ design in `doc/plan.rst` (Clock tree, Flow margins) and
 
 Release 1.0's figures come from run p14 (commit c2fec87), release 1.1's from
 the release build of run p17 (commit fbec4c2). Slacks are at SS unless a
-corner is named. The full tables are in `runs/p14.rst` and `runs/p17.rst`.
+corner is named. The full tables are in `runs/p14.rst` and `runs/p17.rst`. Release 1.2's figures are in `runs/p18.rst`, from the ECO build of commits 7171a52 and b92dbe2.
 
 | target | specification | release 1.0 (run p14) | release 1.1 (run p17) |
 |---|---|---|---|
@@ -78,10 +78,11 @@ Closed:
   value.
 - Release 1.0: the flow from synthesis to GDS, the hand-off views and the
   sign-off of run p14.
-- The base of release 1.2: `make base` rebuilds run p17's database.
+- The base of release 1.2: `make base` rebuilt run p17's placement in four of four starts and its final database in the one start that ran to the end (run p18).
+- Release 1.2's specification, reference model, testbench patch and mutants: the patched testbench passes on the patched RTL and fails on release 1.1's through the drop checks.
 - Release 1.1: the clock tree with SRAM chains, the global-route clock slew
   step, spare gates and the incremental ECO, signed off in run p17.
-- CI (`make ci`) from a clean clone with an empty HOME passed all six steps on commit 1aeff41 (release 1.1's flow, tests and run record) in 400 s at 8 threads.
+- CI (`make ci`) from a clean clone with an empty HOME passed all seven steps, with revision 2's bench and mutants, on commit b92dbe2 in 660 s at 8 threads.
 
 Open:
 
@@ -89,11 +90,15 @@ Open:
   since each has a minimum input delay of 0 from a reference register and the
   5% derates alone put its capture some 22 ps after its launch at FF. The
   write-port advance that cut them was dropped (design review D17).
-- Release 1.2 is not signed off. The testbench patch for revision 2 is not
-  written, so `bench`, `coverage` and `mutants` of the ECO configuration run
-  release 1.1's testbench and fail, the mutants of the new logic are not in
-  CI, the release build from a clean checkout was not run, and the ECO
-  study, patches and stage have had no independent review (`runs/p18.rst`).
+- Release 1.2 is not signed off. The ECO route of the changed nets, with
+  every other net held as special wiring, reported no violations, but
+  sign-off finds LVS shorts and spacing faults against held wires around the
+  lane logic. `make rev2-signoff` has not run in one piece with the
+  testbench patch, nothing is recorded in `runs/signoff.csv` for the ECO
+  configuration, and the release build from a clean checkout was not run.
+  The ECO logic check compares with the nets that it chose itself (design
+  review D35), and the feasibility study's script is not committed
+  (`runs/p18.rst`).
 - The SRAM read bound of 150 ps holds at the tree stage only (175.7 ps
   routed on `g_vertex[3]`); read hold passes.
 - The SRAM timing views are typical-only, so every figure through a macro is
