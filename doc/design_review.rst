@@ -458,9 +458,9 @@ covers a case yet, its row says so.
      - The interface specification counts a dropped write as done once it
        leaves the port buffer, and the write still takes its lane grants, so
        the port buffer and the done rule keep release 1.1's timing.
-     - The reference model's tests (a faulty workgroup still retires). The
-       testbench patch that checks it on the RTL and the netlist is not
-       written, so this is open.
+     - The reference model's tests (a faulty workgroup still retires), and
+       the revision 2 testbench's errors run, in which half the completions
+       come with a dropped last write (run p18, ``bench`` and ``gatesim``).
    * - D29
      - Release 1.1's WR_ADDR stimulus aims each bad write at the faulty
        workgroup's own row, which release 1.1 also leaves alone, so the bench
@@ -468,9 +468,10 @@ covers a case yet, its row says so.
      - high
      - The stimulus must aim bad writes at other live workgroups' rows and at
        the faulty workgroup's other rows, and check those rows.
-     - Open: the testbench patch is not written. The model's test
-       ``test_dropped_write_leaves_other_workgroup_intact`` fails on revision
-       1 and passes on revision 2.
+     - The revision 2 testbench's errors run, which fails on release 1.1's
+       RTL at the other workgroups' rows and passes on revision 2, and
+       ``scripts/eco_mutants.py``. It was not seen to fail on the faulty
+       workgroup's own other rows.
    * - D30
      - The ECO taps the grant nets, the ``head_addr[10:8]`` outputs and the
        ``prdata`` next-value nets, and a spare input and its wire load each
@@ -505,8 +506,8 @@ covers a case yet, its row says so.
        so an unchanged signal net whose wiring the ECO route changed passed.
      - medium
      - It fails on any unchanged net whose wiring changed.
-     - Run p18's ECO report. The check has not yet been seen to fail on an
-       edited DEF.
+     - Run p18's ECO report, and the same report on a DEF with one point of
+       an unchanged net moved, which fails.
    * - D34
      - ``eco/route.py`` never read the router's result, so a route that
        stopped with violations passed as long as every changed net had some
@@ -514,7 +515,9 @@ covers a case yet, its row says so.
      - medium
      - The stage fails on a missing router report and on any violation in
        it.
-     - Run p18's ECO route (0 violations).
+     - Run p18's ECO route reported 0 violations, yet sign-off finds shorts
+       and spacing faults against held wires, so the route against special
+       wiring is still open.
    * - D35
      - ``eco/change.py`` checks the new logic against the nets that it chose
        itself, so a base in which synthesis put the hold term on the lane
@@ -530,8 +533,9 @@ covers a case yet, its row says so.
      - The ECO removes 160 filler cells and adds 30, and ``[frozen]``
        keeps ``placement`` with a ``cells_removed`` goal of 0.
      - low
-     - See run p18's ``frozen`` and ``goals`` results.
-     - Run p18.
+     - Fillers are not counted by ``frozen``, whose six items and the goals
+       passed.
+     - Run p18's sign-off.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

@@ -1019,8 +1019,8 @@ of the interface specification: a primitive write with ``wr_addr[10:8]`` not
 database exactly, rebuilt by ``make base`` from the frozen flow. The figures
 below were timed with OpenSTA on a base with run p17's hashes and its
 extracted parasitics, at SS for setup and FF for hold, with the sign-off
-derates. They were timed in an earlier try whose script is not committed,
-so they are estimates until run p18's sign-off times the result.
+derates. They come from timing runs whose script is not committed, so they are
+estimates until sign-off times the result.
 
 ID
 ~~

@@ -50,8 +50,7 @@ P3     ``make base`` recipe through placement     14cbc264eae09ba3  c40c82374f25
 Start A's stage times: synthesis 28 s, global placement 96 s, placement 69 s,
 clock tree 256 s, global route 719 s, detailed route 2,263 s, ECO 2,284 s.
 Only start A ran to the final database, so the final hash is shown by one
-start of this recipe. An earlier try on a replaced machine ran further
-starts whose folders are lost, and none of them is counted here.
+start of this recipe. Earlier starts whose build folders were lost are not counted here.
 
 ECO
 ---
@@ -164,8 +163,8 @@ Open
   ``lvs``, ``drc`` and ``routing`` fail and release 1.2 is not signed off.
 - ``make rev2-signoff`` has not run in one piece with the testbench patch.
 - The release build of 1.2 from a clean checkout was not run.
-- The feasibility study's figures in doc/plan.rst (ECO) were timed in an
-  earlier try on a base with run p17's hashes. Its script is not committed.
+- The feasibility study's figures in doc/plan.rst (ECO) were timed on a
+  base with run p17's hashes by a script that is not committed.
 - The Murphi models hold the primitive write path and were not changed.
 - ``eco/change.py`` checks the new logic against the nets that it chose
   (design review D35).
