@@ -207,15 +207,16 @@ utilization of cells and macros over the core.
      - 22,672 um2 (cells 8,452, macros 14,220), 52.6% in sign-off
 
    * - :doc:`p18`
-     - 3be7a37 (base), ECO of this record's commit
+     - 3be7a37 (base), 7171a52 (ECO and sign-off), b92dbe2 (bench)
      - layout revision 2: ``make base`` from a clean clone, the ECO
        (``make rev2``) and ``signoff run`` of the ECO configuration; not a
        release run
-     - +27.2 after the ECO (SS)
+     - +10.6 in sign-off (func, SS)
      - 0
-     - +6.1 after the ECO (FF)
-     - not routed again (held wiring)
-     - see the record
-     - base cells unchanged, 36 new cells
+     - +6.2 in sign-off (FF)
+     - 0 (changed nets routed with the others held)
+     - 105 markers in 3 rules (sign-off ``drc``), 5 LVS shorts, 0 router
+       violations reported by the ECO route
+     - base cells unchanged, 36 new cells, 52.1% in the floorplan check
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

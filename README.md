@@ -42,18 +42,18 @@ Release 1.0's figures come from run p14 (commit c2fec87), release 1.1's from
 the release build of run p17 (commit fbec4c2). Slacks are at SS unless a
 corner is named. The full tables are in `runs/p14.rst` and `runs/p17.rst`. Release 1.2's figures are in `runs/p18.rst`, from the ECO build of commits 7171a52 and b92dbe2.
 
-| target | specification | release 1.0 (run p14) | release 1.1 (run p17) |
-|---|---|---|---|
-| setup and hold, every mode and corner | no violation | +14.8 ps (SS), +7.1 ps (FF) | +10.6 ps (SS), +6.1 ps (FF) |
-| port registers from the mean clock arrival | at most 62.5 ps | 43.2 ps at SS | 41.2 ps at SS |
-| clock pin slew at TT | at most 60 ps | 44.956 ps | 43.2 ps |
-| static IR drop | at most 2.5% per rail | 1.93% | 1.93% |
-| DRC, LVS, routing rules | clean | clean | clean |
-| size | about 48,000 cells | 49,834 synthesized, 57,456 placed | 49,834 synthesized, 57,426 placed with 700 spare cells |
-| outline | at most 45,373 um2 | 194.724 x 233.010 um | the same |
-| power | | 135.8 mW | 136.2 mW |
-| drain of 64 vertices and 126 primitives | 126 cycles | 126 | 126 |
-| retirement latency | 5 cycles | 5 | 5 |
+| target | specification | release 1.0 (run p14) | release 1.1 (run p17) | release 1.2 (run p18, not signed off) |
+|---|---|---|---|---|
+| setup and hold, every mode and corner | no violation | +14.8 ps (SS), +7.1 ps (FF) | +10.6 ps (SS), +6.1 ps (FF) | +10.6 ps (SS), +6.2 ps (FF) |
+| port registers from the mean clock arrival | at most 62.5 ps | 43.2 ps at SS | 41.2 ps at SS | the sign-off timing items passed, figure not read |
+| clock pin slew at TT | at most 60 ps | 44.956 ps | 43.2 ps | the sign-off timing items passed, figure not read |
+| static IR drop | at most 2.5% per rail | 1.93% | 1.93% | passed in sign-off (`ir`), figure not read |
+| DRC, LVS, routing rules | clean | clean | clean | **fail**: 5 LVS shorts, 105 DRC markers, routing-rule faults at the ECO nets |
+| size | about 48,000 cells | 49,834 synthesized, 57,456 placed | 49,834 synthesized, 57,426 placed with 700 spare cells | 50,052 synthesized from the patched RTL; base cells unchanged, 36 new cells |
+| outline | at most 45,373 um2 | 194.724 x 233.010 um | the same | the same (`frozen`) |
+| power | | 135.8 mW | 136.2 mW | 136.2 mW |
+| drain of 64 vertices and 126 primitives | 126 cycles | 126 | 126 | 126 |
+| retirement latency | 5 cycles | 5 | 5 | 5 |
 
 Recovery aims, which are not limits of the specification:
 
