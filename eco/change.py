@@ -5,7 +5,6 @@ usage: openroad -python change.py BASE.odb OUT.odb --lib LIB_DIR --record RECORD
 
 import argparse
 import json
-import math
 import pathlib
 import sys
 
@@ -13,6 +12,9 @@ import odb
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
 from eco_netlist import Signatures, Unmapped, find_inst, find_net, flop_output  # noqa: E402
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from wires import layer_boxes  # noqa: E402
 
 PORTS = 8
 LANES = 4
@@ -24,6 +26,11 @@ NEW_CELLS = {
     "request": "AND3x1_ASAP7_75t_L",
 }
 FILLERS = ("FILLER_ASAP7_75t_L", "FILLERxp5_ASAP7_75t_L", "FILLER_ASAP7_75t_SL", "FILLERxp5_ASAP7_75t_SL")
+
+
+# faults that the check must catch: the lane gate's hold term taken as its request, the grants of
+# each pair of ports exchanged, and prdata[0] kept on the ID word
+FAULTS = ("hold-as-request", "grant-pair", "id-bit0")
 
 
 class EcoError(Exception):
@@ -171,17 +178,18 @@ class Change:
             if abs(origin[1] - target[1]) > 20 * self.units:
                 continue
             site = row.getSite().getWidth()
+            wires = self.m1_wires.get(origin[1], [])
             for low, high in self.filler_runs(origin[1]):
                 if high - low < width:
                     continue
-                x = origin[0] + round((target[0] - width / 2 - origin[0]) / site) * site
-                x = min(max(x, low), high - width)
-                x = low + math.ceil((x - low) / site) * site if (x - origin[0]) % site else x
-                if x + width > high:
-                    continue
-                cost = abs(x + width / 2 - target[0]) + abs(origin[1] + row.getSite().getHeight() / 2 - target[1])
-                if best is None or cost < best[0]:
-                    best = (cost, x, row)
+                for x in range(low, high - width + 1, site):
+                    # no other net's M1 wire or via landing within a spacing of the cell, since its
+                    # pins and obstructions are on M1 and that wiring is held
+                    if any(left < x + width + self.m1_space and right > x - self.m1_space for left, right in wires):
+                        continue
+                    cost = abs(x + width / 2 - target[0]) + abs(origin[1] + row.getSite().getHeight() / 2 - target[1])
+                    if best is None or cost < best[0]:
+                        best = (cost, x, row)
         if best is None:
             raise EcoError(f"no free site for {inst.getName()}")
         _, x, row = best
@@ -249,6 +257,30 @@ class Change:
             if inst.getMaster().isBlock() or inst.getPlacementStatus() == "NONE":
                 continue
             self.row_insts.setdefault(inst.getBBox().yMin(), []).append(inst)
+        self.build_m1_index()
+
+    def build_m1_index(self):
+        """For each row, the x spans of signal nets' M1 shapes inside it: segments, and the M1
+        enclosures of vias."""
+        m1 = self.db.getTech().findLayer("M1")
+        self.m1_space = m1.getSpacing()
+        rows = sorted((row.getOrigin()[1], row.getOrigin()[1] + row.getSite().getHeight())
+                      for row in self.block.getRows())
+        self.m1_wires = {}
+
+        def add(box):
+            for low, high in rows:
+                # the rails at a row's edges belong to the supply, so only shapes inside the row count
+                if box.yMax() > low + self.m1_space and box.yMin() < high - self.m1_space:
+                    self.m1_wires.setdefault(low, []).append((box.xMin(), box.xMax()))
+
+        for net in self.block.getNets():
+            wire = net.getWire()
+            if wire is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            for layer, box in layer_boxes(wire):
+                if layer == "M1":
+                    add(box)
 
 
 def main():
@@ -257,6 +289,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--lib", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--fault", choices=FAULTS,
+                        help="wire one named fault into the change, to see the check fail on it")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -286,6 +320,12 @@ def main():
         lane["grants"] = [change.nearest(found[target], centre(lane["gate"]), "a lane grant")
                           for target in lane["targets"]]
         lane["request"] = lane["gate"].findITerm("A2").getNet()
+        # the gate's pins in the base, for the check
+        lane["before"] = {pin: signatures.value(lane["gate"].findITerm(pin).getNet()) for pin in ("A1", "A2", "B")}
+        if args.fault == "hold-as-request":
+            lane["request"] = lane["gate"].findITerm("A1").getNet()
+        if args.fault == "grant-pair":
+            lane["grants"] = [lane["grants"][port ^ 1] for port in range(PORTS)]
 
     # ID reads 0x4D574C02: bit 0 loses the ID term and bit 1 gains it, on spares of one cluster
     bit0 = data0.findITerm("D").getNet()
@@ -306,7 +346,7 @@ def main():
     change.use_spare(change.spare(ID_CLUSTER, "INVx2_ASAP7_75t_L"), "prdata[1] next value",
                      {"A": id_bit1_n, "Y": id_bit1})
     change.use_spare(change.spare(ID_CLUSTER, "AO22x1_ASAP7_75t_L"), "prdata[0] next value",
-                     {"A1": bit0, "A2": not_id_net, "Y": id_bit0})
+                     {"A1": bit0, "A2": id_word if args.fault == "id-bit0" else not_id_net, "Y": id_bit0})
     change.connect(data0, "D", id_bit0)
     change.connect(data1, "D", id_bit1)
     for tie in ties:
@@ -382,20 +422,31 @@ def main():
 
 
 def check(change, lanes, data0, data1, not_id, before):
+    """The changed logic against the specification, from values taken apart from the nets that the
+    change chose: each port's grant of a lane from the lane's data multiplexer with that port's data
+    forced (the targets), the request from those grants, and the lane gate's other pins as they were
+    in the base."""
     signatures = change.signatures
     signatures.memo = {}
     for lane_index, lane in enumerate(lanes):
         gate = lane["gate"]
-        value = {pin: signatures.value(gate.findITerm(pin).getNet()) for pin in ("A1", "B")}
-        request = signatures.value(lane["request"])
+        old = lane["before"]
+        granted = [signatures.invert(target) for target in lane["targets"]]
+        requested = 0
+        for word in granted:
+            requested |= word
+        if old["A2"] != requested:
+            raise EcoError(f"lane {lane_index}: the lane gate's A2 in the base is not the OR of the lane's grants")
+        if signatures.value(lane["request"]) != requested:
+            raise EcoError(f"lane {lane_index}: the gated request is not the OR of the lane's grants")
         drop = 0
         for port in range(PORTS):
             bad = 0
             for bit in (8, 9, 10):
                 net, _ = flop_output(change.block, f"g_port[{port}].u_write_port.head_addr[{bit}]$_DFF_P_")
                 bad |= signatures.invert(signatures.value(net))
-            drop |= signatures.invert(signatures.value(lane["grants"][port])) & bad
-        wanted = (value["A1"] | (request & signatures.invert(drop))) & value["B"]
+            drop |= granted[port] & bad
+        wanted = (old["A1"] | (requested & signatures.invert(drop))) & old["B"]
         if signatures.value(gate.findITerm("Y").getNet()) != wanted:
             raise EcoError(f"lane {lane_index}: the valid register's next value is not the specified one")
     old0, old1 = before

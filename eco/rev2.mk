@@ -7,7 +7,7 @@ REV2_REPORTS := $(REV2)/reports
 REV2_LOGS := $(REV2)/logs
 ECO_THREADS ?= 12
 
-.PHONY: base base-check rev2 rev2-src rev2-synth rev2-views rev2-signoff ci-eco
+.PHONY: base base-check rev2 rev2-src rev2-synth rev2-study rev2-faults rev2-views rev2-signoff ci-eco
 
 # release 1.1's base: the placement stage runs single-threaded at fixed addresses, since
 # optimize_mirroring breaks ties between nets of equal length in an order that follows their
@@ -45,7 +45,7 @@ rev2-synth: $(REV2)/synth/synth.v
 
 # the logic change, the route of the changed nets with every other wire held, and the database
 # made again from the spliced DEF
-REV2_FILES := eco/change.py eco/write_def.tcl eco/route.py eco/splice.py eco/finish.tcl scripts/eco_netlist.py eco/base.sha256
+REV2_FILES := eco/change.py eco/wires.py eco/write_def.tcl eco/route.py eco/splice.py eco/finish.tcl scripts/eco_netlist.py eco/base.sha256
 $(eval $(call stamp,rev2,$(BUILD)/final.odb $(REV2_FILES),$(SIGNAL_LAYERS) $(CLOCK_LAYERS),$(BUILD)/final.odb))
 $(REV2)/final.odb: $(STAMPS)/rev2.sum
 	@mkdir -p $(REV2_REPORTS) $(REV2_LOGS)
@@ -74,6 +74,36 @@ $(REV2)/final.gds: $(REV2)/final.odb
 	  --gds $(wildcard $(LIB_DIR)/gds/*.gds) > $(REV2_LOGS)/gds.log 2>&1
 
 rev2: $(REV2)/final.gds $(REV2)/final.spef
+
+# the change's own check, seen to fail on each fault that change.py can wire in
+rev2-faults: base-check
+	@mkdir -p $(REV2)/faults
+	failed=0; \
+	for fault in hold-as-request grant-pair id-bit0; do \
+	  $(ODB_PYTHON) eco/change.py $(BUILD)/final.odb $(REV2)/faults/$$fault.odb --lib $(LIB_DIR) \
+	    --record $(REV2)/faults/$$fault.json --fault $$fault > $(REV2)/faults/$$fault.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -Eq "^eco: .*(is not the|does not)" $(REV2)/faults/$$fault.log; then \
+	    echo "fault $$fault: caught: $$(grep '^eco: ' $(REV2)/faults/$$fault.log)"; \
+	  else \
+	    echo "fault $$fault: NOT caught (exit $$status), see $(REV2)/faults/$$fault.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# timing of the changed paths and of the paths through each tapped or new net, one corner a
+# session: on the base for the feasibility study, on revision 2 for the ECO record
+rev2-study: rev2
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  STA_CORNERS=$$corner INPUT_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=constraints/func.sdc \
+	    RECORD=$(REV2_REPORTS)/eco_record.json NETS=tapped REPORT=$(REV2_REPORTS)/study_base_$$lower.tsv \
+	    $(OPENROAD) eco/study.tcl > $(REV2_LOGS)/study_base_$$lower.log 2>&1 || exit 1; \
+	  STA_CORNERS=$$corner INPUT_DB=$(REV2)/final.odb SPEF=$(REV2)/final.spef SDC=constraints/func.sdc \
+	    RECORD=$(REV2_REPORTS)/eco_record.json NETS="tapped changed" REPORT=$(REV2_REPORTS)/study_rev2_$$lower.tsv \
+	    $(OPENROAD) eco/study.tcl > $(REV2_LOGS)/study_rev2_$$lower.log 2>&1 || exit 1; \
+	done
+	python3 eco/study.py $(REV2_REPORTS) > $(REV2_REPORTS)/study.txt && tail -1 $(REV2_REPORTS)/study.txt
 
 # hand-off views of revision 2, each corner in a session of its own
 REV2_VIEWS := $(REV2)/views

@@ -4,8 +4,10 @@ usage: openroad -python route.py EDITED.def ROUTED.def --lib LIB_DIR --record RE
 
 The detailed router moves neighbours and clock trunks whatever their wires' FIXED or dont-touch
 say, so each net that keeps its wiring becomes a special net here, with its shapes as special
-wires. The session starts from the DEF, since the same conversion on a database read from .odb
-stops the router. Only the changed nets' wiring is taken from this session's DEF afterwards.
+wires and its RECT patches as special boxes (dbWirePathItr leaves patches out, and the router
+cannot keep clear of a shape that it does not see). The session starts from the DEF, since the
+same conversion on a database read from .odb stops the router. Only the changed nets' wiring is
+taken from this session's DEF afterwards.
 """
 
 import argparse
@@ -17,24 +19,20 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from wires import patches, path_shapes  # noqa: E402
+
 
 def hold(block, changed):
     held = 0
     shapes = 0
+    rects = 0
     for net in block.getNets():
         wire = net.getWire()
         if net.getName() in changed or wire is None or net.isSpecial():
             continue
         special = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        step = odb.dbWirePathShape()
-        boxes = []
-        while paths.getNextPath(path):
-            while paths.getNextShape(step):
-                boxes.append(step.shape)
-        for shape in boxes:
+        for shape in path_shapes(wire):
             if shape.isVia():
                 x, y = shape.getViaXY()
                 via = shape.getTechVia() or shape.getVia()
@@ -43,10 +41,13 @@ def hold(block, changed):
                 odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                   shape.yMax(), "NONE")
             shapes += 1
+        for layer, box in patches(wire):
+            odb.dbSBox_create(special, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            rects += 1
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    return held, shapes
+    return held, shapes, rects
 
 
 def main():
@@ -69,8 +70,8 @@ def main():
     design = Design(tech)
     design.readDef(args.edited)
     block = design.getBlock()
-    held, shapes = hold(block, changed)
-    print(f"eco route: {held} nets held as {shapes} special shapes, {len(changed)} nets to route")
+    held, shapes, rects = hold(block, changed)
+    print(f"eco route: {held} nets held as {shapes} special shapes and {rects} patches, {len(changed)} nets to route")
 
     for command in [
         f"set_thread_count {args.threads}",

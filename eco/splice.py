@@ -68,6 +68,12 @@ def main():
     vias, via_order = entries(edited_parts["VIAS"].group(2))
     routed_vias, routed_via_order = entries(routed_parts["VIAS"].group(2))
     added = [name for name in routed_via_order if name not in vias]
+    # a via of one name must mean one via in both sessions, or the changed nets' vias would take
+    # the base's geometry
+    clashes = [name for name in routed_via_order if name in vias
+               and " ".join(vias[name].split()) != " ".join(routed_vias[name].split())]
+    if clashes:
+        sys.exit(f"splice: {len(clashes)} vias are defined differently in the two DEFs: {' '.join(clashes[:10])}")
     for name in added:
         vias[name] = routed_vias[name]
         via_order.append(name)
