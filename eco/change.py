@@ -4,6 +4,7 @@ usage: openroad -python change.py BASE.odb OUT.odb --lib LIB_DIR --record RECORD
 """
 
 import argparse
+import bisect
 import json
 import pathlib
 import sys
@@ -281,6 +282,19 @@ class Change:
             for layer, box in layer_boxes(wire):
                 if layer == "M1":
                     add(box)
+        # shapes over a placed cell are its pins' vias, which abutment already keeps apart from a
+        # neighbour's pins; only those over fillers or empty sites can stand in a new cell's way
+        for low, spans in self.m1_wires.items():
+            cells = sorted((inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in self.row_insts.get(low, [])
+                           if inst.getMaster().getName() not in FILLERS)
+            starts = [left for left, _ in cells]
+            kept = []
+            for left, right in set(spans):
+                index = bisect.bisect_right(starts, left) - 1
+                if index >= 0 and cells[index][1] >= right:
+                    continue
+                kept.append((left, right))
+            self.m1_wires[low] = kept
 
 
 def main():
@@ -424,21 +438,25 @@ def main():
 def check(change, lanes, data0, data1, not_id, before):
     """The changed logic against the specification, from values taken apart from the nets that the
     change chose: each port's grant of a lane from the lane's data multiplexer with that port's data
-    forced (the targets), the request from those grants, and the lane gate's other pins as they were
-    in the base."""
+    forced (the targets), and the lane gate's pins as they were in the base. The equivalence check
+    of sign-off is the complete check; this one stops a wrong mapping before any layout work."""
     signatures = change.signatures
     signatures.memo = {}
     for lane_index, lane in enumerate(lanes):
         gate = lane["gate"]
         old = lane["before"]
         granted = [signatures.invert(target) for target in lane["targets"]]
-        requested = 0
+        any_grant = 0
         for word in granted:
-            requested |= word
-        if old["A2"] != requested:
-            raise EcoError(f"lane {lane_index}: the lane gate's A2 in the base is not the OR of the lane's grants")
-        if signatures.value(lane["request"]) != requested:
-            raise EcoError(f"lane {lane_index}: the gated request is not the OR of the lane's grants")
+            any_grant |= word
+        # every grant loads the lane register; A2 is also high on samples with a request and no grant,
+        # which random arbiter states give, so it is compared with the grants by inclusion only
+        if any_grant & signatures.invert(old["A2"]):
+            raise EcoError(f"lane {lane_index}: the lane gate's A2 in the base is not the load term: "
+                           "a grant leaves it low")
+        if signatures.value(lane["request"]) != old["A2"]:
+            raise EcoError(f"lane {lane_index}: the gated request is not the lane gate's A2 in the base")
+        requested = old["A2"]
         drop = 0
         for port in range(PORTS):
             bad = 0

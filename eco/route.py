@@ -33,13 +33,12 @@ def hold(block, changed):
             continue
         special = odb.dbSWire_create(net, "ROUTED")
         for shape in path_shapes(wire):
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
+            if shape[0] == "via":
+                _, via, x, y = shape
                 odb.dbSBox_create(special, via, x, y, "NONE")
             else:
-                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                  shape.yMax(), "NONE")
+                _, layer, box = shape
+                odb.dbSBox_create(special, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
             shapes += 1
         for layer, box in patches(wire):
             odb.dbSBox_create(special, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")

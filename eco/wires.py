@@ -38,7 +38,9 @@ def patches(wire):
 
 
 def path_shapes(wire):
-    """The wire's segments and vias as dbShape, in path order."""
+    """The wire's segments and vias in path order, as ("via", via, x, y) or ("segment", layer, box).
+    Each step's values are copied out at once: the iterator's shape is one object that each step
+    overwrites, so a list of those objects would hold the last shape many times over."""
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -46,7 +48,13 @@ def path_shapes(wire):
     shapes = []
     while paths.getNextPath(path):
         while paths.getNextShape(step):
-            shapes.append(step.shape)
+            shape = step.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                shapes.append(("via", shape.getTechVia() or shape.getVia(), x, y))
+            else:
+                shapes.append(("segment", shape.getTechLayer(),
+                               odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
     return shapes
 
 
@@ -55,15 +63,14 @@ def layer_boxes(wire):
     patches."""
     boxes = []
     for shape in path_shapes(wire):
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            x, y = shape.getViaXY()
+        if shape[0] == "via":
+            _, via, x, y = shape
             for box in via.getBoxes():
                 if box.getTechLayer() is not None:
                     boxes.append((box.getTechLayer().getName(),
                                   odb.Rect(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
         else:
-            boxes.append((shape.getTechLayer().getName(), odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+            boxes.append((shape[1].getName(), shape[2]))
     for layer, box in patches(wire):
         boxes.append((layer.getName(), box))
     return boxes
