@@ -516,19 +516,25 @@ covers a case yet, its row says so.
      - The stage fails on a missing router report and on any violation in
        it.
      - Run p18's ECO route reported 0 violations, yet sign-off finds shorts
-       and spacing faults against held wires, so the route against special
-       wiring is still open.
+       and spacing faults against held wires (the cause is D37). Run p19's
+       route, with the held wiring whole, stopped at 7 violations, which
+       this check reports.
    * - D35
      - ``eco/change.py`` checks the new logic against the nets that it chose
        itself, so a base in which synthesis put the hold term on the lane
        gate's A2 pin would gate the hold term, lose a held word, and still
        pass.
      - medium
-     - The check must compare each drop with the grant terms derived apart
-       from the chosen nets, and A2's old value with the OR of the lane's
-       requests. Not done.
-     - Open. The equivalence check of run p18 against the patched RTL covers
-       the base that was built.
+     - The check compares each drop with grants derived from the lane's data
+       multiplexer, and the lane gate's new output with its pins' values in
+       the base; the gated request must be the old A2, and every grant must
+       drive A2. A2 is not the OR of the grants on random register values
+       (it is also high with a request and no grant), so that part is an
+       inclusion, not an equality.
+     - Run p19: the check passed on release 1.1's routed database and failed
+       on each of three wired-in faults (``--fault``). ``make rev2-faults``
+       runs them on the final database and was not run. Sign-off's
+       equivalence check stays the complete check.
    * - D36
      - The ECO removes 160 filler cells and adds 30, and ``[frozen]``
        keeps ``placement`` with a ``cells_removed`` goal of 0.
@@ -536,6 +542,34 @@ covers a case yet, its row says so.
      - Fillers are not counted by ``frozen``, whose six items and the goals
        passed.
      - Run p18's sign-off.
+   * - D37
+     - ``eco/route.py`` kept the ``dbWirePathShape.shape`` objects of each
+       held net in a list, but the iterator overwrites that one object at
+       each step, so every held net kept only its last shape, and the router
+       saw almost none of the held wiring. ``dbWirePathItr`` also hides RECT
+       patches.
+     - high
+     - ``eco/wires.py`` copies each step's values at once and reads the
+       patches from the wire's opcodes.
+     - Run p19: 58,496 held nets as 1,266,445 shapes and 109,343 patches,
+       and the router then reported violations against them. No spliced
+       database of this route has been signed off.
+   * - D38
+     - New cells in filler sites could land under another net's M1 wiring,
+       which is held, and short to their pins.
+     - low
+     - ``eco/change.py`` refuses a site with another net's M1 wiring over a
+       filler within M1 spacing.
+     - Run p19: no net of the base has M1 wiring over a filler, so no site
+       was refused. The refusal was not seen to act.
+   * - D39
+     - Two starts of the ``base`` recipe gave the same ``cts.odb`` and
+       different ``grt.odb`` (f946245a, 3549a91b) with byte-identical stage
+       reports, so the base may not rebuild past global route every time.
+     - high
+     - Not resolved. The cause was not found.
+     - Open (run p19). Two of two starts that ran to the end gave run p17's
+       final hash.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

@@ -1017,10 +1017,11 @@ Layout revision 2 (release 1.2) changes release 1.1's layout in two places
 of the interface specification: a primitive write with ``wr_addr[10:8]`` not
 0 is dropped, and ID reads 0x4D574C02. The base is release 1.1's final
 database exactly, rebuilt by ``make base`` from the frozen flow. The figures
-below were timed with OpenSTA on a base with run p17's hashes and its
-extracted parasitics, at SS for setup and FF for hold, with the sign-off
-derates. They come from timing runs whose script is not committed, so they are
-estimates until sign-off times the result.
+below were timed with OpenSTA by ``eco/study.tcl`` (``make rev2-study``), one
+corner a session, on run p19's base (run p17's hashes) and its extracted
+parasitics, at SS for setup and FF for hold, with ``constraints/func.sdc``.
+The slack of the new paths is an estimate until a routed revision 2 is timed
+by the same script and by sign-off.
 
 ID
 ~~
@@ -1054,21 +1055,27 @@ lane logic (eight AND3x1 address checks, and per lane four OAI22x1, two
 NOR2x1 and an AND3x1 that gates the lane request), with no base cell moved
 or resized.
 
-The lane valid registers' D pins have 509 to 624 ps of setup slack at SS
-(lanes 0 to 3) and at least 162.5 ps (SS) and 79.4 ps (FF) of hold slack.
-The tapped grant nets arrive at about 630 ps at SS with 335 ps of slack, and
-the ``head_addr[10:8]`` registers (x 12 to 25 um, y 125 to 190 um) launch
-from the clock edge. Three levels of gates and up to 70 um of wire take about
-100 ps, well inside the slack after the 35 ps lost from global route to
+The lane valid registers' D pins have 509.1 to 624.4 ps of setup slack at SS
+(lanes 0 to 3) and at least 79.4 ps of hold slack at FF. Of the 63 nets that
+the change taps, the worst path through any has 245.0 ps of setup slack at SS
+(through ``_23428_``) and 9.5 ps of hold slack at FF (through ``_04916_``).
+A spare input and its wire only slow a tapped net, which takes setup slack
+from the paths through it and adds hold slack. The ``head_addr[10:8]``
+registers (x 12 to 25 um, y 125 to 190 um) launch from the clock edge, and
+three levels of gates and up to 70 um of wire take about 100 ps (an estimate),
+inside the lane registers' slack after the 35 ps lost from global route to
 extraction. None of the tapped nets is on run p17's worst paths: the worst SS
 path (+10.6 ps) is ``head_desc[2]`` into ``u_apb_regs.error_flags[2]``, and
 ``wr_valid[6]`` into the ``g_port[6]`` head clock gate has +24.2 ps.
 
 The ECO stage (``make rev2``) maps the change by function, uses the spares,
 places the new cells, routes only the changed nets in a scratch session in
-which every other net's wiring is special wiring, splices the changed nets'
-wiring back into the base DEF, and checks that no other net's wiring
-changed. Its record and results are in run p18.
+which every other net's wiring, patches included, is special wiring, splices
+the changed nets' wiring back into the base DEF, and checks that no other
+net's wiring changed. Its record and results are in runs p18 and p19. In run
+p18 the held wiring kept only each net's last shape (run p19, Cause of the
+ECO route's faults); with all of it held, the route of run p19 stopped at 7
+violations.
 
 Model checking
 --------------

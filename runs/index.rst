@@ -219,4 +219,15 @@ utilization of cells and macros over the core.
        violations reported by the ECO route
      - base cells unchanged, 36 new cells, 52.1% in the floorplan check
 
+   * - :doc:`p19`
+     - d454f56 (base), 4bd29c6 (ECO)
+     - layout revision 2: ``make base`` from a clean clone, and the ECO
+       stage with the held wiring whole; no sign-off
+     - not timed (no routed revision 2)
+     - not timed
+     - not timed
+     - 0 (changed nets routed with the others held)
+     - 7 router violations left by the ECO route, not signed off
+     - 36 new cells placed, not routed to the end
+
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

@@ -1,0 +1,132 @@
+p19: layout revision 2, the cause of the ECO route's faults
+==========================================================
+
+Run p19 builds release 1.1's base again with ``make base`` from a clean clone
+of commit d454f56 on an empty build folder (start S), finds why run p18's ECO
+route left shorts and spacing faults, and runs the ECO stage again with the
+fix (commits 220c106 and 4bd29c6). It is not a release run, and release 1.2
+is not signed off (see Open below).
+
+Base repeatability
+------------------
+
+Two starts ran in this session. Start S ran ``make base`` as committed. Start
+T, a clean clone of 220c106 on an empty build folder, ran the first three
+commands of the ``base`` recipe (``make spare``, ``make place`` under
+``setarch x86_64 -R`` at one thread, ``make grt``) and stopped before detailed
+route, since two detailed routes do not fit in memory together. Start T ran
+its early stages while start S was in detailed route, so both ran on a loaded
+machine at their pinned thread counts.
+
+=====  ===========================  ================  ================  ================  ================
+start  what ran                     ``placed.odb``    ``cts.odb``       ``grt.odb``       ``final.odb``
+=====  ===========================  ================  ================  ================  ================
+S      ``make base``, d454f56       c40c82374f250099  19af8c817afc2130  f946245a27d00495  fb4629cf7ede6827
+T      ``base`` recipe through grt  c40c82374f250099  19af8c817afc2130  3549a91b8879b888  not built
+=====  ===========================  ================  ================  ================  ================
+
+Start S gave run p17's placement and final hashes, and ``make base-check``
+passed. With run p18's starts, six of six starts gave run p17's placement and
+two of two that ran to the end gave its final database. Start T's global
+route database differs from start S's, from the same ``cts.odb``, while every
+report of the stage (``route_groute_summary.txt``, ``route_before_repair.txt``,
+``route_clock_slew.txt``, ``route_electrical.txt``, ``route_congestion.rpt``)
+is byte-identical between the two. What differs inside ``grt.odb`` was not
+found, and start T was not routed, so whether it would reach run p17's final
+hash is not known. This is listed under Open.
+
+Start S's stage times, with start T or the ECO running beside it: clock tree
+658 s, global route 1,488 s, detailed route 5,438 s, ECO 4,465 s. Run p18's
+unloaded start took 256, 719, 2,263 and 2,284 s.
+
+Cause of the ECO route's faults
+-------------------------------
+
+The route stage holds every unchanged net by making its wiring special wiring
+in a scratch session. It read each net's shapes with ``dbWirePathItr`` and
+kept the ``dbWirePathShape.shape`` objects in a list before making the
+special boxes. That object is one member of the iterator's step, which each
+step overwrites, so the list held the net's last shape many times over: run
+p18's scratch session held one shape of each net, and the router saw almost
+none of the held wiring. It reported no violations because it saw nothing to
+violate. ``dbWirePathItr`` also skips RECT patches, so even a correct copy
+leaves out the router's patches. ``eco/wires.py`` now copies each step's
+values at once and reads the patches from the wire's opcodes. This session's
+scratch route holds 58,496 nets as 1,266,445 special shapes and 109,343
+patches.
+
+With the held wiring in place, the router's violations fell from 1,438 after
+the first pass to 28 after the fourth and then stayed at 7 or 8 through
+every later pass seen in this session. The route was stopped by the end of
+the session, so no spliced database and no sign-off of it exist yet. The
+next step is to read the router's violation report, and to release for
+routing the unchanged nets next to each remaining violation, which then
+count as unchanged nets whose wiring changed; ``eco/report.py`` fails on any
+such net today and must take a list of them from the ECO record.
+
+The new-cell placement now refuses a site with another net's M1 wiring over
+a filler within M1 spacing. On the base, no net has M1 wiring over a filler,
+so this changes no site. The ECO placed the 36 new cells in sites freed by
+159 fillers and added 28 one-site fillers.
+
+Logic check
+-----------
+
+``eco/change.py`` now checks the new logic against values taken apart from
+the nets that it chose: each port's grant of a lane from the lane's data
+multiplexer with that port's data forced, and the lane gate's pins as they
+were in the base (design review D35). In the base every grant drives the
+lane gate's A2 high, but A2 is not the OR of the grants: on random register
+values it is also high with a request and no grant (937 of 2,048 samples on
+lane 0), so the check takes the grants into A2 by inclusion only. Run on
+release 1.1's routed database (placement replaced by a no-op, since that
+database has no fillers), the check passed on the change and failed on each
+fault that ``--fault`` wires in:
+
+===================  ============================================================
+fault                message
+===================  ============================================================
+``hold-as-request``  lane 0: the gated request is not the lane gate's A2 in the base
+``grant-pair``       lane 0: the valid register's next value is not the specified one
+``id-bit0``          prdata[0] does not lose the ID term
+===================  ============================================================
+
+``make rev2-faults`` runs the same three on the base's final database. It
+was not run in this session.
+
+Feasibility study
+-----------------
+
+``eco/study.tcl`` times, one corner a session, the changed paths' endpoints
+and the worst path through each net that the change taps, on the base's
+final database and its extracted parasitics (``constraints/func.sdc``); ``make
+rev2-study`` runs it on the base and on revision 2 and ``eco/study.py``
+tabulates both. On start S's base, with the 63 tapped nets of this session's
+ECO record:
+
+=======================================  ============  ============
+endpoint or net                          setup at SS   hold at FF
+=======================================  ============  ============
+``prdata[0]`` D                          5,331.4 ps    36.6 ps
+``prdata[1]`` D                          5,477.5 ps    27.0 ps
+lane valid registers' D (lanes 0 to 3)   509.1 ps      79.4 ps
+worst path through a tapped net          245.0 ps      9.5 ps
+=======================================  ============  ============
+
+The worst setup through a tapped net is through ``_23428_`` and the worst
+hold through ``_04916_``. A spare input and its wire only slow the tapped
+net, which takes setup slack from the paths through it and adds to their
+hold slack. The revision 2 half of the table needs a routed revision 2 and
+was not made.
+
+Open
+----
+
+- The ECO route stops at 7 violations against held wiring; nothing was
+  spliced or signed off in this session.
+- Start T's global route database differs from start S's with identical
+  reports; its cause and its effect on the final hash are unknown.
+- ``make rev2-faults`` and ``make rev2-study`` were not run in one piece
+  on a revision 2 database.
+- No ``--record`` row for the ECO configuration, and no release build from
+  a clean checkout.

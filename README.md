@@ -18,6 +18,7 @@ is in no library, netlist or view.
 | 1.0 | c2fec87 | p14, from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` and from `signoff run --release`; every own script passed |
 | 1.1 | fbec4c2 (flow of e26ab02) | p17, recording build, then the release build from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` in both builds and from `signoff run --release` in the release build; every own script passed |
 | 1.2 | b92dbe2 (ECO of layout revision 2) | p18, ECO build on a base from `make base`, not a release run | **SIGNOFF FAIL**: the ECO route leaves shorts and spacing faults (`lvs`, `drc`, `routing`); `frozen`, `equiv`, `rtl`, timing and, with the testbench patch, `bench`, `coverage`, `gatesim` and `mutants` pass |
+| 1.2 | 4bd29c6 | p19, ECO stage with the held wiring whole; not signed off | no verdict: the ECO route stops at 7 violations against held wiring, so nothing was spliced or signed off |
 
 Release 1.2 is layout revision 2, an ECO on release 1.1's final database
 (run p18). Out-of-range primitive writes are dropped and ID reads
@@ -40,7 +41,7 @@ design in `doc/plan.rst` (Clock tree, Flow margins) and
 
 Release 1.0's figures come from run p14 (commit c2fec87), release 1.1's from
 the release build of run p17 (commit fbec4c2). Slacks are at SS unless a
-corner is named. The full tables are in `runs/p14.rst` and `runs/p17.rst`. Release 1.2's figures are in `runs/p18.rst`, from the ECO build of commits 7171a52 and b92dbe2.
+corner is named. The full tables are in `runs/p14.rst` and `runs/p17.rst`. Release 1.2's figures are in `runs/p18.rst`, from the ECO build of commits 7171a52 and b92dbe2, whose route was later found to hold almost none of the other nets' wiring (`runs/p19.rst`).
 
 | target | specification | release 1.0 (run p14) | release 1.1 (run p17) | release 1.2 (run p18, not signed off) |
 |---|---|---|---|---|
@@ -78,7 +79,10 @@ Closed:
   value.
 - Release 1.0: the flow from synthesis to GDS, the hand-off views and the
   sign-off of run p14.
-- The base of release 1.2: `make base` rebuilt run p17's placement in four of four starts and its final database in the one start that ran to the end (run p18).
+- The base of release 1.2: `make base` rebuilt run p17's placement in six of six starts and its final database in the two starts that ran to the end (runs p18 and p19). One start's global-route database differed, see Open.
+- The cause of run p18's ECO route faults: the held special wiring kept only each net's last shape and no patches (run p19, design review D37), fixed in `eco/wires.py`.
+- The ECO logic check takes grants and the lane gate's old pins apart from the nets that it chose, and is seen to fail on three wired-in faults (design review D35, run p19).
+- The feasibility study's timing script (`eco/study.tcl`, `make rev2-study`), whose figures on run p19's base are in `doc/plan.rst` (ECO).
 - Release 1.2's specification, reference model, testbench patch and mutants: the patched testbench passes on the patched RTL and fails on release 1.1's through the drop checks.
 - Release 1.1: the clock tree with SRAM chains, the global-route clock slew
   step, spare gates and the incremental ECO, signed off in run p17.
@@ -90,23 +94,23 @@ Open:
   since each has a minimum input delay of 0 from a reference register and the
   5% derates alone put its capture some 22 ps after its launch at FF. The
   write-port advance that cut them was dropped (design review D17).
-- Release 1.2 is not signed off. The ECO route of the changed nets, with
-  every other net held as special wiring, reported no violations, but
-  sign-off finds LVS shorts and spacing faults against held wires around the
-  lane logic. `make rev2-signoff` has not run in one piece with the
+- Release 1.2 is not signed off. With the held wiring whole, the ECO route
+  of the changed nets stops at 7 violations against it (run p19); the next
+  step is to release the unchanged nets next to each one and list them in
+  the ECO record. `make rev2-signoff` has not run in one piece with the
   testbench patch, nothing is recorded in `runs/signoff.csv` for the ECO
   configuration, and the release build from a clean checkout was not run.
-  The ECO logic check compares with the nets that it chose itself (design
-  review D35), and the feasibility study's script is not committed
-  (`runs/p18.rst`).
+- Base repeatability past global route: two starts gave the same `cts.odb`
+  and different `grt.odb` with byte-identical stage reports (run p19, design
+  review D39); the cause is not known.
 - The SRAM read bound of 150 ps holds at the tree stage only (175.7 ps
   routed on `g_vertex[3]`); read hold passes.
 - The SRAM timing views are typical-only, so every figure through a macro is
   an estimate.
 - The placement stage's two outcomes came from `optimize_mirroring`'s
   address-ordered ties with ten threads. `make base` runs that stage
-  single-threaded at fixed addresses and gave run p17's hash in four of four
-  starts (`runs/p18.rst`).
+  single-threaded at fixed addresses and gave run p17's hash in six of six
+  starts (`runs/p18.rst`, `runs/p19.rst`).
 
 ## Tools
 
