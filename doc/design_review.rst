@@ -517,8 +517,8 @@ covers a case yet, its row says so.
        it.
      - Run p18's ECO route reported 0 violations, yet sign-off finds shorts
        and spacing faults against held wires (the cause is D37). Run p19's
-       route, with the held wiring whole, stopped at 7 violations, which
-       this check reports.
+       route, with the held wiring whole, stopped at 7 M2 shorts at the new
+       cells, which this check reports, and the stage failed on them.
    * - D35
      - ``eco/change.py`` checks the new logic against the nets that it chose
        itself, so a base in which synthesis put the hold term on the lane

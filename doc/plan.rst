@@ -1075,7 +1075,8 @@ the changed nets' wiring back into the base DEF, and checks that no other
 net's wiring changed. Its record and results are in runs p18 and p19. In run
 p18 the held wiring kept only each net's last shape (run p19, Cause of the
 ECO route's faults); with all of it held, the route of run p19 stopped at 7
-violations.
+M2 shorts at the new cells, whose pins lie under held M2 wires that the base
+ran over filler sites.
 
 Model checking
 --------------

@@ -227,7 +227,7 @@ utilization of cells and macros over the core.
      - not timed
      - not timed
      - 0 (changed nets routed with the others held)
-     - 7 router violations left by the ECO route, not signed off
+     - 7 M2 shorts left by the ECO route, not signed off
      - 36 new cells placed, not routed to the end
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.

@@ -56,13 +56,27 @@ scratch route holds 58,496 nets as 1,266,445 special shapes and 109,343
 patches.
 
 With the held wiring in place, the router's violations fell from 1,438 after
-the first pass to 28 after the fourth and then stayed at 7 or 8 through
-every later pass seen in this session. The route was stopped by the end of
-the session, so no spliced database and no sign-off of it exist yet. The
-next step is to read the router's violation report, and to release for
-routing the unchanged nets next to each remaining violation, which then
-count as unchanged nets whose wiring changed; ``eco/report.py`` fails on any
-such net today and must take a list of them from the ECO record.
+the first pass to 28 after the fourth, and stayed at 7 from the 17th pass to
+the last. ``make rev2`` took 71 min 42 s, most of it in that route (run p18's
+took 206 s against one shape a net), and stopped, as it must, on the router's
+report (``runs/p19/eco_route_violations.txt``). All seven are M2 shorts at
+the new cells (x 34 to 41 um, y 124 to 135 um), each between a changed net
+and a held one: ``eco_port7_address_good_out`` and ``net7498``,
+``eco_lane3_keep1_out`` and ``net9147``, ``eco_port4_address_good_out`` and
+``net7462``, ``net7372`` and ``net7462``, ``net7368`` and ``net7401``,
+``eco_lane0_drop0_out`` and ``_20446_``, ``net7384`` and ``net7504``. The
+base's router ran M2 wires over filler sites, which had no pins, and those
+wires are held over the new cells' M1 pins, so the new cells' pins and the
+taps next to them have no free M2 access. Nothing was spliced or signed off.
+
+Two fixes follow from this, for the next run. The site choice should count
+held M2 wiring over a candidate site's pin columns and take sites where the
+pins keep M2 access. Where none is near enough, the six held nets above
+(``net7498``, ``net9147``, ``net7462``, ``net7401``, ``_20446_``,
+``net7504``; no clock net) should be routed again with the changed nets and
+listed in the ECO record as unchanged nets whose wiring changed, which the
+issue's record allows for non-clock nets; ``eco/report.py`` fails on any such
+net today and must take that list from the record.
 
 The new-cell placement now refuses a site with another net's M1 wiring over
 a filler within M1 spacing. On the base, no net has M1 wiring over a filler,
@@ -122,11 +136,16 @@ was not made.
 Open
 ----
 
-- The ECO route stops at 7 violations against held wiring; nothing was
-  spliced or signed off in this session.
+- The ECO route stops at 7 M2 shorts between new cells' nets and held
+  wiring over them; nothing was spliced or signed off in this session.
 - Start T's global route database differs from start S's with identical
   reports; its cause and its effect on the final hash are unknown.
 - ``make rev2-faults`` and ``make rev2-study`` were not run in one piece
   on a revision 2 database.
 - No ``--record`` row for the ECO configuration, and no release build from
   a clean checkout.
+
+CI (``.ci/run`` with an empty HOME, 8 threads) passed all seven steps on a
+clean clone of d69afa8, while the ECO route ran beside it: ci-tests 45 s,
+ci-netlist 116 s, ci-flow 429 s, ci-floorplan 82 s, ci-early 125 s, ci-eco
+349 s, and ci-function 269 s beside them.
