@@ -554,6 +554,18 @@ covers a case yet, its row says so.
      - Run p19: 58,496 held nets as 1,266,445 shapes and 109,343 patches,
        and the router then reported violations against them. No spliced
        database of this route has been signed off.
+   * - D40
+     - Held M2 wiring that the base ran over filler sites lies over the new
+       cells' pins, so the ECO route cannot reach them (7 M2 shorts in run
+       p19).
+     - high
+     - ``eco/change.py`` releases the held nets with M1, V1 or M2 wiring
+       over a new cell for the route, lists them in the ECO record, and
+       stops on a clock net; ``eco/report.py`` accepts listed non-clock
+       nets only.
+     - Open. Run p19: the stage stopped on ``clknet_leaf_151_clk_regs`` over
+       a new cell; ``eco/report.py`` passed with the moved net listed and
+       failed unlisted or with a clock net listed.
    * - D38
      - New cells in filler sites could land under another net's M1 wiring,
        which is held, and short to their pins.

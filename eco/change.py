@@ -222,6 +222,23 @@ class Change:
         entry["origin"] = [location[0] / self.units, location[1] / self.units]
         entry["orient"] = inst.getOrient()
 
+    def release_over(self, names):
+        boxes = [find_inst(self.block, name).getBBox() for name in names]
+        released = set()
+        for net in self.block.getNets():
+            wire = net.getWire()
+            if wire is None or net.getName() in self.changed_nets or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            for layer, box in layer_boxes(wire):
+                if layer in ("M1", "V1", "M2") and any(
+                        box.xMin() < cell.xMax() and box.xMax() > cell.xMin() and box.yMin() < cell.yMax()
+                        and box.yMax() > cell.yMin() for cell in boxes):
+                    if net.getSigType() == "CLOCK":
+                        raise EcoError(f"clock net {net.getName()} has wiring over a new cell")
+                    released.add(net.getName())
+                    break
+        return released
+
     def add_filler(self, master_name, x, y, orient):
         name = f"eco_fill_{len(self.added_fillers)}"
         inst = odb.dbInst_create(self.block, self.db.findMaster(master_name), name)
@@ -409,6 +426,9 @@ def main():
 
     for entry in change.new_cells:
         change.place(find_inst(block, entry["name"]))
+    # held wiring over a new cell takes its pins' M2 access, so the nets with M1, V1 or M2 wiring
+    # over a new cell are routed again with the changed ones and listed as released
+    released = change.release_over([entry["name"] for entry in change.new_cells])
 
     # the changed logic against the specification, on the same samples
     check(change, lanes, data0, data1, not_id, before)
@@ -421,18 +441,19 @@ def main():
         "fillers_added": change.added_fillers,
         "nets_changed": sorted(change.changed_nets),
         "nets_tapped": sorted(set(change.taps)),
+        "nets_released": sorted(released),
     }
     pathlib.Path(args.record).write_text(json.dumps(record, indent=1) + "\n")
 
-    # the changed nets lose their wires, which the route stage makes again
-    for name in change.changed_nets:
+    # the changed and released nets lose their wires, which the route stage makes again
+    for name in sorted(change.changed_nets | released):
         wire = block.findNet(name).getWire()
         if wire is not None:
             odb.dbWire_destroy(wire)
     odb.write_db(db, args.out)
     print(f"eco: {len(change.spares)} spares used, {len(change.new_cells)} new cells, "
           f"{len(change.removed_fillers)} fillers removed and {len(change.added_fillers)} added, "
-          f"{len(change.changed_nets)} nets changed")
+          f"{len(change.changed_nets)} nets changed, {len(released)} released")
 
 
 def check(change, lanes, data0, data1, not_id, before):

@@ -100,10 +100,19 @@ def main():
     for name, old, new in rows:
         print(f"  {name:40s} {old:8.1f} {new:8.1f}")
 
-    moved = [name for name in before if name not in changed and routing(before[name]) != routing(after.get(name, []))]
+    # released nets keep their pins and are routed again because their wiring lay over a new cell
+    released = set(record.get("nets_released", []))
+    released_moved = sorted(name for name in released if routing(before.get(name, [])) != routing(after.get(name, [])))
+    released_clock = [name for name in released if use(before.get(name, [])) == "CLOCK"]
+    print(f"unchanged nets released for the route: {len(released)}, wiring changed on {len(released_moved)}, "
+          f"of them clock nets: {len(released_clock)}")
+    for name in released_moved[:20]:
+        print(f"  {name}")
+    moved = [name for name in before if name not in changed and name not in released
+             and routing(before[name]) != routing(after.get(name, []))]
     clock = [name for name in moved if use(before[name]) == "CLOCK"]
     masks = set()
-    for name in list(changed) + moved:
+    for name in list(changed) + moved + released_moved:
         if routing(before.get(name, [])) != routing(after.get(name, [])):
             masks |= layers(before.get(name, [])) ^ layers(after.get(name, [])) | layers(after.get(name, []))
     missing = [name for name in before if name not in after]
@@ -112,8 +121,9 @@ def main():
         print(f"  {name}")
     print(f"layers with changed wires: {' '.join(sorted(masks))}")
     print(f"nets of the base missing in revision 2: {len(missing)}")
-    if moved or missing:
-        print("FAIL eco record: an unchanged net's wiring changed or a net is missing")
+    if moved or missing or released_clock:
+        print("FAIL eco record: an unchanged net outside the released list changed its wiring, a released net "
+              "is a clock net, or a net is missing")
         sys.exit(1)
     print("PASS eco record")
 

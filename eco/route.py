@@ -61,7 +61,8 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    changed = set(json.load(open(args.record))["nets_changed"])
+    record = json.load(open(args.record))
+    changed = set(record["nets_changed"]) | set(record.get("nets_released", []))
     tech = Tech()
     tech.readLef(f"{args.lib}/tech.lef")
     for lef in sorted(glob.glob(f"{args.lib}/lef/*.lef")):

@@ -46,7 +46,8 @@ def main():
     parser.add_argument("--record", required=True)
     args = parser.parse_args()
 
-    changed = set(json.load(open(args.record))["nets_changed"])
+    record = json.load(open(args.record))
+    changed = set(record["nets_changed"]) | set(record.get("nets_released", []))
     edited = open(args.edited).read()
     routed = open(args.routed).read()
     edited_parts = sections(edited)

@@ -69,14 +69,26 @@ base's router ran M2 wires over filler sites, which had no pins, and those
 wires are held over the new cells' M1 pins, so the new cells' pins and the
 taps next to them have no free M2 access. Nothing was spliced or signed off.
 
-Two fixes follow from this, for the next run. The site choice should count
+Two fixes follow from this. The site choice should count
 held M2 wiring over a candidate site's pin columns and take sites where the
 pins keep M2 access. Where none is near enough, the six held nets above
 (``net7498``, ``net9147``, ``net7462``, ``net7401``, ``_20446_``,
 ``net7504``; no clock net) should be routed again with the changed nets and
-listed in the ECO record as unchanged nets whose wiring changed, which the
-issue's record allows for non-clock nets; ``eco/report.py`` fails on any such
-net today and must take that list from the record.
+listed in the ECO record as unchanged nets whose wiring changed, which is
+allowed for non-clock nets.
+
+The second was written (commit after bc2de18): ``eco/change.py`` lists as
+released every held net with M1, V1 or M2 wiring over a new cell and stops
+on a clock net, ``eco/route.py`` and ``eco/splice.py`` route and take the
+released nets with the changed ones, and ``eco/report.py`` accepts a
+released non-clock net whose wiring changed. Run on start S's base,
+``eco/change.py`` stopped after 9 minutes with ``clock net
+clknet_leaf_151_clk_regs has wiring over a new cell``, so the new cells'
+sites must also keep clear of clock wiring before any net is released; that
+was not done. ``eco/report.py`` was run on start S's ``final.def`` against a
+copy with one point of ``net7498`` moved: it passed with ``net7498`` listed
+as released, failed with it not listed, and failed with ``clknet_0_clk``
+listed as released.
 
 The new-cell placement now refuses a site with another net's M1 wiring over
 a filler within M1 spacing. On the base, no net has M1 wiring over a filler,
@@ -136,8 +148,10 @@ was not made.
 Open
 ----
 
-- The ECO route stops at 7 M2 shorts between new cells' nets and held
-  wiring over them; nothing was spliced or signed off in this session.
+- The ECO route stopped at 7 M2 shorts between new cells' nets and held
+  wiring over them; nothing was spliced or signed off in this session. With
+  the nets over new cells released, ``make rev2`` stops earlier, on clock
+  wiring over a new cell; the site choice must avoid clock wiring first.
 - Start T's global route database differs from start S's with identical
   reports; its cause and its effect on the final hash are unknown.
 - ``make rev2-faults`` and ``make rev2-study`` were not run in one piece

@@ -96,9 +96,10 @@ Open:
   write-port advance that cut them was dropped (design review D17).
 - Release 1.2 is not signed off. With the held wiring whole, the ECO route
   of the changed nets stops at 7 M2 shorts between the new cells' nets and
-  held wiring over the new cells (run p19); the next step is sites that keep
-  the new pins' M2 access, or the six held nets there routed again and
-  listed in the ECO record. `make rev2-signoff` has not run in one piece with the
+  held wiring over the new cells (run p19). The stage now releases the held
+  nets over new cells for the route and lists them, and stops because a
+  clock net's wiring lies over one; the next step is a site choice that
+  keeps clear of clock wiring and keeps the new pins' M2 access. `make rev2-signoff` has not run in one piece with the
   testbench patch, nothing is recorded in `runs/signoff.csv` for the ECO
   configuration, and the release build from a clean checkout was not run.
 - Base repeatability past global route: two starts gave the same `cts.odb`
