@@ -4,7 +4,7 @@ p19: layout revision 2, the cause of the ECO route's faults
 Run p19 builds release 1.1's base again with ``make base`` from a clean clone
 of commit d454f56 on an empty build folder (start S), finds why run p18's ECO
 route left shorts and spacing faults, and runs the ECO stage again with the
-fix (commits 220c106 and 4bd29c6). It is not a release run, and release 1.2
+fix (commits 220c106, 4bd29c6 and 381eeea). It is not a release run, and release 1.2
 is not signed off (see Open below).
 
 Base repeatability
@@ -77,7 +77,7 @@ pins keep M2 access. Where none is near enough, the six held nets above
 listed in the ECO record as unchanged nets whose wiring changed, which is
 allowed for non-clock nets.
 
-The second was written (commit after bc2de18): ``eco/change.py`` lists as
+The second was written (commit 381eeea): ``eco/change.py`` lists as
 released every held net with M1, V1 or M2 wiring over a new cell and stops
 on a clock net, ``eco/route.py`` and ``eco/splice.py`` route and take the
 released nets with the changed ones, and ``eco/report.py`` accepts a
