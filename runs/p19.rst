@@ -4,8 +4,8 @@ p19: layout revision 2, the cause of the ECO route's faults
 Run p19 builds release 1.1's base again with ``make base`` from a clean clone
 of commit d454f56 on an empty build folder (start S), finds why run p18's ECO
 route left shorts and spacing faults, and runs the ECO stage again with the
-fix (commits 220c106, 4bd29c6 and 381eeea). It is not a release run, and release 1.2
-is not signed off (see Open below).
+fix (commits 220c106, 4bd29c6 and 381eeea). It is not a release run, and
+release 1.2 is not signed off (see Open below).
 
 Base repeatability
 ------------------

@@ -133,6 +133,8 @@ Rumur. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make base` | release 1.1's base with its own flow, checked against run p17's hashes |
 | `make rev2` | release 1.2: the ECO on the base, with its GDS and SPEF in `build/vanth_mwl_rev2/` |
 | `make rev2-signoff` | release 1.2's views, `signoff run signoff/vanth_mwl_rev2.toml` and the project's scripts |
+| `make rev2-study` | timing of the changed and tapped paths on the base and on revision 2, one corner a session |
+| `make rev2-faults` | the ECO logic check, run on three wired-in faults, each of which it must catch |
 
 A stage runs again only when the content of its inputs or settings changes,
 and `build/` may be a link to a cache folder. Run records are in `runs/`
