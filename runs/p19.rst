@@ -162,4 +162,7 @@ Open
 CI (``.ci/run`` with an empty HOME, 8 threads) passed all seven steps on a
 clean clone of d69afa8, while the ECO route ran beside it: ci-tests 45 s,
 ci-netlist 116 s, ci-flow 429 s, ci-floorplan 82 s, ci-early 125 s, ci-eco
-349 s, and ci-function 269 s beside them.
+349 s, and ci-function 269 s beside them. It passed all seven again on a
+clean clone of 1479c0f, with nothing else running: ci-tests 51 s, ci-netlist
+114 s, ci-flow 474 s, ci-floorplan 69 s, ci-early 142 s, ci-eco 342 s, and
+ci-function 276 s beside them.

@@ -86,7 +86,7 @@ Closed:
 - Release 1.2's specification, reference model, testbench patch and mutants: the patched testbench passes on the patched RTL and fails on release 1.1's through the drop checks.
 - Release 1.1: the clock tree with SRAM chains, the global-route clock slew
   step, spare gates and the incremental ECO, signed off in run p17.
-- CI (`make ci`) from a clean clone with an empty HOME passed all seven steps, with revision 2's bench and mutants, on commit b92dbe2 in 660 s at 8 threads.
+- CI (`make ci`) from a clean clone with an empty HOME passed all seven steps, with revision 2's bench and mutants, on commit 1479c0f in about 1,190 s at 8 threads (`runs/p19.rst`).
 
 Open:
 
