@@ -158,6 +158,14 @@ Open
   on a revision 2 database.
 - No ``--record`` row for the ECO configuration, and no release build from
   a clean checkout.
+- No layout picture: no revision 2 database was routed in this run. A
+  window of the unrouted ECO database around the new cells was drawn, but
+  it showed cell outlines without wires and was not kept. The last layout
+  pictures are run p17's (release 1.1) and run p18's.
+
+Files in ``runs/p19/``: the router's violation report of the ECO route, and
+the study's base tables at SS and FF (each with a header line naming its
+run; ``eco/study.py`` reads the build's copies, not these).
 
 CI (``.ci/run`` with an empty HOME, 8 threads) passed all seven steps on a
 clean clone of d69afa8, while the ECO route ran beside it: ci-tests 45 s,
