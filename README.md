@@ -18,7 +18,7 @@ is in no library, netlist or view.
 | 1.0 | c2fec87 | p14, from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` and from `signoff run --release`; every own script passed |
 | 1.1 | fbec4c2 (flow of e26ab02) | p17, recording build, then the release build from a clean checkout on an empty build folder | **SIGNOFF PASS** from `make signoff RECORD=--record` in both builds and from `signoff run --release` in the release build; every own script passed |
 | 1.2 | b92dbe2 (ECO of layout revision 2) | p18, ECO build on a base from `make base`, not a release run | **SIGNOFF FAIL**: the ECO route leaves shorts and spacing faults (`lvs`, `drc`, `routing`); `frozen`, `equiv`, `rtl`, timing and, with the testbench patch, `bench`, `coverage`, `gatesim` and `mutants` pass |
-| 1.2 | 4bd29c6 | p19, ECO stage with the held wiring whole; not signed off | no verdict: the ECO route stops at 7 M2 shorts between the new cells' nets and held wiring over them, so nothing was spliced or signed off |
+| 1.2 | 4bd29c6 (route), 381eeea (stage as committed) | p19, ECO stage with the held wiring whole; not signed off | no verdict: at 4bd29c6 the ECO route stops at 7 M2 shorts between the new cells' nets and held wiring over them; at 381eeea the stage stops earlier, on clock wiring over a new cell; nothing was spliced or signed off |
 
 Release 1.2 is layout revision 2, an ECO on release 1.1's final database
 (run p18). Out-of-range primitive writes are dropped and ID reads
