@@ -45,7 +45,7 @@ rev2-synth: $(REV2)/synth/synth.v
 
 # the logic change, the route of the changed nets with every other wire held, and the database
 # made again from the spliced DEF
-REV2_FILES := eco/change.py eco/wires.py eco/write_def.tcl eco/route.py eco/splice.py eco/finish.tcl scripts/eco_netlist.py eco/base.sha256
+REV2_FILES := eco/change.py eco/wires.py eco/write_def.tcl eco/route.py eco/splice.py eco/corners.py eco/mend.sh eco/finish.tcl scripts/eco_netlist.py eco/base.sha256
 $(eval $(call stamp,rev2,$(BUILD)/final.odb $(REV2_FILES),$(SIGNAL_LAYERS) $(CLOCK_LAYERS),$(BUILD)/final.odb))
 $(REV2)/final.odb: $(STAMPS)/rev2.sum
 	@mkdir -p $(REV2_REPORTS) $(REV2_LOGS)
@@ -59,8 +59,13 @@ $(REV2)/final.odb: $(STAMPS)/rev2.sum
 	    --signal-layers $(SIGNAL_LAYERS) --clock-layers $(CLOCK_LAYERS) --report $(REV2_REPORTS)/eco_drc.rpt && \
 	  python3 eco/splice.py $(REV2)/edited.def $(REV2)/route.def $(REV2)/spliced.def \
 	    --record $(REV2_REPORTS)/eco_record.json && \
-	  SPLICED_DEF=$(REV2)/spliced.def RECORD=$(REV2_REPORTS)/eco_record.json OUTPUT_DB=$@ \
-	    $(OPENROAD) eco/finish.tcl; } 2>&1 | tee $(REV2_LOGS)/eco.log && \
+	  eco/mend.sh $(REV2) $(LIB_DIR) $(REV2_REPORTS)/eco_record.json $(REV2_REPORTS) $(ECO_THREADS) \
+	    $(SIGNAL_LAYERS) $(CLOCK_LAYERS) && \
+	  SPLICED_DEF=$(REV2)/mended.def RECORD=$(REV2_REPORTS)/eco_record.json OUTPUT_DB=$@ \
+	    $(OPENROAD) eco/finish.tcl && \
+	  openroad -no_splash -exit -threads 1 -python eco/corners.py check $@ \
+	    --record $(REV2_REPORTS)/eco_record.json --report $(REV2_REPORTS)/corners_check.json; \
+	} 2>&1 | tee $(REV2_LOGS)/eco.log && \
 	echo "rev2 $$(( $$(date +%s) - start )) s" | tee $(REV2_REPORTS)/runtime_rev2.txt
 
 $(REV2)/final.spef: $(REV2)/final.odb

@@ -12,7 +12,6 @@ taken from this session's DEF afterwards.
 
 import argparse
 import glob
-import math
 import json
 import pathlib
 import sys
@@ -23,96 +22,54 @@ from openroad import Design, Tech
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from wires import patches, path_shapes  # noqa: E402
 
-# The router checks no corner spacing between its routes and special wiring (run p20's trial: 133
-# CONVEXCORNER faults against held nets after a route that it reported clean, D41). So each convex
-# corner of held metal near the changed nets gets, in this session only, a keep-out square of side
-# e in its diagonal quadrant, of the held net: the router keeps any changed shape its layer's
-# spacing s from that square, which clears the corner's spacing c in both axes and diagonally when
-# sqrt(2) * (c - e) <= s. c is 0.02 um on M2 and M3 and 0.04 um on M4 to M7 (technology LEF,
-# LEF58_CORNERSPACING), s is each layer's SPACING; e is rounded up to the grid, plus one step.
-CORNER_SPACING = {"M2": 0.020, "M3": 0.020, "M4": 0.040, "M5": 0.040, "M6": 0.040, "M7": 0.040}
-# the changed nets' reach: held metal within this margin of a changed net's pins' box is near
-REACH_UM = 3.0
-GRID_UM = 2.0
+# Corner spacing between the route and held wiring is not checked by the router (design review D41);
+# eco/corners.py finds and mends it after the splice. Where a fault needs the changed net to take
+# another way, that net is routed again here with --nets: the file names the nets and, for each
+# fault, a block on the changed net's track over the held line end's corner zone, added to the held
+# net's special wiring in this session only, so that the router keeps the spacing from it.
 
 
-def keepout_sizes(block):
-    units = block.getDbUnitsPerMicron()
-    sizes = {}
-    for name, corner in CORNER_SPACING.items():
-        layer = block.getTech().findLayer(name)
-        spacing = layer.getSpacing() / units
-        sizes[name] = math.ceil((corner - spacing / math.sqrt(2)) * 1000) / 1000 + 0.001
-    return {name: round(size * units) for name, size in sizes.items()}
-
-
-def near_cells(block, changed):
-    """Grid cells within reach of a changed net's pins, as (column, row) of GRID_UM squares."""
-    units = block.getDbUnitsPerMicron()
-    grid = GRID_UM * units
-    reach = REACH_UM * units
-    cells = set()
-    for name in changed:
-        net = block.findNet(name)
-        if net is None:
-            continue
-        boxes = [iterm.getInst().getBBox() for iterm in net.getITerms()]
-        boxes += [pin.getBBox() for bterm in net.getBTerms() for pin in bterm.getBPins()]
-        if not boxes:
-            continue
-        x0 = min(box.xMin() for box in boxes) - reach
-        y0 = min(box.yMin() for box in boxes) - reach
-        x1 = max(box.xMax() for box in boxes) + reach
-        y1 = max(box.yMax() for box in boxes) + reach
-        for column in range(int(x0 // grid), int(x1 // grid) + 1):
-            for row in range(int(y0 // grid), int(y1 // grid) + 1):
-                cells.add((column, row))
-    return cells, grid
-
-
-def hold(block, changed):
-    sizes = keepout_sizes(block)
-    cells, grid = near_cells(block, changed)
+def hold(block, changed, blocks):
     held = 0
     shapes = 0
     rects = 0
-    keepouts = 0
+    specials = {}
     for net in block.getNets():
         wire = net.getWire()
         if net.getName() in changed or wire is None or net.isSpecial():
             continue
         special = odb.dbSWire_create(net, "ROUTED")
-        metal = []
+        specials[net.getName()] = special
         for shape in path_shapes(wire):
             if shape[0] == "via":
                 _, via, x, y = shape
                 odb.dbSBox_create(special, via, x, y, "NONE")
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is not None and layer.getName() in sizes:
-                        metal.append((layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
             else:
                 _, layer, box = shape
                 odb.dbSBox_create(special, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-                if layer.getName() in sizes:
-                    metal.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             shapes += 1
         for layer, box in patches(wire):
             odb.dbSBox_create(special, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            if layer.getName() in sizes:
-                metal.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             rects += 1
-        for layer, x0, y0, x1, y1 in metal:
-            if (int(((x0 + x1) // 2) // grid), int(((y0 + y1) // 2) // grid)) not in cells:
-                continue
-            size = sizes[layer.getName()]
-            for left, bottom in ((x1, y1), (x0 - size, y1), (x0 - size, y0 - size), (x1, y0 - size)):
-                odb.dbSBox_create(special, layer, left, bottom, left + size, bottom + size, "NONE")
-                keepouts += 1
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    return held, shapes, rects, keepouts, sizes
+    # a net routed again leaves its first route here, or the global router gives it no guide
+    cleared = 0
+    for name in changed:
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            cleared += 1
+    placed = 0
+    for layer_name, x0, y0, x1, y1, host in blocks:
+        special = specials.get(host)
+        if special is None:
+            raise SystemExit(f"eco route: the block on {layer_name} at {x0} {y0} has no held net {host}")
+        layer = block.getTech().findLayer(layer_name)
+        odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
+        placed += 1
+    return held, shapes, rects, placed, cleared
 
 
 def main():
@@ -125,10 +82,18 @@ def main():
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--clock-layers", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--nets", help="JSON of the nets to route again and the blocks beside them")
     args = parser.parse_args()
 
     record = json.load(open(args.record))
     changed = set(record["nets_changed"]) | set(record.get("nets_released", []))
+    blocks = []
+    if args.nets:
+        again = json.load(open(args.nets))
+        if not set(again["nets"]) <= changed:
+            raise SystemExit("eco route: only changed nets may be routed again")
+        changed = set(again["nets"])
+        blocks = again["blocks"]
     tech = Tech()
     tech.readLef(f"{args.lib}/tech.lef")
     for lef in sorted(glob.glob(f"{args.lib}/lef/*.lef")):
@@ -136,11 +101,9 @@ def main():
     design = Design(tech)
     design.readDef(args.edited)
     block = design.getBlock()
-    held, shapes, rects, keepouts, sizes = hold(block, changed)
-    units = block.getDbUnitsPerMicron()
-    print(f"eco route: {held} nets held as {shapes} special shapes and {rects} patches, {len(changed)} nets to route")
-    print(f"eco route: {keepouts} corner keep-outs of held metal near the changed nets, sides "
-          + ", ".join(f"{name} {size / units:.3f} um" for name, size in sizes.items()))
+    held, shapes, rects, placed, cleared = hold(block, changed, blocks)
+    print(f"eco route: {held} nets held as {shapes} special shapes and {rects} patches, {len(changed)} nets to route"
+          f" ({cleared} of them with a route to clear), {placed} corner blocks")
 
     commands = [
         f"set_thread_count {args.threads}",

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The changed nets' wiring from the route session, spliced into the edited DEF.
 
-usage: splice.py EDITED.def ROUTED.def OUT.def --record RECORD.json
+usage: splice.py EDITED.def ROUTED.def OUT.def --record RECORD.json [--nets AGAIN.json]
 """
 
 import argparse
@@ -44,10 +44,16 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("out")
     parser.add_argument("--record", required=True)
+    parser.add_argument("--nets", help="JSON whose nets, routed again, are the only ones taken")
     args = parser.parse_args()
 
     record = json.load(open(args.record))
     changed = set(record["nets_changed"]) | set(record.get("nets_released", []))
+    if args.nets:
+        again = set(json.load(open(args.nets))["nets"])
+        if not again <= changed:
+            sys.exit("splice: only changed nets may be taken again")
+        changed = again
     edited = open(args.edited).read()
     routed = open(args.routed).read()
     edited_parts = sections(edited)
