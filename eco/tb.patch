@@ -232,3 +232,76 @@
      check_idle_registers();
  
      // all four flags
+@@ -3046,6 +3147,47 @@
+     check_idle_registers();
+   endtask
+ 
++  // a full task store refilled through a gapped task port while launches
++  // are held back. a task taken while the store reads the same macro waits
++  // in the port skid, so the skid fills and idle port cycles meet it
++  task automatic run_refill();
++    int first_seq;
++    int first_task;
++    int quiet;
++    int stored;
++
++    // store full with launches stopped
++    apb_write(REG_CTRL, 32'd0);
++    wait_cycles(settle_cycles);
++    full_counts = 1'b0;
++    task_gap_percent = 40;
++    first_seq = seq_next;
++    first_task = task_count;
++    for (int t = 0; t < 720; t++)
++      push_task(1, pick(1, 4), pick(1, 8));
++    quiet = 0;
++    while (quiet < 64) begin
++      @(negedge clk);
++      quiet = task_busy && cycle - last_task_edge > 1 ? quiet + 1 : 0;
++    end
++    stored = task_count - first_task;
++    $display("refill: the task store took %0d tasks with gaps on the task port", stored);
++    if (stored < 512 || stored > 516)
++      fail($sformatf("task port took %0d tasks with gaps before it stopped", stored));
++    if (seq_next != first_seq)
++      fail("workgroups launched while CTRL.ENABLE was 0");
++
++    // drain at about half the launch rate, the port still taking tasks
++    launch_ready_percent = 50;
++    apb_write(REG_CTRL, 32'd1);
++    wait_idle(12000);
++    launch_ready_percent = 100;
++    task_gap_percent = 0;
++    if (seq_next - first_seq != 720)
++      fail($sformatf("%0d of 720 single-workgroup tasks launched", seq_next - first_seq));
++    check_idle_registers();
++  endtask
++
+   // random tasks
+   task automatic traffic(input int tasks);
+     for (int t = 0; t < tasks; t++)
+@@ -3506,7 +3648,7 @@
+ 
+     started = 1'b1;
+     if (!(test_name inside {"workload", "latency", "capacity", "burst", "conflict", "order", "pair", "rate",
+-                            "errors", "core_reset", "apb_reset", "random", "cull"})) begin
++                            "errors", "core_reset", "apb_reset", "random", "cull", "refill"})) begin
+       fail($sformatf("unknown test %s", test_name));
+       finish_run();
+     end
+@@ -3539,6 +3681,15 @@
+     wait (started);
+     if (test_name == "capacity") begin
+       run_capacity();
++      run_refill();
++      end_run();
++    end
++  end
++
++  initial begin
++    wait (started);
++    if (test_name == "refill") begin
++      run_refill();
+       end_run();
+     end
+   end

@@ -85,6 +85,13 @@ Closed:
 - The ECO logic check takes grants and the lane gate's old pins apart from the nets that it chose, and is seen to fail on three wired-in faults (design review D35, run p19).
 - The feasibility study's timing script (`eco/study.tcl`, `make rev2-study`), whose figures on run p19's base are in `doc/plan.rst` (ECO).
 - Release 1.2's specification, reference model, testbench patch and mutants: the patched testbench passes on the patched RTL and fails on release 1.1's through the drop checks.
+- The two control survivors of run p20's `mutants` are equivalent. 107 loads
+  skid entry 1 of the task intake in cycles with no task taken. The skid is
+  full for one cycle at a time and its head leaves at that edge, so the extra
+  load is never read. The capacity run reaches that state with the task port
+  idle, and the bench passes with the mutant applied. 109 drops the reset term
+  from the clock gate of a write port's tail entry, which has no reset value
+  and is read only after a write has loaded it.
 - Release 1.1: the clock tree with SRAM chains, the global-route clock slew
   step, spare gates and the incremental ECO, signed off in run p17.
 - The ECO stage's site rule and route: the new cells sit clear of held M1, V1 and M2 wiring, no held net is released, the route of the changed nets reports no violation, and sign-off finds no short (run p20, design review D40). With AND3x4 address checks, `electrical` passes.
@@ -112,8 +119,6 @@ Open:
   afterwards in the same build, all passed (views read back, LEF outline,
   pins and obstructions equal release 1.1's), but the fixed recipe has not
   yet run in one piece.
-- Two control mutants survived in run p20's `mutants` (107 and 109); they
-  resemble the equivalent survivors 106 and 108 but were not analysed.
 - Base repeatability past global route: two starts gave the same `cts.odb`
   and different `grt.odb` (33 bytes differ, every table read by
   `scripts/compare_odb.py` is equal) with byte-identical stage reports (runs
