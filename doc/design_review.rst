@@ -575,23 +575,23 @@ covers a case yet, its row says so.
        special wiring, so a route that it reports clean can break the
        technology's CONVEXCORNER rules against held nets.
      - high
-     - In the route session each convex corner of held metal within reach
-       of a changed net gets a keep-out square in its diagonal quadrant,
-       sized so that the router's own spacing to the square clears the
-       corner spacing (0.009 um on M2 and M3, 0.025 um on M4 and M5, 0.019 um
-       on M6 and M7). A non-default rule on the changed nets at the corner
-       spacing times the square root of 2 was tried first and given up: it
-       left 7,142 violations at 70% of the first pass.
-     - Open. Run p20's trial (four threads, no keep-outs): the router
-       reported 0 violations and sign-off's ``routing`` found 133
-       corner-spacing faults (45 on M2, 87 on M3, 1 on M4), each between a
-       changed net and a held one. Build E, with the keep-outs: the router
-       again reported 0, and sign-off found 129 (46, 82, 1) and ``drc`` 117
-       corner-to-corner markers (M2.S.6, M3.S.6). The route session's DEF
-       holds none of the keep-out squares, so the router most likely ignores
-       a special box that is not a path segment of the layer's width; the
-       next step is routing obstructions or full-width segments, checked on
-       the session's database before the route.
+     - After the splice the ECO stage finds each convex corner of a changed
+       net within the layer's corner spacing of another net's corner in both
+       axes, and extends the changed line end past the other one by half the
+       layer's width, so the pair becomes a parallel run. A patch must keep
+       every spacing and end-to-end rule and make no new corner fault. A net
+       that no patch can mend is routed again with a block over the held line
+       end's zone, and the stage fails on any fault left after four rounds or
+       on the finished database (``eco/corners.py``, ``eco/mend.sh``). Two
+       earlier attempts were given up: a non-default rule on the changed nets
+       (7,142 violations at 70% of the first pass) and keep-out squares at the
+       held corners in the route session, which the router never saw (build
+       E's route was the same with and without them).
+     - Closed for routing. Run p21's build F: the route gave the 129 faults of
+       build E, 128 were patched, one net was routed again and patched, and
+       ``eco/corners.py check`` found none on the final database. Sign-off's
+       ``routing`` passed (6 of 6). On build E's database the check found
+       the same 129 faults, at the same places, as sign-off's ``routing``.
    * - D38
      - New cells in filler sites could land under another net's M1 wiring,
        which is held, and short to their pins.

@@ -1081,10 +1081,18 @@ p18 the held wiring kept only each net's last shape (run p19, Cause of the
 ECO route's faults); with all of it held, the route of run p19 stopped at 7
 M2 shorts at the new cells, whose pins lie under held M2 wires that the base
 ran over filler sites. Run p20 places each new cell where no held net has
-M1 (over fillers), V1 or M2 wiring within a spacing of it, and, since the
-router checks no corner spacing against special wiring, gives each convex
-corner of held metal near the changed nets a keep-out square in the route
-session only (design review D41).
+M1 (over fillers), V1 or M2 wiring within a spacing of it. The router
+checks no corner spacing against special wiring (design review D41), so the
+stage then finds each convex corner of a changed net that stands within the
+layer's corner spacing (0.02 um on M2 and M3, 0.04 um on M4 to M7) of another
+net's corner in both axes. It extends the changed line end along the axis of
+the smaller gap until it overlaps the other shape by half the layer's width,
+so the pair becomes a parallel run at the spacing across. A patch stands only
+if it adds no short, keeps the spacing beside and diagonal to it and the
+end-to-end spacing in front of it, and makes no new corner fault. A net that
+no patch can mend is routed again with a block on its own track over the held
+line end's zone, and the next round patches again. The stage fails if a fault
+is left after four rounds or on the finished database.
 
 Model checking
 --------------

@@ -42,7 +42,7 @@ head="# run $run, written by scripts/rev2_excerpts.sh"
 
 {
     echo "$head: the ECO stage's summary lines from its log, and its run time"
-    grep -E '^(eco|eco route|splice|eco finish)[: ]' "$rev2/logs/eco.log"
+    grep -E '^(eco|eco route|splice|eco finish|corners)[: ]' "$rev2/logs/eco.log"
     cat "$reports/runtime_rev2.txt"
 } > "$out/eco_stage.txt"
 
@@ -67,6 +67,15 @@ head="# run $run, written by scripts/rev2_excerpts.sh"
     echo "$head: scripts/compare_lef.py, release 1.1's LEF against revision 2's"
     cat "$reports/lef_compare.txt"
 } > "$out/lef_compare.txt"
+
+need "$reports/corners_check.json" "$reports/corners_fix1.json"
+{
+    echo "$head: eco/corners.py's rounds on the spliced DEF and its check on the final database"
+    for file in "$reports"/corners_fix*.json; do
+        jq -r --arg file "$(basename "$file")" '"\($file): \(.faults) corner faults, \(.patches) patches, \(.left) left; unmended: \([.unmended[] | "\(.layer) \(.nets | join(" and ")) (\(.reason))"] | join(", "))"' "$file"
+    done
+    jq -r '"corners_check.json: \(.faults) corner faults at changed nets on the final database"' "$reports/corners_check.json"
+} > "$out/corners.txt"
 
 cp "$reports/final_layout.png" "$out/final_layout.png"
 
