@@ -16,3 +16,20 @@ vanth_mwl,setup_slack_ns,0.010647
 vanth_mwl,synth_cells,49834
 vanth_mwl,timed_endpoints,41657
 vanth_mwl,wire_length_um,702165
+vanth_mwl_rev2,bench_drain_cycles,126
+vanth_mwl_rev2,bench_launch_bubbles,0
+vanth_mwl_rev2,bench_retire_latency_cycles,5
+vanth_mwl_rev2,bench_vertex_capacity_bytes,32768
+vanth_mwl_rev2,cell_area_um2,8456.87
+vanth_mwl_rev2,core_area_um2,43543.5
+vanth_mwl_rev2,die_area_um2,45372.6
+vanth_mwl_rev2,excepted_endpoints,3428
+vanth_mwl_rev2,exceptions,30
+vanth_mwl_rev2,hold_slack_ns,0.006113
+vanth_mwl_rev2,max_delays_ns,17.25
+vanth_mwl_rev2,period_ns,1.25
+vanth_mwl_rev2,power_mw,136.239
+vanth_mwl_rev2,setup_slack_ns,0.012308
+vanth_mwl_rev2,synth_cells,50052
+vanth_mwl_rev2,timed_endpoints,41657
+vanth_mwl_rev2,wire_length_um,703227
