@@ -612,10 +612,10 @@ covers a case yet, its row says so.
        differing bytes exchange the small numbers 172, 173 and 174, which is
        what a table's free list would show when the repairs delete three
        objects in another order. That reading is not confirmed.
-     - Open (runs p19 and p20). Two of two starts that ran to the end gave
-       run p17's final hash. Start R of run p20 gave start S's global-route
-       and routed databases; its ECO stage was killed for memory beside
-       other jobs and did not reach a final database.
+     - Open (runs p19 to p21). Three of three starts that ran to the end
+       gave run p17's final hash. Start U of run p21 (the release build)
+       gave start S's database at every stage, global route included, and
+       start R of run p20 did through detailed route; only start T differed.
 
 The sustained workload (``workload``), ring capacity (``capacity``), protocol
 errors (``errors``) and random backpressure on every ready (``random``)

@@ -240,5 +240,15 @@ utilization of cells and macros over the core.
      - SIGNOFF FAIL: 129 routing and 117 DRC corner-spacing faults at the
        ECO nets
      - 57,462 cells placed (36 new), 8,456.9 um2
+   * - :doc:`p21`
+     - d7972e5 (release 1.2), 70abf47 (ECO build F)
+     - release 1.2: corner spacing at the ECO nets mended, recording build
+       and release build from a clean checkout (start U)
+     - +12.3 (sign-off, SS)
+     - 0
+     - +6.1 (FF)
+     - 0 (changed nets routed with the others held)
+     - SIGNOFF PASS, with and without the release bars
+     - 57,462 cells placed (36 new), 8,456.9 um2
 
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
