@@ -9,7 +9,8 @@ LIB_DIR := $(BUILD)/lib
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-RTL_FILES := $(shell jq -r '.files[]' design.json)
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 ODB_PYTHON := openroad -no_splash -exit -threads $(NUM_THREADS) -python
@@ -69,19 +70,19 @@ $(LIB_DIR)/done: $(STAMPS)/setup.sum
 	touch $@
 
 SYNTH_SETTINGS := $(SYNTH_CORNER) $(SYNTH_FLAVOUR) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)
-$(eval $(call stamp,synth,$(STAMPS)/setup.sum $(FLOW_DIR)/synth.tcl design.json $(RTL_FILES),$(SYNTH_SETTINGS),$(LIB_DIR)/done))
+$(eval $(call stamp,synth,$(STAMPS)/setup.sum $(FLOW_DIR)/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(SYNTH_SETTINGS),$(LIB_DIR)/done))
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	$(call run,synth,RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" SYNTH_CORNER=$(SYNTH_CORNER) \
 	  SYNTH_FLAVOUR=$(SYNTH_FLAVOUR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  OUT_DIR=$(BUILD) yosys -c $(FLOW_DIR)/synth.tcl)
 
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(FACING_CHANNEL) \
-  $(RASTER_GAP) $(PIN_PITCH) $(TAP_DISTANCE)
+  $(RASTER_GAP) $(PIN_PITCH) $(TAP_DISTANCE)$(if $(CORE_SIZE_UM), core $(CORE_SIZE_UM))
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl \
   place_macros.py place_pins.py taps.tcl),$(FLOORPLAN_SETTINGS),$(BUILD)/synth.v))
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run,floorplan,STA_CORNERS=$(SYNTH_CORNER) NETLIST=$(BUILD)/synth.v SDC=$(FLOW_SDC) \
-	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) CORE_SIZE_UM="$(CORE_SIZE_UM)" \
 	  OUTPUT_DB=$(BUILD)/floorplan_outline.odb $(OPENROAD) $(FLOW_DIR)/floorplan.tcl && \
 	  $(ODB_PYTHON) $(FLOW_DIR)/place_macros.py $(BUILD)/floorplan_outline.odb $(BUILD)/floorplan_macros.odb \
 	    --halo $(MACRO_HALO) --channel $(FACING_CHANNEL) --raster-gap $(RASTER_GAP) && \
@@ -208,7 +209,7 @@ ci-tests:
 CI_SIGNOFF_CORES ?= 6
 
 ci-function:
-	signoff run signoff/vanth_mwl.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
 
 ci-netlist: $(BUILD)/synth.v
 	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(LIB_DIR)
@@ -219,7 +220,7 @@ ci-floorplan: ci-flow
 	python3 scripts/check_spares.py $(BUILD)/spared.odb --settings flow/config.mk
 
 ci-early: ci-flow
-	signoff run signoff/vanth_mwl.toml --early $(BUILD)/spared.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/spared.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # hand-off views, each corner timed in a session of its own
 VIEWS := $(BUILD)/views
@@ -239,12 +240,14 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 	  openroad -no_init -no_splash -gui $(FLOW_DIR)/final_picture.tcl > $(LOGS)/final_picture.log 2>&1
 	python3 scripts/check_views.py $(VIEWS) --odb $(BUILD)/final.odb
 
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
 # the whole sign-off from a clean checkout: the command, then the project's own scripts;
 # RECORD=--record writes the run's figures to runs/signoff.csv; the views are built beside the command
 signoff: $(BUILD)/final.gds
 	failed=0; \
 	$(MAKE) views > $(LOGS)/views.log 2>&1 & views=$$!; \
-	signoff run signoff/vanth_mwl.toml -j $(NUM_THREADS) $(RECORD) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(RECORD) || failed=1; \
 	wait $$views || { echo "make views failed, see $(LOGS)/views.log"; failed=1; }; \
 	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(VIEWS)/vanth_mwl.v $(LIB_DIR) || failed=1; \
 	python3 scripts/reset_x_sim.py $(VIEWS)/vanth_mwl.v --work $(BUILD)/reset_x_final || failed=1; \
@@ -275,3 +278,6 @@ signoff: $(BUILD)/final.gds
 
 # layout revision 2, an ECO on this flow's final database
 include eco/rev2.mk
+
+# layout revision 3, a new layout of the patched RTL
+include eco/rev3.mk

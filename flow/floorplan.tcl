@@ -23,6 +23,11 @@ set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_height [expr {$core_width * $::env(CORE_ASPECT)}]
 
+# a later layout of changed RTL keeps the outline frozen at RTL freeze
+if { [info exists ::env(CORE_SIZE_UM)] && $::env(CORE_SIZE_UM) ne "" } {
+  lassign $::env(CORE_SIZE_UM) core_width core_height
+}
+
 # whole sites and rows, so that the core edges fall on the placement grid
 set site_width 0.054
 set row_height 0.270

@@ -24,27 +24,29 @@ step() {
     fi
 }
 
+# the current design is layout revision 3, the frozen RTL with the patches in eco/
+step rev3-src
+
 # the bench, coverage and mutants run beside the flow, on cores of their own
-( step ci-function > "$out/function.summary" ) &
+( step rev3-ci-function > "$out/function.summary" ) &
 function_job=$!
 
 step ci-tests
-step ci-netlist
-step ci-flow
-step ci-floorplan
-step ci-early
-step ci-eco
+step rev3-ci-netlist
+step rev3-ci-flow
+step rev3-ci-floorplan
+step rev3-ci-early
 
 wait "$function_job"
 cat "$out/function.summary"
-if grep -q '^PASS ci-function' "$out/function.summary"; then
+if grep -q '^PASS rev3-ci-function' "$out/function.summary"; then
     passed=$((passed + 1))
 else
     failed=$((failed + 1))
-    failures+=(ci-function)
+    failures+=(rev3-ci-function)
 fi
 
-grep -h -E '^(PASS|FAIL|figures|SIGNOFF)' "$out/ci-function.log" "$out/ci-early.log" 2>/dev/null | sed 's/^/  /'
+grep -h -E '^(PASS|FAIL|figures|SIGNOFF)' "$out/rev3-ci-function.log" "$out/rev3-ci-early.log" 2>/dev/null | sed 's/^/  /'
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

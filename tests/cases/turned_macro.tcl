@@ -1,5 +1,9 @@
 # deliberate test bug: the west macro of one facing pair is turned to R0
-read_db build/vanth_mwl/stitched.odb
+set database build/vanth_mwl/stitched.odb
+if { [info exists ::env(STITCHED_DB)] } {
+  set database $::env(STITCHED_DB)
+}
+read_db $database
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] && [$inst getOrient] == "MY" } {
     $inst setPlacementStatus PLACED
@@ -8,4 +12,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-write_db build/vanth_mwl/stitched.odb
+write_db $database
