@@ -349,11 +349,10 @@ complete a reused descriptor or write into reallocated ring space. The cores'
 reset must drop every workgroup that the block launched before ``rst_n`` is
 released.
 
-``presetn`` may be asserted alone. The block then keeps its work in flight,
-returns its registers to their reset values, and resumes launching once the
-control set has been sent again. After either reset ends, ``task_ready`` stays
-low until the whole control set has crossed from the APB domain, which the
-bench bounds to 16 cycles of each clock.
+``presetn`` may be asserted alone, with the effects that the Vanth-MWL
+interface specification gives under Resets. After either reset ends,
+``task_ready`` stays low until the whole control set has crossed from the APB
+domain, which the bench bounds to 16 cycles of each clock.
 
 Scan
 ----
@@ -483,8 +482,9 @@ without a sourced file, and no ``fakeram_256x128`` in any view. The read-back
 of run p8's views had failed on Liberty views written without wires, a
 ``shift`` SDC that sourced a script of the sign-off installation, and a
 ``func`` SDC without input drivers; the views step was corrected before run
-p12. The views to integrate are those of release 1.0: ``make views`` at tag
-``v1.0`` builds them again from committed files.
+p12. The views to integrate are those of release 1.2. ``make base`` followed by
+``make rev2-views`` builds them again from committed files, from revision 2's
+final database into ``build/vanth_mwl_rev2/views/``, with the same read-back.
 
 Every timing figure through an SRAM macro rests on a typical-only macro model
 with a 10% derate on its arcs at every corner. The Liberty views, the insertion
@@ -604,9 +604,9 @@ keeps eight. The hand-off views of layout revision 2 differ from release
 1.1's in the netlist (36 new cells and the rewired spares), the GDS and DEF
 (their wires and the changed filler cells), the SPEF and the Liberty timing.
 The LEF's outline and pins are unchanged, and so are its obstructions
-(``scripts/compare_lef.py`` in run p20). Release 1.2 is not signed off yet
-(run p20: corner-spacing faults at the ECO nets), so these views are not a
-hand-off.
+(``scripts/compare_lef.py`` in run p20). Release 1.2 gave SIGNOFF PASS in run
+p21, from ``make rev2-signoff`` and from ``signoff run --release`` on a clean
+checkout, so these views are the hand-off (Hand-off views).
 
 What the chip team must do
 --------------------------

@@ -260,10 +260,12 @@ Launch
 
 The task store queues up to 512 tasks. ``task_ready`` is registered and is low
 while the store is full, during a core reset, and after a reset until the first
-control transfer from the APB domain has arrived. The count of 512 takes in every
-task that the intake holds, and the task that the expander is working on comes on
-top, so with launches stopped the port takes 513 tasks. A task with a bad field is
-dropped at the head of the intake and sets TASK_FIELD.
+control transfer from the APB domain has arrived. It can also be low for single
+cycles, never two in a row, while launches read the store. The count of 512 takes
+in every task that the intake holds, and the task that the expander is working on
+comes on top, so with launches stopped the port takes 513 tasks. A task with a bad
+field is dropped as it enters the store, also while launches are stopped, and sets
+TASK_FIELD.
 
 Each task expands into ``count + 1`` workgroups with indices 0 upwards. The
 block launches at most one workgroup per cycle, in task order and index order,
@@ -287,8 +289,9 @@ The chosen core is the first core, from the pointer upwards modulo 16, that is
 enabled and has a free slot below the limit. After each launch the pointer
 moves to the chosen core plus one. The slot is the lowest-numbered free slot of
 that core below the limit. A slot is busy from its launch until one edge after
-its completion is accepted. Core eligibility is registered one cycle ahead of the
-choice.
+its completion is accepted, so a slot freed by a completion accepted at an edge
+can be loaded into the launch output again at the second edge after it. Core
+eligibility is registered one cycle ahead of the choice.
 
 After a core reset the ring heads and the descriptor numbering start at 0, so the
 first launch carries vertex base 0, primitive base 0 and descriptor 0.
@@ -338,8 +341,10 @@ its turn like any other. The vertex stream may run at most one workgroup ahead
 of the primitive stream, and the primitive stream never runs ahead of the vertex
 stream. When the last ring read of a workgroup has been issued on both streams,
 its ring space and descriptor are freed, while up to six of its beats can still
-be in the output registers. CPL_COUNT is checked, and the counts clamped, when
-the workgroup starts on the raster streams.
+be in the output registers. Each stream checks its own count against the
+workgroup's maximum, clamps it and sets CPL_COUNT when it starts or passes the
+workgroup. The vertex stream also sets CPL_COUNT for a vertex count of 0 with
+primitives.
 
 Timing figures
 --------------
@@ -362,7 +367,7 @@ Timing figures
    * - drain
      - cycles from the first beat of a workgroup of 64 vertices and 126
        primitives on either raster stream to its last beat, inclusive, with
-       both readys high
+       both readys high and no other workgroup on either stream
      - at most 126
    * - launch bubbles
      - idle launch cycles between the first and last launch of a burst of
@@ -373,11 +378,14 @@ Timing figures
      - writes per cycle on one port to free banks
      - 1
 
-Both raster streams carry one beat per cycle while the next workgroup is done,
-with no idle cycle between workgroups of eight beats or more. An empty
-workgroup may add one idle cycle to each stream. Workgroups of one beat retire
-at most one every two cycles on average, because each retirement starts the
-read of a later workgroup's descriptor.
+Each raster stream carries one beat per cycle while the next workgroup is done,
+with no idle cycle between workgroups of eight beats or more on that stream.
+Without contention, a stream runs on without an idle cycle when the next
+workgroup's completion was taken at least five edges before the current
+workgroup's last beat. A vertex stream that waits for the primitive stream starts
+its next workgroup at most three cycles after the rule of one workgroup ahead
+allows it. An empty workgroup may add one idle cycle to each stream. A run of
+done workgroups of one beat takes at most two cycles per workgroup, plus two.
 
 Protocol errors
 ---------------
@@ -454,7 +462,8 @@ Registers
 
 APB3 accesses complete without wait states except while the APB domain is in
 reset. Addresses not listed answer with ``pslverr`` = 1, read 0 and ignore
-writes. Writes to read-only registers are ignored without an error.
+writes. Writes to read-only registers are ignored without an error. Bits that the
+table does not name read 0 and ignore writes.
 
 =======  ===============  ======  ==========  =========================================
 offset   name             access  reset       description
@@ -471,8 +480,9 @@ offset   name             access  reset       description
                                               reads 1 while the request is pending
 0x01C    STATUS           RO      0x00000000  bit 0 idle, bit 1 control received,
                                               bits 12:6 workgroups in flight (snapshot)
-0x020    LAUNCH_COUNT     RO      0x00000000  workgroups launched since core reset (snapshot)
-0x024    RETIRE_COUNT     RO      0x00000000  workgroups retired since core reset (snapshot)
+0x020    LAUNCH_COUNT     RO      0x00000000  workgroups taken at the launch port since
+                                              core reset (snapshot)
+0x024    RETIRE_COUNT     RO      0x00000000  workgroups freed since core reset (snapshot)
 0x028    WAIT_COUNT       RO      0x00000000  cycles in which a workgroup was ready at the
                                               launch stage and did not launch (snapshot)
 =======  ===============  ======  ==========  =========================================
@@ -499,11 +509,15 @@ APB access completes.
 
 Snapshots have a toggle handshake of their own. A snapshot never overtakes an
 ERROR_CLEAR that is waiting to be sent, and can be captured before a CTRL,
-CORE_ENABLE or SLOT_LIMIT change that is still in flight. Snapshot registers
-hold the values captured in the core domain at one edge of ``clk`` after the
-request, and STATUS bit 1 is captured with them. ``SNAPSHOT`` bit 0 falls when they are valid, within
-4 ``pclk`` and 6 ``clk`` cycles. Idle (``STATUS`` bit 0) means that no task is
-queued, no workgroup is in flight and both raster streams are empty.
+CORE_ENABLE or SLOT_LIMIT change that is still in flight. A request made while
+one is pending is merged into it. Snapshot registers hold the values captured in
+the core domain at one edge of ``clk`` after the request, and STATUS bit 1 is
+captured with them. ``SNAPSHOT`` bit 0 falls when they are valid, within 4
+``pclk`` and 6 ``clk`` cycles. Idle (``STATUS`` bit 0) means that no task is
+queued, no workgroup is in flight and both raster streams are empty. The count
+in flight (``STATUS`` bits 12:6) counts workgroups loaded into the launch output
+and not yet freed. LAUNCH_COUNT, RETIRE_COUNT, WAIT_COUNT and ``STATUS`` bit 0
+lag the rest of ``STATUS`` by one edge of ``clk``.
 
 Resets
 ------
@@ -514,22 +528,29 @@ ready output of that domain is low, from the edge at which the reset is
 asserted.
 
 A core reset alone empties the task store, drops every workgroup in flight,
-frees all rings, descriptors and slots, clears ERROR and the counters, and
-returns the core pointer to 0. The APB registers keep their values. The shader
-cores must drop their launched work in the same reset, since the block cannot
-tell an old write or completion from a new one.
+frees all rings, descriptors and slots, clears the error flags and counters in
+the core domain, and returns the core pointer to 0. The APB registers keep their
+values, and the snapshot registers keep the last captured values until the next
+snapshot. The shader cores must drop their launched work in the same reset,
+since the block cannot tell an old write or completion from a new one.
 
 After either reset the two domains restart the handshakes through a
 four-phase exchange of down and echo flags, so that no stale toggle is taken for
 a transfer.
 
 An APB reset alone returns the APB registers to their reset values and cancels
-a pending snapshot. The error flags and counters in the core domain are kept. Workgroups in flight carry on, but no new workgroup is
-launched and ``task_ready`` stays low until the control set has been sent again.
+a pending snapshot. The error flags and counters in the core domain are kept.
+Workgroups in flight carry on, but within 2 ``pclk`` and 4 ``clk`` cycles after
+``presetn`` falls the core domain stops launching and taking tasks, until the
+control set has been sent again.
 
 After either reset ends, the APB domain sends the whole control set, and
 reissues a snapshot request that was pending. The core domain launches nothing
 and holds ``task_ready`` low until that transfer has arrived.
+
+``pclk`` may stop between APB transfers, and ``clk`` may stop while software uses
+APB. APB accesses then still complete without wait states, and a control transfer
+or a snapshot waits until both clocks run.
 
 In scan mode (``scan_mode`` = 1) the reset synchronizers pass ``rst_n`` and
 ``presetn`` straight through. Functional operation needs ``scan_en`` and

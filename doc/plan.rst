@@ -70,8 +70,8 @@ Every unit is one module in its own file with the prefix ``mwl_``.
        in flops, slot release, ``CPL_DESC`` check
    * - ``mwl_desc_table``
      - even and odd descriptors in two ``mwl_sram_64x28``, a one-entry write
-       queue with bypass for each, prefetch registers for head and head+1,
-       head bases as running sums
+       queue with bypass for each, prefetch registers for head, head+1 and
+       head+2, head bases as running sums
    * - ``mwl_retire``
      - in-order head, vertex and primitive stream pointers, count clamp and
        ``CPL_COUNT``, ring and descriptor free
@@ -192,9 +192,8 @@ every cycle. Every cycle in which the head entry loses its bank then costs one
 write cycle. A third entry absorbs single conflict cycles.
 
 An entry holds the primitive flag, 11 address bits, 128 data bits, 4 lane bits
-and a valid bit, 145 flops in all. ``WBUF_DEPTH`` is set to 2 for the first
-synthesis and may become 3 after it, because the depth changes write stalls
-under bank conflicts and not raster throughput.
+and a valid bit, 145 flops in all. ``WBUF_DEPTH`` is 3, since the depth
+changes write stalls under bank conflicts and not raster throughput.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +229,9 @@ becomes.
 Drain and bank occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Raster takes one vertex and one primitive per cycle. A workgroup of 64 vertices
-and 126 primitives therefore drains in 126 cycles, set by the primitive stream.
+Raster takes one vertex and one primitive per cycle, so the drain of a
+workgroup of 64 vertices and 126 primitives (Vanth-MWL interface specification,
+Timing figures) is set by its 126 primitive beats.
 The vertex stream finishes after 64 cycles and may start the next workgroup,
 which is why it may run one workgroup ahead. Ascending vertex positions read
 the four bank pairs in turn, and ascending primitive entries read the four
@@ -283,18 +283,26 @@ and quad row are therefore registers that start at 0 after a core reset and
 advance by the head's reservation when it retires. The bases of head+1 are those
 of the head plus the head's reservation.
 
+Three prefetch registers hold the head, head+1 and head+2. A retirement moves
+each register down one place, and the reads of a cycle serve the registers as
+they stand after its edge. A cycle that retires the head therefore reads the
+descriptor three places behind it, and a stream that passes an empty workgroup
+finds the next workgroup's descriptor in the head+1 register at the following
+edge.
+
 Each macro has its own write queue and its own prefetch read. Its port serves
 them in this order:
 
-1. a prefetch read, when the head or head+1 register of its parity is empty and
-   its descriptor has been written;
+1. a prefetch read, when a register of its parity will be empty after the edge
+   and its descriptor has been written (of two such registers, the one nearer
+   the head reads first);
 2. otherwise its queued write.
 
 A prefetch of a descriptor that is still in its queue takes it from there, and
 one launched in the same cycle takes it from the launch, without using the
-port. A read returns its word in the next cycle. The head and head+1 always
-have different parities, so their reads go to different macros, and a read
-holds back only writes of its own parity.
+port. A read returns its word in the next cycle. Once the registers are full,
+only the register that a retirement brings in needs a read, so there is at
+most one read per cycle, and a read holds back only writes of its own parity.
 
 The queue depth follows from the rates below.
 
@@ -311,9 +319,9 @@ The queue depth follows from the rates below.
      - at least two cycles apart
      - the register waits for the data in the cycle after its read
    * - prefetch reads in a retirement burst
-     - about one every four cycles
-     - one read per retirement, on alternate macros, and workgroups of one beat
-       retire at most one every two cycles on average
+     - one every two cycles
+     - one read per retirement, at most one retirement per cycle, on
+       alternate macros
    * - queued writes at the start of a cycle
      - at most one
      - writes and reads are each at least two cycles apart, so a write waits
@@ -386,9 +394,10 @@ the bus. The bypass therefore adds an AND and an OR of eight after the drain
 signal and keeps the bus arbiter and the count selects out of the retirement
 path.
 
-Without contention the first vertex beat follows the completion handshake by
-five edges, whether the port's writes were in the macros long before or the
-last of them shares the completion's cycle.
+Without contention the first vertex beat comes exactly at the bound of the
+retirement latency in the Vanth-MWL interface specification (Timing figures),
+whether the port's writes were in the macros long before or the last of them
+shares the completion's cycle.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +438,12 @@ write registers, and each lane register counts like a vertex bank's. The read
 of the done workgroup that follows can target the word that waited, since it
 comes at least one edge after the word's macro write.
 
-The raw counts are clamped to the prefetched maxima when the read request is
-formed, and ``CPL_COUNT`` is set then. A vertex count of 0 with a nonzero
-primitive count sets it too. A read request is issued when the three
-east entries (output register and skid) have room for it, counting the reads
-already in flight and the beat that raster takes at the same edge. For this
+Each stream clamps its own raw count to the prefetched maximum, and sets
+``CPL_COUNT``, in the cycle in which it starts or passes the workgroup, as the
+Vanth-MWL interface specification gives under Completion and retirement. A read
+request is issued when the three east entries (output register and skid) have
+room for it, counting the reads already in flight and the beat that raster
+takes at the same edge. For this
 the stream's ready input feeds the read request logic in the same cycle, and
 the 440 ps input budget leaves 780 ps for that path. Without it, three entries
 would not sustain one beat per cycle.
@@ -895,10 +905,9 @@ Port timing budgets
 
 Each interface's external delay applies to its ports in both directions. What
 is left of the period, after the external delay and 30 ps of setup
-uncertainty, is the budget inside the block. For an input it runs from the pin
-to the capturing flop's setup, and for an output from the clock at the source
-of the launching flop's clock tree to the pin, so clock insertion delay counts
-against output budgets.
+uncertainty, is the budget inside the block. Budgets count from the mean clock
+arrival at the block's registers, the reference of the Vanth-MWL integration
+notes (Clocks), for inputs and outputs alike.
 
 .. list-table::
    :header-rows: 1
@@ -934,10 +943,11 @@ against output budgets.
 
 Every port is driven by a flop, or feeds one through no more logic than its
 budget leaves room for. The raster readies have the most logic behind them,
-because each steers its stream's read request. Minimum delays are 0, so each input path
-must be longer than the capturing flop's clock insertion delay plus 10 ps, and
-the flow meets this with hold buffering at the port registers. Inputs are
-driven by ``BUFx2_ASAP7_75t_L`` and outputs load 5 fF.
+because each steers its stream's read request. Minimum delays are 0, so each
+input path must be longer than the capturing flop's clock arrival after the
+reference, plus its hold time and 10 ps, and the flow meets this with hold
+buffering at the port registers. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and
+outputs load 5 fF.
 
 Flow margins
 ------------
@@ -1020,8 +1030,9 @@ database exactly, rebuilt by ``make base`` from the frozen flow. The figures
 below were timed with OpenSTA by ``eco/study.tcl`` (``make rev2-study``), one
 corner a session, on run p19's base (run p17's hashes) and its extracted
 parasitics, at SS for setup and FF for hold, with ``constraints/func.sdc``.
-The slack of the new paths is an estimate until a routed revision 2 is timed
-by the same script and by sign-off.
+The routed revision 2 of run p21 was timed by the same script and by
+sign-off, and its worst changed or tapped path has 238.6 ps of slack at SS and
+16.3 ps at FF.
 
 ID
 ~~

@@ -4,6 +4,7 @@
 #   scripts/run_excerpts.sh RUN BUILD_FOLDER MAKE_SIGNOFF_LOG [RELEASE_LOG RELEASE_OUT]
 # RELEASE_LOG and RELEASE_OUT are the log and output folder of a
 # 'signoff run --release' on the same build, when the run has one.
+# DESIGN_NAME picks another build of the flow, such as vanth_mwl_rev3.
 # Every excerpt names this script in its first line. It stops on the first
 # missing input, so that no excerpt is left empty or stale.
 set -euo pipefail
@@ -15,9 +16,10 @@ release_log=${4:-}
 release_out=${5:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/runs/$run
-design=$build/vanth_mwl
+name=${DESIGN_NAME:-vanth_mwl}
+design=$build/$name
 reports=$design/reports
-signoff=$build/signoff/vanth_mwl
+signoff=$build/signoff/$name
 
 need() {
     for file in "$@"; do
