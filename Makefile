@@ -10,6 +10,10 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 DESIGN_JSON ?= design.json
+
+# a scripted ECO on the final database, for a layout that needs one, writes final_eco.*
+FINAL_ECO ?=
+FINAL := $(BUILD)/$(if $(FINAL_ECO),final_eco,final)
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -34,7 +38,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
+gds: $(FINAL).gds
 
 # the flow through global placement, scan stitching and the spare gates, with its checks
 ci-flow: $(BUILD)/spared.odb
@@ -185,9 +189,19 @@ $(BUILD)/final.odb: $(STAMPS)/eco.sum
 	  INPUT_DB=$@ SPEF=$(BUILD)/final.spef REPORT=$(REPORTS)/eco_after.txt \
 	    $(OPENROAD) $(FLOW_DIR)/eco_parasitics.tcl)
 
-$(eval $(call stamp,gds,$(BUILD)/final.odb $(FLOW_DIR)/gds.py,,$(BUILD)/final.odb))
-$(BUILD)/final.gds: $(STAMPS)/gds.sum
-	$(call run,gds,$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(BUILD)/final.def $@ \
+ifneq ($(FINAL_ECO),)
+$(eval $(call stamp,final_eco,$(BUILD)/final.odb $(FLOW_SDC) $(FINAL_ECO) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_parasitics.tcl,$(CTS_CORNERS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_END_ITER),$(BUILD)/final.odb))
+$(FINAL).odb: $(STAMPS)/final_eco.sum
+	$(call run,final_eco,export STA_CORNERS="$(CTS_CORNERS)" SDC=$(FLOW_SDC) && \
+	  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	    INPUT_DB=$(BUILD)/final.odb OUTPUT_DB=$@ $(OPENROAD) $(FINAL_ECO) && \
+	  INPUT_DB=$@ SPEF=$(FINAL).spef REPORT=$(REPORTS)/final_eco_after.txt \
+	    $(OPENROAD) $(FLOW_DIR)/eco_parasitics.tcl)
+endif
+
+$(eval $(call stamp,gds,$(FINAL).odb $(FLOW_DIR)/gds.py,,$(FINAL).odb))
+$(FINAL).gds: $(STAMPS)/gds.sum
+	$(call run,gds,$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(FINAL).def $@ \
 	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(LIB_DIR)/tech.lef $(wildcard $(LIB_DIR)/lef/*.lef)) \
 	  --gds $(wildcard $(LIB_DIR)/gds/*.gds))
@@ -225,43 +239,43 @@ ci-early: ci-flow
 # hand-off views, each corner timed in a session of its own
 VIEWS := $(BUILD)/views
 .PHONY: views signoff
-views: $(BUILD)/final.odb $(BUILD)/final.gds
+views: $(FINAL).odb $(FINAL).gds
 	@mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-	  STA_CORNERS=$$corner INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc VIEWS_DIR=$(VIEWS) \
+	  STA_CORNERS=$$corner INPUT_DB=$(FINAL).odb SDC=constraints/func.sdc VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	for mode in func shift; do \
-	  STA_CORNERS=SS VIEWS_MODE=$$mode INPUT_DB=$(BUILD)/final.odb SDC=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS) \
+	  STA_CORNERS=SS VIEWS_MODE=$$mode INPUT_DB=$(FINAL).odb SDC=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(VIEWS)/vanth_mwl.gds
-	INPUT_DB=$(BUILD)/final.odb IMAGE=$(REPORTS)/final_layout.png QT_QPA_PLATFORM=offscreen \
+	cp $(FINAL).gds $(VIEWS)/vanth_mwl.gds
+	INPUT_DB=$(FINAL).odb IMAGE=$(REPORTS)/final_layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui $(FLOW_DIR)/final_picture.tcl > $(LOGS)/final_picture.log 2>&1
-	python3 scripts/check_views.py $(VIEWS) --odb $(BUILD)/final.odb
+	python3 scripts/check_views.py $(VIEWS) --odb $(FINAL).odb
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 # the whole sign-off from a clean checkout: the command, then the project's own scripts;
 # RECORD=--record writes the run's figures to runs/signoff.csv; the views are built beside the command
-signoff: $(BUILD)/final.gds
+signoff: $(FINAL).gds
 	failed=0; \
 	$(MAKE) views > $(LOGS)/views.log 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(RECORD) || failed=1; \
 	wait $$views || { echo "make views failed, see $(LOGS)/views.log"; failed=1; }; \
 	python3 scripts/check_no_256x128.py $(BUILD)/synth.v $(VIEWS)/vanth_mwl.v $(LIB_DIR) || failed=1; \
 	python3 scripts/reset_x_sim.py $(VIEWS)/vanth_mwl.v --work $(BUILD)/reset_x_final || failed=1; \
-	python3 scripts/scan_shift_sim.py $(BUILD)/final.odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
-	python3 scripts/slvt_share.py $(BUILD)/final.odb || failed=1; \
-	python3 scripts/check_floorplan.py $(BUILD)/final.odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
-	python3 scripts/check_spares.py $(BUILD)/final.odb --settings flow/config.mk --start $(BUILD)/spared.odb || failed=1; \
+	python3 scripts/scan_shift_sim.py $(FINAL).odb --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final || failed=1; \
+	python3 scripts/slvt_share.py $(FINAL).odb || failed=1; \
+	python3 scripts/check_floorplan.py $(FINAL).odb --settings flow/config.mk --chains $(BUILD)/scan_chains.json || failed=1; \
+	python3 scripts/check_spares.py $(FINAL).odb --settings flow/config.mk --start $(BUILD)/spared.odb || failed=1; \
 	python3 scripts/check_eco.py $(REPORTS)/eco_changes.txt --cell-aim $(ECO_CELL_AIM) || failed=1; \
 	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc \
+	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(FINAL).odb SDC=constraints/func.sdc \
 	    REPORT=$(REPORTS)/clock_tree_$$corner.txt $(OPENROAD) scripts/clock_tree.tcl > $(LOGS)/clock_tree_$$corner.log 2>&1 \
 	    && cat $(REPORTS)/clock_tree_$$corner.txt || { echo "clock tree report at $$corner failed, see $(LOGS)/clock_tree_$$corner.log"; failed=1; }; \
-	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(BUILD)/final.odb SDC=constraints/func.sdc \
+	  STA_CORNERS=$$corner SPEF=$(VIEWS)/vanth_mwl_$$lower.spef INPUT_DB=$(FINAL).odb SDC=constraints/func.sdc \
 	    REPORT=$(REPORTS)/interface_timing_$$corner.txt $(OPENROAD) scripts/interface_timing.tcl > $(LOGS)/interface_timing_$$corner.log 2>&1 \
 	    && cat $(REPORTS)/interface_timing_$$corner.txt || { echo "interface timing at $$corner failed, see $(LOGS)/interface_timing_$$corner.log"; failed=1; }; \
 	done; \

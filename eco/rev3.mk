@@ -5,7 +5,7 @@ REV3 := build/$(DESIGN)_rev3
 REV3_SRC := $(REV3)/src
 REV3_PATCHES := eco/rtl.patch eco/tb.patch eco/rev3_rtl.patch eco/rev3_tb.patch
 REV3_CORE_UM := 190.404 228.690
-REV3_VARS = BUILD=$(REV3) DESIGN_JSON=$(REV3_SRC)/design.json CORE_SIZE_UM="$(REV3_CORE_UM)" \
+REV3_VARS = BUILD=$(REV3) DESIGN_JSON=$(REV3_SRC)/design.json CORE_SIZE_UM="$(REV3_CORE_UM)" FINAL_ECO=eco/rev3_skew.tcl \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_rev3.toml CI_OUT=$(CI_OUT)/rev3
 
 .PHONY: rev3-src rev3 rev3-signoff rev3-ci-function

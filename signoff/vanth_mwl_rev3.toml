@@ -6,8 +6,8 @@ build = "build/vanth_mwl_rev3"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+odb = "$build/final_eco.odb"
+gds = "$build/final_eco.gds"
 
 [[mode]]
 name = "func"
@@ -222,13 +222,13 @@ needs = ["build/vanth_mwl_rev3/synth.v"]
 [[fault]]
 name = "floorplan_utilization"
 build = "sed -i -E 's/^(CORE_UTILIZATION *[:?]?=).*/\\1 0.60/' flow/config.mk"
-command = "python3 scripts/check_floorplan.py build/vanth_mwl_rev3/stitched.odb"
+command = "python3 scripts/check_floorplan.py build/vanth_mwl_rev3/stitched.odb --chains build/vanth_mwl_rev3/scan_chains.json"
 says = "FAIL  settings"
 needs = ["build/vanth_mwl_rev3/stitched.odb"]
 
 [[fault]]
 name = "turned_macro"
 build = "STITCHED_DB=build/vanth_mwl_rev3/stitched.odb openroad -no_init -no_splash -exit tests/cases/turned_macro.tcl"
-command = "python3 scripts/check_floorplan.py build/vanth_mwl_rev3/stitched.odb"
+command = "python3 scripts/check_floorplan.py build/vanth_mwl_rev3/stitched.odb --chains build/vanth_mwl_rev3/scan_chains.json"
 says = "FAIL  orientation"
 needs = ["build/vanth_mwl_rev3/stitched.odb"]
