@@ -482,9 +482,11 @@ without a sourced file, and no ``fakeram_256x128`` in any view. The read-back
 of run p8's views had failed on Liberty views written without wires, a
 ``shift`` SDC that sourced a script of the sign-off installation, and a
 ``func`` SDC without input drivers; the views step was corrected before run
-p12. The views to integrate are those of release 1.2. ``make base`` followed by
-``make rev2-views`` builds them again from committed files, from revision 2's
-final database into ``build/vanth_mwl_rev2/views/``, with the same read-back.
+p12. The views to integrate are those of release 1.3. ``make rev3-views``
+builds them again from committed files, from revision 3's final ECO database
+into ``build/vanth_mwl_rev3/views/``, with the same read-back. Its ports,
+pins, pin order and outline are release 1.1's, so the LEF's footprint and
+pins are unchanged.
 
 Every timing figure through an SRAM macro rests on a typical-only macro model
 with a 10% derate on its arcs at every corner. The Liberty views, the insertion
@@ -605,8 +607,7 @@ keeps eight. The hand-off views of layout revision 2 differ from release
 (their wires and the changed filler cells), the SPEF and the Liberty timing.
 The LEF's outline and pins are unchanged, and so are its obstructions
 (``scripts/compare_lef.py`` in run p20). Release 1.2 gave SIGNOFF PASS in run
-p21, from ``make rev2-signoff`` and from ``signoff run --release`` on a clean
-checkout, so these views are the hand-off (Hand-off views).
+p21. Release 1.3 is a new layout, in which all 600 spare gates are unused.
 
 What the chip team must do
 --------------------------

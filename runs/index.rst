@@ -251,4 +251,16 @@ utilization of cells and macros over the core.
      - SIGNOFF PASS, with and without the release bars
      - 57,462 cells placed (36 new), 8,456.9 um2
 
+   * - :doc:`p22`
+     - 3aa4f23 (RTL, bench and flow), f83fe57 (final ECO), 8003f7c (record)
+     - release 1.3: a new layout of revision 3's RTL (third descriptor
+       prefetch register), final ECO on the reset synchronizer's clock,
+       ``make rev3-signoff RECORD=--record``
+     - +5.4 (sign-off, SS)
+     - 0
+     - +5.8 (FF)
+     - 0 after global route's extra iterations
+     - SIGNOFF PASS
+     - 57,137 cells placed, 8,412.1 um2, 52.5%
+
 The write-buffer sizing that preceded these runs is in :doc:`sizing`.
